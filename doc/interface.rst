@@ -1,0 +1,301 @@
+Veena-PPE interface
+===================
+
+Controller port order
+---------------------
+
+The three south interfaces follow the memory controller's port order, given
+here from west to east. Bits of a bus are placed in ascending order, from bit 0
+at the west. The pin placement script reads this table.
+
+=====  ==================  =========
+order  signal              direction
+=====  ==================  =========
+1      rd_req_valid        out
+2      rd_req_ready        in
+3      rd_req_len          out
+4      rd_req_tag[2:0]     out
+5      rd_req_addr[43:5]   out
+6      rd_rsp_valid        in
+7      rd_rsp_ready        out
+8      rd_rsp_tag[2:0]     in
+9      rd_rsp_last         in
+10     rd_rsp_error        in
+11     rd_rsp_data[255:0]  in
+12     wr_valid            out
+13     wr_ready            in
+14     wr_addr[43:5]       out
+15     wr_data[255:0]      out
+=====  ==================  =========
+
+Overview
+--------
+
+Veena-PPE is one page promotion engine of a CXL Type 3 memory expander and
+serves one DDR5-4000 channel. The tiering manager sends a promotion command
+for a compressed page. The engine reads the page's four compressed 1 KiB
+chunks over the memory controller's 256-bit read channel, decodes them in
+parallel lanes, writes the 4 KiB page into a free frame over the 256-bit write
+channel, publishes the new mapping (host page to frame) to the translation
+block, returns a completion and queues the old compressed slot for reclaim.
+
+Every data port is registered next to its pin. No logic stands before an
+input flop or after an output flop. Each ready input (``rd_req_ready``,
+``wr_ready``, ``cpl_ready``, ``remap_ready``) drives the load enable of its
+own channel's output register in the same cycle, so a channel can transfer
+in every cycle and never presents one transfer twice. A transfer takes place
+at a rising ``clk`` edge where valid and ready are both high.
+
+Clocks, resets and test ports
+-----------------------------
+
+=============  =====  ===========================================================
+port           dir    function
+=============  =====  ===========================================================
+clk            in     core clock, 1.0 GHz
+rst_n          in     core reset, active low, asynchronous
+hclk           in     AHB clock, 400 MHz, asynchronous to ``clk``
+hreset_n       in     AHB reset, active low, released in step with ``hclk``
+scan_en        in     scan shift enable, 0 in functional mode
+test_mode      in     test mode, bypasses the reset synchronizers, 0 in functional mode
+scan_in[7:0]   in     scan chain inputs
+scan_out[7:0]  out    scan chain outputs (driven low until the chains are stitched)
+=============  =====  ===========================================================
+
+Data interfaces
+---------------
+
+All signals below are sampled and driven on ``clk``, except the AHB-Lite
+slave, which is on ``hclk``. Directions are seen from the engine.
+
+============  =====  ======================================================
+signal        dir    meaning
+============  =====  ======================================================
+**read request (south)**
+rd_req_valid  out    request valid
+rd_req_addr   out    [43:5] 32-byte block address of the first beat
+rd_req_len    out    beats minus one (0 or 1)
+rd_req_tag    out    [2:0] lane number
+rd_req_ready  in     controller takes the request
+**read return (south)**
+rd_rsp_valid  in     beat valid
+rd_rsp_data   in     [255:0] beat, byte ``k`` of the block in bits [8k+7:8k]
+rd_rsp_tag    in     [2:0] tag of the request
+rd_rsp_last   in     last beat of the request
+rd_rsp_error  in     the beat's data is bad (uncorrectable)
+rd_rsp_ready  out    engine takes the beat
+**write (south)**
+wr_valid      out    write valid
+wr_addr       out    [43:5] 32-byte block address
+wr_data       out    [255:0] data, byte ``k`` in bits [8k+7:8k]
+wr_ready      in     controller accepts the write
+**command (north)**
+cmd_valid           in   command valid
+cmd_host_page       in   [31:0] host page number
+cmd_slot            in   [27:0] compressed slot, a 64-byte granule of the compressed region
+cmd_length          in   [12:0] compressed length of the page in bytes
+cmd_chunk_offset    in   [47:0] four 12-bit chunk offsets, chunk ``i`` in bits [12i+11:12i]
+cmd_chunk_raw       in   [3:0] chunk ``i`` is stored raw
+cmd_ready           out  engine takes the command
+**completion (north)**
+cpl_valid           out  completion valid
+cpl_host_page       out  [31:0] host page of the command
+cpl_status          out  [1:0] status code
+cpl_ready           in   manager takes the completion
+**remap (north)**
+remap_valid         out  remap valid
+remap_data          out  [63:0] {host page [63:32], frame [31:0]}
+remap_ready         in   translation block takes the remap
+**free-frame push (north)**
+free_valid          in   frame push valid
+free_frame          in   [31:0] frame number
+free_ready          out  engine takes the frame
+============  =====  ======================================================
+
+The controller's side of the read channel
+-----------------------------------------
+
+A read request asks for one or two beats of 32 bytes and carries the lane
+number as its tag. The controller returns the beats of one request back to
+back, with ``rd_rsp_last`` on the last. Requests with the same tag return in
+request order. Requests with different tags may return in any order, but a
+request is never overtaken by more than two requests that were issued after
+it. The engine relies on this bound to keep ``rd_rsp_ready`` high (see
+"Read channel pacing" in the plan).
+
+While ``rst_n`` is low the controller discards every read that the engine has
+outstanding and returns none of its beats after ``rst_n`` rises. A write is
+accepted at its handshake, and the controller orders later reads behind it.
+
+Addresses
+---------
+
+Addresses are 44-bit byte addresses, sent as 32-byte block addresses
+(bits [43:5]). A frame is 4 KiB at ``frame * 4096``. Chunk ``i`` of a page
+is written to ``frame * 4096 + i * 1024``. The compressed region starts at the
+byte address in ``REGION_BASE_HI`` and ``REGION_BASE_LO``. A slot is a 64-byte
+granule of the region, so the compressed page of a command starts at
+``region_base + cmd_slot * 64``. Frame and address arithmetic wraps at
+2^44 bytes.
+
+Commands
+--------
+
+Chunk ``i`` of a command occupies bytes ``[offset_i, offset_(i+1))`` of the
+slot, and chunk 3 ends at ``cmd_length``. A raw chunk holds exactly 1024
+bytes. The command is checked when it is accepted. It is completed with the
+command-error status, and causes no memory traffic, no write, no remap and no
+reclaim, when any of these holds:
+
+* the offsets do not increase strictly (``offset_0 < offset_1 < offset_2 < offset_3``),
+* an offset is not below ``cmd_length``,
+* a raw chunk's size is not 1024.
+
+``offset_0`` need not be zero. A failed command still uses a page entry, so
+its completion keeps command order.
+
+Compressed format
+-----------------
+
+Each chunk decodes to exactly 1024 bytes. A chunk is a sequence of tokens:
+
+#. A token byte. Bits [7:4] are the literal count and bits [3:0] the match
+   count (match length minus 4).
+#. If the literal count is 15, extension bytes follow. Each adds 0 to 255,
+   and a byte of 255 means that another extension byte follows.
+#. The literal bytes.
+#. A 2-byte little-endian offset. Bits [9:0] are the distance (1 to 1023)
+   and bits [15:10] must be zero.
+#. If the match count is 15, match extension bytes follow, coded like the
+   literal extension.
+
+The match copies ``length`` bytes starting ``distance`` bytes back in the
+output, so a distance shorter than the length repeats the last ``distance``
+bytes. The last token of a chunk has literals only, with no offset, and ends
+exactly at byte 1024 of the output. A token whose literals end exactly at
+output byte 1024 is the last token. These are decode errors:
+
+* a distance of zero,
+* a distance beyond the bytes already produced in the chunk,
+* nonzero offset bits [15:10],
+* output past byte 1024,
+* input that ends before byte 1024 of output,
+* input left over after byte 1024 of output.
+
+Completion status
+-----------------
+
+====  =============  ====================================================
+code  name           meaning
+====  =============  ====================================================
+0     OK             page decoded and written, remap published, slot queued for reclaim
+1     DECODE_ERROR   a chunk broke the compressed format
+2     COMMAND_ERROR  the command failed the checks under "Commands"
+3     READ_ERROR     a read beat of the page came back with ``rd_rsp_error``
+====  =============  ====================================================
+
+When a page has both a read error and a decode error, the status is
+READ_ERROR. A failed page gets a completion only. Its frame goes back to the
+free-frame cache, and no remap or reclaim is made. Some of its writes may
+have reached the frame, which holds no valid page.
+
+Ordering
+--------
+
+Completions and remaps leave in command order. A clean page's remap is
+presented only after all 128 of its writes have been accepted, and within 4
+cycles of the page's last accepted write. The remap stays valid until
+``remap_ready``. A page's completion follows its remap, or for a failed page
+follows the completion of the page before it. The slot of a clean page is
+pushed into the reclaim queue in the same order.
+
+AHB-Lite registers
+------------------
+
+The slave takes 32-bit accesses (``ahb_size`` = 2) to word-aligned
+addresses. A transfer of another size or an unaligned address gets an ERROR
+response. An unmapped address reads as zero and ignores writes, with an OKAY
+response. Every register except ``ID`` lives in the core domain and is
+reached through a request and acknowledge bridge, so an access takes several
+``hclk`` cycles of wait state. While the core domain is in reset, every access
+to a core register ends with an ERROR response.
+
+======  ===============  ====  =====  ==================================================
+offset  name             type  reset  fields
+======  ===============  ====  =====  ==================================================
+0x00    ID               RO    —      0x5050_4501
+0x04    CONTROL          RW    0      [0] enable: commands are accepted only while set
+0x08    REGION_BASE_LO   RW    0      [31:6] region base address bits [31:6], [5:0] read zero
+0x0C    REGION_BASE_HI   RW    0      [11:0] region base address bits [43:32]
+0x10    STATUS           RO    0      [3:0] pages in flight (0 to 8)
+0x14    FRAME_STATUS     RO    0      [8:0] free-frame cache occupancy (0 to 256), [19:16] frames held by pages in flight
+0x18    RECLAIM_STATUS   RO    0      [6:0] reclaim queue occupancy (0 to 64)
+0x1C    RECLAIM_POP      RO    0      [31] valid, [27:0] slot; a read pops the oldest entry, and an empty queue reads zero
+0x20    PAGES_DONE       RO    0      number of completions with status OK, wraps
+0x24    PAGES_FAILED     RO    0      number of completions with another status, wraps
+0x28    LAST_ERROR       RO    0      [1:0] status of the last failed completion, [31:2] zero
+0x2C    LAST_ERROR_PAGE  RO    0      host page of the last failed completion
+======  ===============  ====  =====  ==================================================
+
+``REGION_BASE_LO``, ``REGION_BASE_HI`` and ``CONTROL`` are sampled when a
+command is accepted. A write while pages are in flight affects only later
+commands. Counters count completions when they are accepted on the
+completion port.
+
+Resets
+------
+
+``rst_n`` resets the core domain. It is sampled by a two-flop synchronizer
+at assertion and at release, and the synchronized reset is distributed as a
+registered signal. From the fourth rising ``clk`` edge after ``rst_n`` falls,
+every valid and ready output of the core domain is low. The logic behind the
+ports is reset one cycle after the ports, and is released at the same edge
+as the ports, so no port accepts a transfer while the logic behind it is in
+reset. Transfers completed before the ports clear are real transfers, but
+the engine keeps no record of them. A core reset alone leaves the AHB front
+end running, and every access to a core register ends with an ERROR response
+until the core is out of reset.
+
+``hreset_n`` resets the AHB front end directly. ``ahb_readyout`` is high
+during the reset, and a transfer in the first ``hclk`` cycle after it is
+taken. An AHB reset alone leaves the core running. A bridge transfer cut by
+either reset has no effect, or takes effect exactly once. A read that pops
+the reclaim queue counts as taking effect.
+
+In test mode (``test_mode`` = 1) the reset synchronizers are bypassed and
+``rst_n`` acts on the next ``clk`` edge.
+
+=========  ===============================================================
+reset      minimum length
+=========  ===============================================================
+rst_n      16 ``clk`` cycles and 4 ``hclk`` cycles, with both clocks running
+hreset_n   8 ``hclk`` cycles and 16 ``clk`` cycles, with both clocks running
+both       the longer of the two
+=========  ===============================================================
+
+The core's 16 cycles cover the synchronizer (3 edges), the port and logic
+stages (2), the clock-gate latches (1), and the controller's discard of
+outstanding reads. The four ``hclk`` cycles let the AHB side see the core
+reset through its synchronizer. ``hreset_n`` must last long enough for the
+core side of the bridge to see it through its synchronizer and drop a
+request in progress.
+
+Requests that meet
+------------------
+
+=================================================  ==========================================================
+case                                               outcome
+=================================================  ==========================================================
+the same host page twice in flight                 both commands are processed. Their remaps leave in command order, so the later frame is published last
+the same frame pushed twice                        the engine does not check. The frame is handed out twice, so the manager must never do this
+push and pop of the free-frame cache in one cycle  both take place. A push into an empty cache is available to a command from the next cycle on
+free push while the cache is full                  cannot happen. ``free_ready`` is high only while occupancy plus frames held by pages in flight is under 256
+reclaim pop over AHB while a push arrives          both take place. A pop of an empty queue reads zero even if a push arrives in that cycle
+reclaim queue full when a clean page retires       retirement waits until a pop makes room. The remap is not held back by it
+an AHB access during a core reset                  ERROR response for core registers, OKAY for ``ID``
+an AHB access in the first cycle after a reset     taken and answered normally
+a register write while the engine is busy          takes effect for commands accepted after the write completes
+a decode error while the chunk's input arrives     the lane stops its output at once, discards the rest of the chunk's input as it arrives, and reports the chunk failed after its last input beat
+a read error on a beat                             the page completes with READ_ERROR. The lane decodes the beat as it is
+``enable`` cleared while pages are in flight       they complete normally, and no new command is accepted
+=================================================  ==========================================================

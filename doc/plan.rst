@@ -1,0 +1,193 @@
+Veena-PPE design plan
+=====================
+
+Veena-PPE decodes compressed pages for one DDR5-4000 channel of a CXL Type 3
+memory expander. It is implemented flat in ASAP7 at 1.0 GHz. The ports,
+register map and compressed format are specified in the interface document
+(Veena-PPE interface). This document covers the units, their connections,
+the lane pipeline, clocking and resets.
+
+Units
+-----
+
+============================  =====================================================================================  ============
+unit                          function                                                                               owns ports
+============================  =====================================================================================  ============
+``ppe_tracker``               8-entry page table, command checks, frame allocation, chunk dispatch, write counting,   ``cmd_``, ``cpl_``, ``remap_``
+                              in-order retirement (remap, completion, reclaim push)
+``ppe_fetch``                 read requests of one or two beats in lane rotation against each lane's input-buffer     ``rd_req_``, ``rd_rsp_``
+                              credits, return steering by tag into three beats of staging per lane
+``ppe_lane`` (``LANES``)      two-entry chunk queue, input buffer, byte window, token parser, copy stage,
+                              history RAM
+``ppe_write``                 per-lane 32-byte packing with double buffers, round-robin write arbiter,                ``wr_``
+                              frame addressing, hold of each page's final write
+``ppe_free_frames``           256-entry free-frame cache with a prefetched head                                       ``free_``
+``ppe_reclaim``               64-entry reclaim queue, drained by AHB reads
+``ppe_regs``                  AHB-Lite slave in ``hclk``, request and acknowledge bridge, register file in ``clk``    ``ahb_``
+============================  =====================================================================================  ============
+
+Wrappers hide every macro and special cell: ``ppe_ram_2p_128x64``
+(``fakeregfile_128x64``), ``ppe_ram_2p_64x64`` (``fakeregfile_64x64``),
+``ppe_ram_1p_256x32`` (``fakeram7_256x32``), ``ppe_ram_1p_64x28``
+(``fakeram7_64x28``), ``ppe_clock_gate`` (``ICGx1_ASAP7_75t_L``),
+``ppe_sync`` (two-flop synchronizer) and ``ppe_reset_sync``.
+
+Conventions
+-----------
+
+* One clock per module port list (``clk``, or ``hclk`` in the AHB front end).
+  Every flop uses a synchronous reset, because ASAP7's scan flops have no
+  asynchronous reset. Internal resets are active high: ``reset`` for logic
+  and ``port_reset`` for the port registers (see "Resets").
+* A page is named by its page-table entry (``page``, 3 bits), a chunk by its
+  index in the page (``chunk``, 2 bits), a lane by its number (``lane``,
+  equal to the read tag).
+* Handshakes inside the engine are valid and ready, with a transfer at the
+  edge where both are high, unless a signal is called a pulse.
+* ``LANES`` (3 to 6, planned 4) is a parameter of ``veena_ppe`` passed down.
+  Chunks are dispatched in command order to lanes in rotation, so with four
+  lanes chunk ``i`` of every page goes to lane ``i``.
+
+Connections
+-----------
+
+Tracker to fetch (chunk dispatch)
+  ``dispatch_valid``, ``dispatch_lane``, ``dispatch_page``, ``dispatch_chunk``,
+  ``dispatch_address[43:0]`` (byte address of the chunk's first byte),
+  ``dispatch_length[12:0]`` (bytes), ``dispatch_raw``, and from the fetch unit
+  ``dispatch_ready[LANES-1:0]``. A lane is ready when the fetch unit has issued
+  every read of that lane's previous chunk and the lane's chunk queue has room.
+
+Fetch to lane (per lane)
+  ``chunk_valid`` (pulse, the dispatch cycle), ``chunk_page``, ``chunk_index``,
+  ``chunk_length[12:0]``, ``chunk_skip[4:0]`` (bytes before the chunk in its
+  first beat), ``chunk_raw``, and from the lane ``chunk_room`` (the two-entry
+  queue has a free entry). ``in_write`` and ``in_data[63:0]`` write the next
+  word of the lane's input buffer, which the lane fills in order as a circular
+  buffer of 64 words. Each chunk starts at a beat boundary of the buffer and
+  takes ``ceil((skip + length) / 32)`` beats. The lane pulses ``in_release``
+  once for every beat (four words) that it no longer needs, the unused tail
+  of a chunk's last beat included.
+
+Fetch to tracker
+  ``read_error_valid`` (pulse) and ``read_error_page``: a beat of that page's
+  chunk came back with ``rd_rsp_error``.
+
+Lane to write (per lane)
+  ``out_valid``, ``out_ready``, ``out_has_data``, ``out_data[63:0]``,
+  ``out_word[6:0]`` (word index in the chunk), ``out_page``, ``out_chunk``,
+  ``out_end`` (the item ends the chunk) and ``out_error`` (with ``out_end``,
+  the chunk failed). A clean chunk sends 128 words, the last with
+  ``out_end``, or followed by an item with ``out_end`` and no data. A failed
+  chunk sends any number of words and then an item with ``out_end`` and
+  ``out_error``.
+
+Write to tracker
+  ``write_accepted`` (pulse) and ``write_accepted_page``, one for every
+  accepted ``wr_`` handshake, from the registered copy of ``wr_ready``.
+  ``chunk_done[LANES-1:0]`` (pulses), with ``chunk_done_page``,
+  ``chunk_done_chunk`` and ``chunk_done_error`` per lane, sent once every word
+  of the chunk has been packed. ``write_pending[7:0]``: page ``p`` has a full
+  packing buffer or a write in the output register that is not yet accepted.
+
+Tracker to write
+  ``page_frame`` (eight 32-bit frames, stable while a page is in flight),
+  ``page_start[7:0]`` (pulse when an entry is allocated, to clear the page's
+  write count) and ``page_release[7:0]``. ``ppe_write`` counts the full
+  buffers of each page, and holds the one that makes 128 until the page's
+  release bit is set. A failed chunk's partly filled buffer is dropped.
+
+Tracker and free-frame cache
+  ``frame_available``, ``frame_head[31:0]`` (prefetched head), ``frame_pop``
+  (pulse), ``frame_return`` (pulse) with ``frame_return_value[31:0]``, and
+  ``frames_held[3:0]`` from the tracker for the ``free_ready`` rule.
+
+Tracker and reclaim queue
+  ``reclaim_push`` (pulse) with ``reclaim_push_slot[27:0]``, and ``reclaim_room``.
+
+Registers and core
+  ``enable``, ``region_base[43:6]`` from the registers. ``pages_in_flight``,
+  ``frames_held``, ``free_count[8:0]``, ``reclaim_count[6:0]``, and the
+  pulses ``completed_ok`` and ``completed_failed`` with ``failed_status`` and
+  ``failed_host_page`` into the registers. ``reclaim_pop`` (pulse) with
+  ``reclaim_head_valid`` and ``reclaim_head[27:0]`` between the registers and
+  the reclaim queue.
+
+Retirement
+----------
+
+The tracker keeps the pages in command order. A page is clean when all its
+chunks have ended without error and no read error was reported for it. The
+tracker sets a clean page's release bit when the page is the oldest page
+without a remap and no earlier remap is still waiting for ``remap_ready``.
+Its remap is loaded into the remap output register when the 128th write is
+accepted, which is within 4 cycles of that write. The completion and the
+reclaim push then follow in order, waiting for ``cpl_ready`` and for room in
+the reclaim queue. A failed page's release bit is set as soon as it is known
+to have failed. It retires once every chunk has ended and ``write_pending``
+is clear for it, with a completion only, and its frame returns to the cache.
+A command-error page holds no frame and retires in its turn.
+
+Read channel pacing
+-------------------
+
+The fetch unit issues a request for a lane only while the lane has credits
+for its beats in the input buffer (16 beats). It rotates among the lanes that
+have credits and data left, and issues two-beat requests except for a
+chunk's last beat. Each lane has three beats of staging, which drain into
+its input buffer at one word a cycle. ``rd_rsp_ready`` is registered and is
+high while every lane has room for two more beats after the beats that can
+arrive in the current cycle. With the controller's order bound (a request is
+never overtaken by more than two later requests), at most three requests of
+one lane arrive in a row while other lanes wait, which the staging and the
+input buffer absorb at the rates of the sustained workload.
+
+Lane pipeline
+-------------
+
+============  ====================================================================================
+stage         work
+============  ====================================================================================
+input         input-buffer read, 24-byte window of compressed bytes, advance by the bytes consumed
+parse         one token per cycle into a short operation queue, history read address one cycle ahead
+copy          8 output bytes from literals, the recent-byte window or the history RAM
+pack          aligned 8-byte word to the history RAM write port and to ``ppe_write``
+============  ====================================================================================
+
+The copy stage emits 8 bytes per cycle whenever its sources have them, and
+may join the tail of one operation and the head of the next in one cycle. A
+match whose source includes bytes produced in the same cycle starts in the
+next cycle. The recent-byte window holds the last 64 bytes produced. A match
+with a distance under 64 copies from it: a distance of 8 to 15 reads bytes
+produced in the previous cycle, and a distance under 8 repeats the last
+``d`` bytes with a phase that advances each cycle. A longer distance reads
+the history RAM, one 64-bit word per cycle. Its read address (write pointer
+minus distance) is registered one cycle before the RAM samples it. The copy
+stage keeps the last word read, so a long match needs one new word per
+cycle, and an unaligned match costs one extra read at its start unless the
+port was idle in the cycle before. Two history sources are never joined in
+one cycle. The history RAM's word ``w`` holds output bytes ``8w`` to
+``8w+7`` of the current chunk, so the RAM never reads a word before the pack
+stage has written it in the same chunk.
+
+Clocks and resets
+-----------------
+
+``clk`` drives everything except the AHB front end on ``hclk``. The only
+crossings are the register bridge and the reset synchronizers.
+
+``ppe_reset_sync`` samples ``rst_n`` with two flops, at assertion and at
+release, so the reset that the logic sees is synchronous to ``clk`` and is
+timed like any other path. Its output drives two registered stages: the
+first (``reset_first``) and the second (``reset``). Port registers are reset
+by either stage (``port_reset``), and the logic by the second alone, so the
+ports clear one cycle before the logic behind them and are released with
+it. ``test_mode`` selects ``rst_n`` in place of the synchronizer output.
+
+Each lane and each packing buffer in ``ppe_write`` has a clock gate
+(``ppe_clock_gate``, test enable tied to ``scan_en``). Every gate's enable
+includes ``reset``, so gated flops see their synchronous reset.
+
+The AHB front end is reset by ``hreset_n`` directly. It sees the core reset
+through a ``ppe_sync`` in ``hclk``, and the core sees ``hreset_n`` through a
+``ppe_sync`` in ``clk``.
