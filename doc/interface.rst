@@ -173,7 +173,8 @@ The match copies ``length`` bytes starting ``distance`` bytes back in the
 output, so a distance shorter than the length repeats the last ``distance``
 bytes. The last token of a chunk has literals only, with no offset, and ends
 exactly at byte 1024 of the output. A token whose literals end exactly at
-output byte 1024 is the last token. These are decode errors:
+output byte 1024 is the last token. A chunk may also end with a match that
+ends exactly at byte 1024, with no literal-only token after it. These are decode errors:
 
 * a distance of zero,
 * a distance beyond the bytes already produced in the chunk,
