@@ -1,0 +1,85 @@
+// Read beat staging for one lane
+
+module ppe_fetch_staging (
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic         beat_write,
+  input  logic [255:0] beat_data,
+  output logic [3:0]   words,
+
+  output logic         in_write,
+  output logic [63:0]  in_data
+);
+
+  logic [3:0][63:0] slot [3];
+  logic [3:0][63:0] head;
+  logic [1:0]       write_slot;
+  logic [1:0]       read_slot;
+  logic [1:0]       read_word;
+  logic             drain;
+
+  // An empty staging passes word 0 of an arriving beat straight on. That
+  // word of drain is what lets the read channel run at full rate with
+  // two-beat requests.
+  assign drain = (words != 4'd0) || beat_write;
+
+  // store incoming beats
+  always_ff @(posedge clk) begin
+    if (beat_write) begin
+      slot[write_slot] <= beat_data;
+    end
+  end
+
+  // advance the ring pointers and the word count
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_slot <= 2'd0;
+      read_slot <= 2'd0;
+      read_word <= 2'd0;
+      words <= 4'd0;
+    end else begin
+      if (beat_write) begin
+        write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
+      end
+      if (drain) begin
+        read_word <= read_word + 2'd1;
+        if (read_word == 2'd3) begin
+          read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
+        end
+      end
+      words <= words + (beat_write ? 4'd4 : 4'd0) - (drain ? 4'd1 : 4'd0);
+    end
+  end
+
+  // drain one word a cycle into the input buffer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_write <= 1'b0;
+    end else begin
+      in_write <= drain;
+    end
+  end
+
+  // select the oldest beat
+  always_comb begin
+    case (read_slot)
+      2'd1:    head = slot[1];
+      2'd2:    head = slot[2];
+      default: head = slot[0];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= (words == 4'd0) ? beat_data[63:0] : head[read_word];
+  end
+
+  // check that the read pacing never overfills the staging
+  always_ff @(posedge clk) begin
+    if (!reset && beat_write) begin
+      assert (words + 4'd4 - (drain ? 4'd1 : 4'd0) <= 4'd12)
+        else $error("staging overflow with %0d words held", words);
+    end
+  end
+
+endmodule
