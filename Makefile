@@ -1,0 +1,144 @@
+# Veena-PPE build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+PICTURE_EXE ?= openroad
+
+# Inputs and results
+BUILD_DIR ?= build
+MODE_SDCS ?= constraints/veena_ppe_func.sdc constraints/veena_ppe_shift.sdc
+MODES ?= func shift
+SYNTH_DIR ?= $(abspath $(BUILD_DIR))/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/veena_ppe.v
+SYNTH_SDC ?= $(SYNTH_DIR)/veena_ppe.sdc
+FLOW_SDC ?= $(SYNTH_SDC)
+
+# Synthesis and equivalence
+include tools/synth.mk
+include tools/flow.mk
+
+FLOW_BUILD = $(abspath $(BUILD_DIR))/flow
+RESULTS = $(FLOW_BUILD)/results/asap7/veena_ppe/base
+LOGS = $(FLOW_BUILD)/logs/asap7/veena_ppe/base
+STAMPS = $(FLOW_BUILD)/stamps
+VIEWS = $(FLOW_BUILD)/views
+SCAN_CHAINS_FILE = $(FLOW_BUILD)/scan_chains.txt
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(FLOW_BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE)
+
+.PHONY: all floorplan global_place place cts route final ci-flow check-place picture clean-flow FORCE
+.DEFAULT_GOAL := all
+all: place
+
+# Each stage runs again only when the content of its inputs or the
+# settings given on the command line change. Synthesis runs by the
+# rule in tools/synth.mk, and the floorplan starts again only if the
+# netlist that it writes has changed.
+STAGE_SETTINGS = $(sort $(filter-out NUM_CORES=% CHECK_STAGE=%,$(MAKEOVERRIDES)))
+
+define stage_inputs
+$(STAMPS)/$(1).inputs: FORCE | $(STAMPS) $(2)
+	@echo '$$(subst ','\'',$(STAGE_SETTINGS))' >$$@.new
+	@md5sum $(3) >>$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(STAMPS):
+	@mkdir -p $@
+
+FLOW_FILES = flow/config.mk tools/flow.mk
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_FILES) doc/interface.rst \
+  flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl flow/write_views.tcl
+PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_FILES) flow/write_views.tcl
+CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_FILES)
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_FILES)
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(FLOW_FILES)
+
+$(eval $(call stage_inputs,floorplan,$(SYNTH_NETLIST),$(FLOORPLAN_INPUTS)))
+$(eval $(call stage_inputs,global_place,$(STAMPS)/floorplan.done,$(GLOBAL_PLACE_INPUTS)))
+$(eval $(call stage_inputs,place,$(STAMPS)/global_place.done,$(PLACE_INPUTS)))
+$(eval $(call stage_inputs,cts,$(STAMPS)/place.done,$(CTS_INPUTS)))
+$(eval $(call stage_inputs,route,$(STAMPS)/cts.done,$(ROUTE_INPUTS)))
+$(eval $(call stage_inputs,final,$(STAMPS)/route.done,$(FINAL_INPUTS)))
+
+# Floorplan: outline, macros, pins, scan flops, taps and power grid
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	@echo "Floorplan"
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	@touch $@
+
+# Global placement, with the scan chains stitched after a first pass
+global_place: $(STAMPS)/global_place.done
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.inputs
+	@echo "Global placement"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	VIEW_ODB=$(RESULTS)/3_3_place_gp.odb VIEW_DIR=$(VIEWS) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=3_3_views
+	@touch $@
+
+# Repair and detailed placement
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	@echo "Repair and detailed placement"
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	VIEW_ODB=$(RESULTS)/3_place.odb VIEW_DIR=$(VIEWS) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=3_place_views
+	@touch $@
+
+# Later stages, on the stock steps and the hooks in flow/config.mk
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(ORFS) do-cts
+	@touch $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(ORFS) do-route
+	@touch $@
+
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.inputs
+	$(ORFS) do-finish
+	@touch $@
+
+# Checks on the globally placed design, as run in CI
+ci-flow: $(addprefix check-mode-,$(MODES))
+	$(PYTHON) scripts/check_floorplan.py --def $(VIEWS)/3_3_place_gp.def \
+	  --settings $(VIEWS)/3_3_place_gp.settings.json --chains $(SCAN_CHAINS_FILE)
+	$(PYTHON) scripts/check_floorplan.py --def $(VIEWS)/3_3_place_gp.def \
+	  --settings $(VIEWS)/3_3_place_gp.settings.json --chains $(SCAN_CHAINS_FILE) --selftest
+
+# The same checks run on the legal placement with CHECK_STAGE=3_place
+CHECK_STAGE ?= 3_3_place_gp
+check-mode-%: $(STAMPS)/global_place.done
+	@echo "Constraint and supply checks of $(CHECK_STAGE) in mode $*"
+	CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb CHECK_MODE=$* \
+	  CHECK_SDC=$(abspath $(filter %_$*.sdc,$(MODE_SDCS))) CHECK_REPORT=$(VIEWS)/$(CHECK_STAGE)_checks_$*.txt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=$(CHECK_STAGE)_checks_$*
+
+# Floorplan and scan check on the legal placement
+check-place: $(STAMPS)/place.done
+	$(PYTHON) scripts/check_floorplan.py --stage placed --def $(VIEWS)/3_place.def \
+	  --settings $(VIEWS)/3_place.settings.json --chains $(SCAN_CHAINS_FILE)
+
+# Picture of the placed layout
+picture: $(STAMPS)/place.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(VIEWS)/3_place.def \
+	  PICTURE_SETTINGS=$(VIEWS)/3_place.settings.json PICTURE_PNG=$(VIEWS)/veena_ppe_placed.png \
+	  $(PICTURE_EXE) -no_init -no_splash -gui flow/picture.tcl
+	@test -s $(VIEWS)/veena_ppe_placed.png && echo "Picture: $(VIEWS)/veena_ppe_placed.png"
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
