@@ -1,0 +1,42 @@
+# Own sign-off checks
+
+include tools/checks_tools.mk
+
+OWN_CHECKS_DIR = $(abspath $(BUILD_DIR))/own_checks
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_DEF ?= $(RESULTS)/6_final.def
+LAYOUT_SETTINGS ?= $(VIEWS)/3_place.settings.json
+
+.PHONY: scan-sim reset-xcheck check-targets own-checks own-checks-selftest
+
+own-checks: scan-sim reset-xcheck check-targets
+
+# Shift a pattern through every chain of the routed netlist
+scan-sim: $(STAMPS)/final.done
+	@echo "Scan shift simulation of $(FINAL_NETLIST)"
+	GATE_SIM_COMMAND='$(GATE_SIM_COMMAND)' $(PYTHON) scripts/scan_shift_sim.py \
+	  --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS_FILE) \
+	  --platform-dir $(PLATFORM_DIR) --work $(OWN_CHECKS_DIR)/scan_sim
+
+# Four-state reset run on the RTL and the synthesized netlist
+reset-xcheck: $(SYNTH_NETLIST)
+	@echo "Reset X check of the RTL and $(SYNTH_NETLIST)"
+	RTL_SIM_COMMAND='$(RTL_SIM_COMMAND)' GATE_SIM_COMMAND='$(GATE_SIM_COMMAND)' \
+	  $(PYTHON) scripts/reset_xcheck.py --netlist $(SYNTH_NETLIST) \
+	  --platform-dir $(PLATFORM_DIR) --work $(OWN_CHECKS_DIR)/reset_xcheck
+
+# Utilization, outline, SLVT share, pins, full scan and clock gates of the routed layout
+check-targets: $(STAMPS)/final.done
+	@echo "Target check of $(FINAL_DEF)"
+	$(PYTHON) scripts/check_targets.py --def $(FINAL_DEF) \
+	  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
+
+# Each check must fail on broken copies of its inputs
+own-checks-selftest: $(STAMPS)/final.done $(SYNTH_NETLIST)
+	GATE_SIM_COMMAND='$(GATE_SIM_COMMAND)' $(PYTHON) scripts/scan_shift_sim.py --selftest \
+	  --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS_FILE) \
+	  --platform-dir $(PLATFORM_DIR) --work $(OWN_CHECKS_DIR)/scan_sim
+	RTL_SIM_COMMAND='$(RTL_SIM_COMMAND)' $(PYTHON) scripts/reset_xcheck.py --selftest \
+	  --work $(OWN_CHECKS_DIR)/reset_xcheck
+	$(PYTHON) scripts/check_targets.py --selftest --def $(FINAL_DEF) \
+	  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)

@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+"""Four-state reset check"""
+
+import argparse
+import os
+import re
+import shutil
+import sys
+
+from scan_shift_sim import ROOT, design_files, gate_models, simulate, write_cell_models
+
+BENCH = os.path.join(ROOT, "tests", "xcheck", "reset_xcheck_tb.sv")
+BENCH_TOP = "reset_xcheck_tb"
+
+# Seeds move the clock phases and the release times, and the ready
+# inputs are held high in one run and low in the next
+RUNS = [(1, 1), (2, 0), (3, 1), (4, 0)]
+
+
+def run_bench(template, files, work, label):
+    """Run every seed and return a list of problems."""
+    os.makedirs(work, exist_ok=True)
+    for path in files:
+        if not path.startswith("+") and not os.path.isfile(path):
+            return [f"{path} is missing"]
+    problems = []
+    for seed, ready in RUNS:
+        name = f"seed_{seed}"
+        try:
+            code, output = simulate(template, files, BENCH_TOP, seed, [f"+seed={seed}", f"+ready={ready}"],
+                                    work, name)
+        except ValueError as error:
+            return [str(error)]
+        lines = output.splitlines()
+        for line in lines:
+            if line.startswith(("seed ", "UNKNOWN", "XCHECK", "checked", "power-up", "core reset", "AHB reset")):
+                print(f"{label} seed {seed}: {line}")
+        if code != 0:
+            problems.append(f"seed {seed}: the simulation ended with exit code {code}")
+        if not any(line.startswith("XCHECK PASS") for line in lines) or "XCHECK FAIL" in output:
+            problems.append(f"seed {seed}: the bench did not report XCHECK PASS")
+        if code != 0 and not any(line.startswith("XCHECK") for line in lines):
+            tail = [line for line in lines if line.strip()][-10:]
+            print("\n".join(f"{label} seed {seed}:   {line}" for line in tail))
+    return problems
+
+
+def rtl_check(args, replace=None):
+    rtl, models = design_files()
+    if replace:
+        rtl = [replace.get(os.path.basename(path), path) for path in rtl]
+    files = rtl + [os.path.abspath(path) for path in args.extra] + models + [BENCH]
+    work = os.path.join(args.work, "selftest" if replace else "rtl")
+    shutil.rmtree(work, ignore_errors=True)
+    return run_bench(args.simulator, files, work, "RTL")
+
+
+def netlist_check(args):
+    work = os.path.join(args.work, "netlist")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    try:
+        cells = write_cell_models(args.platform_dir, os.path.join(work, "cells.v"))
+    except (OSError, ValueError) as error:
+        return [f"no cell models: {error}"]
+    files = [cells] + gate_models(args.extra_models) + [os.path.abspath(args.netlist), BENCH]
+    return run_bench(args.gate_simulator, files, work, "netlist")
+
+
+# Broken copy for the self-test: the reset of the write port's valid flop removed
+
+def remove_valid_reset(text):
+    pattern = re.compile(r"(if\s*\()(\w*reset)(\)\s*begin\s*\n\s*wr_valid\s*<=\s*1'b0;)")
+    changed, count = pattern.subn(r"\g<1>1'b0\3", text, count=1)
+    if count != 1:
+        raise ValueError("no reset of wr_valid found in ppe_write.sv")
+    return changed
+
+
+def selftest(args):
+    print("Self-test: the unchanged RTL first")
+    if rtl_check(args):
+        print("SELFTEST FAIL: the unchanged RTL does not pass")
+        return False
+    print("\nSelf-test: the RTL with the reset of wr_valid removed, expecting a failure")
+    source = os.path.join(ROOT, "rtl", "ppe_write.sv")
+    work = os.path.join(args.work, "selftest_source")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    try:
+        with open(source) as f:
+            patched = remove_valid_reset(f.read())
+    except (OSError, ValueError) as error:
+        print(f"SELFTEST FAIL: {error}")
+        return False
+    patched_path = os.path.join(work, "ppe_write.sv")
+    with open(patched_path, "w") as f:
+        f.write(patched)
+    problems = rtl_check(args, replace={"ppe_write.sv": patched_path})
+    if problems:
+        print(f"SELFTEST pass: {problems[0]}")
+        return True
+    print("SELFTEST FAIL: the patched RTL passed")
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", help="synthesized netlist to check as well")
+    parser.add_argument("--extra", nargs="*", default=[], help="more RTL files")
+    parser.add_argument("--extra-models", nargs="*", default=[], help="more macro models for the netlist")
+    parser.add_argument("--platform-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    parser.add_argument("--simulator", default=os.environ.get("RTL_SIM_COMMAND", ""),
+                        help="command template with {files}, {top} and {seed}")
+    parser.add_argument("--gate-simulator", default=os.environ.get("GATE_SIM_COMMAND", ""),
+                        help="the same for the netlist")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "reset_xcheck"))
+    parser.add_argument("--selftest", action="store_true", help="check that RTL without one reset fails")
+    args = parser.parse_args()
+    args.work = os.path.abspath(args.work)
+    if args.selftest:
+        return 0 if selftest(args) else 1
+
+    print("Reset X check on the RTL")
+    problems = [f"RTL: {problem}" for problem in rtl_check(args)]
+    if args.netlist:
+        print(f"Reset X check on {args.netlist}")
+        if os.path.isfile(args.netlist):
+            problems += [f"netlist: {problem}" for problem in netlist_check(args)]
+        else:
+            problems.append(f"netlist: {args.netlist} is missing")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    print(f"Reset X check: {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
