@@ -1,0 +1,9 @@
+# Simulator for the scan shift and reset checks
+
+SIMULATOR ?= poppy
+
+# Four-state runs of a file list; {files}, {top} and {seed} are filled in by the scripts
+RTL_SIM_COMMAND ?= $(SIMULATOR) sim -f {files} --top {top} --seed {seed}
+
+# Gate-level runs leave out the cell models' timing blocks
+GATE_SIM_COMMAND ?= $(SIMULATOR) sim -nospecify -f {files} --top {top} --seed {seed}
