@@ -110,6 +110,17 @@ remap_ready         in   translation block takes the remap
 free_valid          in   frame push valid
 free_frame          in   [31:0] frame number
 free_ready          out  engine takes the frame
+**AHB-Lite slave (west, on hclk)**
+ahb_sel             in   slave select
+ahb_addr            in   [7:0] byte address
+ahb_trans           in   [1:0] transfer type, BUSY is taken as IDLE and SEQ as NONSEQ
+ahb_write           in   write
+ahb_size            in   [2:0] transfer size, must be 2 (word)
+ahb_wdata           in   [31:0] write data
+ahb_ready           in   previous transfer has ended (HREADY)
+ahb_readyout        out  this slave's HREADYOUT
+ahb_resp            out  0 OKAY, 1 ERROR
+ahb_rdata           out  [31:0] read data
 ============  =====  ======================================================
 
 The controller's side of the read channel
@@ -276,8 +287,10 @@ both       the longer of the two
 
 The core's 16 cycles cover the synchronizer (3 edges), the port and logic
 stages (2), the clock-gate latches (1), and the controller's discard of
-outstanding reads. The four ``hclk`` cycles let the AHB side see the core
-reset through its synchronizer. ``hreset_n`` must last long enough for the
+outstanding reads. While the core is in reset, the core side of the bridge
+answers every request with an error itself, so an ERROR response never comes
+with an effect. The four ``hclk`` cycles let a request that was in flight at
+the reset's start be answered. ``hreset_n`` must last long enough for the
 core side of the bridge to see it through its synchronizer and drop a
 request in progress.
 
