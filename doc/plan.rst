@@ -188,6 +188,9 @@ Each lane and each packing buffer in ``ppe_write`` has a clock gate
 (``ppe_clock_gate``, test enable tied to ``scan_en``). Every gate's enable
 includes ``reset``, so gated flops see their synchronous reset.
 
-The AHB front end is reset by ``hreset_n`` directly. It sees the core reset
-through a ``ppe_sync`` in ``hclk``, and the core sees ``hreset_n`` through a
-``ppe_sync`` in ``clk``.
+The AHB front end is reset by ``hreset_n`` directly, and the core sees
+``hreset_n`` through a ``ppe_sync`` in ``clk``. The front end does not see
+the core reset. While the core is in reset, the core side of the bridge
+answers each request with an error itself, so the only signals that cross
+between the clocks are the bridge's request, acknowledge and their held
+fields, and the AHB reset.
