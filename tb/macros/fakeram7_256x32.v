@@ -1,0 +1,24 @@
+// Free-frame cache RAM model
+
+module fakeram7_256x32 (
+  output reg [31:0] rd_out,
+  input      [31:0] wd_in,
+  input      [7:0]  addr_in,
+  input             we_in,
+  input             ce_in,
+  input             clk
+);
+
+  reg [31:0] memory [0:255];
+
+  // A write replaces the word, and a read updates rd_out after the edge
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      else
+        rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
