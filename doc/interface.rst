@@ -43,8 +43,12 @@ Every data port is registered next to its pin. No logic stands before an
 input flop or after an output flop. Each ready input (``rd_req_ready``,
 ``wr_ready``, ``cpl_ready``, ``remap_ready``) drives the load enable of its
 own channel's output register in the same cycle, so a channel can transfer
-in every cycle and never presents one transfer twice. A transfer takes place
-at a rising ``clk`` edge where valid and ready are both high.
+in every cycle and never presents one transfer twice. The completion and
+remap channels offer a new transfer only while their output register is
+empty, so they carry at most one transfer every other cycle, and the command
+port takes at most one command every four cycles. These rates are far above
+one page per 128 cycles. A transfer takes place at a rising ``clk`` edge
+where valid and ready are both high.
 
 Clocks, resets and test ports
 -----------------------------
@@ -302,7 +306,7 @@ case                                               outcome
 =================================================  ==========================================================
 the same host page twice in flight                 both commands are processed. Their remaps leave in command order, so the later frame is published last
 the same frame pushed twice                        the engine does not check. The frame is handed out twice, so the manager must never do this
-push and pop of the free-frame cache in one cycle  both take place. A push into an empty cache is available to a command from the next cycle on
+push and pop of the free-frame cache in one cycle  both take place. A frame pushed into an empty cache can be taken by a command from the fourth cycle after the push
 free push while the cache is full                  cannot happen. ``free_ready`` is high only while occupancy plus frames held by pages in flight is under 256
 reclaim pop over AHB while a push arrives          both take place. A pop of an empty queue reads zero even if a push arrives in that cycle
 reclaim queue full when a clean page retires       retirement waits until a pop makes room. The remap is not held back by it
