@@ -1,0 +1,228 @@
+Veena-PPE verification
+======================
+
+The top-level testbench ``veena_ppe_tb`` drives the engine as the tiering
+manager, the memory controller and the AHB host would, and checks every port
+against the interface specification (Veena-PPE interface). It was written from
+the specification alone, without reading the RTL. It instantiates
+``veena_ppe`` once as ``dut`` with its default parameters, reaches nothing
+inside it, and reads its stimulus and expected results from the case sets in
+``tests/cases/``, which the reference model writes.
+
+=============================  ==============================================================
+file                           contents
+=============================  ==============================================================
+tb/veena_ppe_tb_pkg.sv         register map, case-set storage, random numbers, frame numbering
+tb/veena_ppe_read_memory.sv    memory controller model of the read channel
+tb/veena_ppe_tb.sv             clocks, resets, manager, AHB-Lite master, checks and runs
+=============================  ==============================================================
+
+Running the bench
+-----------------
+
+Each run is selected by plusargs, ``+test=NAME`` and optionally ``+seed=N``
+(default 1). ``+period_ns`` sets the ``clk`` period (default 1 ns). ``hclk``
+runs at 2.5 ns with a phase of 0.31 ns plus 0.1 ns for each unit of the seed
+modulo 9, so the two clocks never share an edge and their relation changes
+from cycle to cycle. Every run starts with both resets asserted at time zero
+for their shared minimum length of 20 ns, from whatever state the simulator
+starts in, and ends with the line ``BENCH PASS`` or ``BENCH FAIL``. A run
+stops early after ten errors or after 400,000 ``clk`` cycles, and a run that
+makes no progress for 30,000 cycles fails with a summary of what is in flight.
+
+Sign-off builds the bench with Verilator (``--binary --timing``) from the
+project's root and runs each entry of the bench's plusargs list. The bench
+also runs in the project's four-state simulator (see ``tools/README.rst``),
+where control outputs that are unknown after reset fail the run. Stimulus
+comes from the bench's own seeded generator, so both simulators drive the same
+sequence.
+
+Runs
+----
+
+=================  ===========  ======================================================================  ==========
+run                case set     what it does                                                            findings
+=================  ===========  ======================================================================  ==========
+``workload``       workload     64 pages of the workload mix, every ready high, memory latency of 64     R1, R3, R4
+                                to 80 cycles with random order between tags. Measures the sustained
+                                rate and gives the activity for power.
+``directed``       directed     every match distance at every alignment, far matches with alternating    R5
+                                distances, extension bytes, chunks ending in a match. Random ready on
+                                the write, completion and remap ports.
+``raw``            raw          raw chunks in every combination, with the region placed 16 KiB below
+                                2^44 so that reads wrap through address zero.
+``errors``         errors       every decode error kind in chunk 0 and chunk 3, every command error,
+                                and read errors planted in every third command that reads, half of
+                                them with corrupted data. Completion ready is random.
+``backpressure``   workload     24 pages with every ready input toggling each cycle, ``wr_ready`` held   R1, R2, R4
+                                low for up to 40 cycles when a frame has 123 or more writes, gaps in
+                                the read returns and in the commands and frame pushes.
+``order``          workload     64 pages with the worst return order the bound allows (the memory        R4, R6, S3
+                                keeps returning one lane while it may), 64 to 112 cycles of latency,
+                                and ``remap_ready`` low for stretches of 10 to 200 cycles.
+``frames``         small        eight failing pages on the only eight frames with completions held,     R7
+                                then eight clean pages that must reuse those frames, a command on an
+                                empty cache, then a full cache (256 frames) with eight failing pages
+                                in flight while a push is offered every cycle.
+``reclaim_full``   workload     128 clean pages without popping until the reclaim queue holds 64, then
+                                popping every 6 ``hclk`` cycles until every page is done.
+``ahb``            small        reset values, field widths, read-only and unmapped registers, ERROR      R8
+                                on other sizes and unaligned addresses, IDLE and BUSY transfers,
+                                another slave's wait states, pipelined transfers, ``enable`` and
+                                ``REGION_BASE`` changed while pages are in flight.
+``reset_core``     small        ``rst_n`` alone in mid-traffic at the minimum length, a long reset with  R8, S1, S2
+                                AHB accesses during it, and a sweep of the reset's start over a
+                                bridge read, one ``clk`` cycle per step.
+``reset_ahb``      workload     ``hreset_n`` alone during a reclaim pop, then a sweep of its start over  R8
+                                reclaim pops and register writes, one ``clk`` cycle per step. The
+                                workload's slots are all different, so a pop that a cut read took is
+                                seen as a gap in the slots.
+``reset_both``     small        both resets together at their minimum length, their start swept over    R9, S2
+                                a bridge read or write one ``clk`` cycle per step.
+=================  ===========  ======================================================================  ==========
+
+Every run ends by reading ``STATUS``, ``FRAME_STATUS``, ``PAGES_DONE``,
+``PAGES_FAILED``, ``LAST_ERROR``, ``LAST_ERROR_PAGE`` and ``RECLAIM_STATUS``
+once the engine is idle, and by draining the reclaim queue through
+``RECLAIM_POP``.
+
+Each reset run checks an access in the first cycle after the reset. After
+``rst_n`` the bench writes ``REGION_BASE_LO`` with the address phase sampled
+at the first ``hclk`` edge after the release, and a command is already valid
+on the first ``clk`` edge. After ``hreset_n``, and after both resets, the first
+transfer is sampled at the first ``hclk`` edge out of reset. Each sweep
+step ends with the engine reprogrammed and at least one more page finished,
+so the engine is seen to work after every reset.
+
+Memory model
+------------
+
+The read channel model takes a request when ``rd_req_ready`` is high and
+returns it after the run's latency (64 cycles plus a random 0 to 16, 24, 32 or
+48). Beats of a request return back to back. Requests with the same tag
+return in order. A request may start only when no older request is waiting
+with the same tag and no older request has already been overtaken twice, so
+no request is overtaken by more than two later ones. Among the requests that
+may start, the model draws one at random, or in the worst-order mode keeps to
+the last tag and otherwise takes the youngest. Beat data comes from the region
+image at every base that the run maps. A beat waits while ``rd_rsp_ready`` is
+low. An error beat has ``rd_rsp_error`` set, and its data is corrupted when
+its block address is odd. The model keeps running through a core reset. At
+every ``clk`` edge with ``rst_n`` low it drops every outstanding read and the
+beat that it is presenting, so no beat of an old read reaches the engine
+after the reset.
+
+Checks
+------
+
+=========================================================================  ================================
+check                                                                      rule
+=========================================================================  ================================
+every write goes to a frame that was pushed, is not published and was      Ordering, Requests that meet
+not lost in a core reset
+the 32 bytes of every write match a clean page in flight at that offset,   Data interfaces
+unless a failing page is in flight
+at the first cycle of each remap the frame holds exactly 128 writes of     Ordering (R2)
+the page since its command was accepted, one per 32-byte block, each
+equal to the expected page
+no block of a page is written twice before its remap                       Overview (R1)
+``remap_valid`` is high at one of the four ``clk`` edges after the edge    Ordering (R6)
+that accepted the page's last write, on every page of every run
+``remap_data`` is held until ``remap_ready``                               Ordering
+remaps carry the host page of the oldest clean page without one, so        Ordering
+they leave in command order
+completions come in command order with the expected host page and status   Completion status, Ordering
+a clean page's completion is presented only after its remap was taken      Ordering
+every read request lies inside the compressed bytes of a page in flight,   Commands, Addresses
+at the region base sampled when its command was accepted, and a command
+error causes no read
+at most eight pages are in flight                                          Requirements
+no command is accepted while ``CONTROL.enable`` is clear                   AHB-Lite registers
+the engine never holds more than 256 frames (pushed and not published)     Requests that meet (R7)
+every valid and ready output is low from the fourth ``clk`` edge after     Resets
+``rst_n`` falls until it rises
+no control output, and no data field of a valid transfer, is unknown       Resets (R9)
+once reset has acted
+``ahb_readyout`` is high from the second ``hclk`` edge in ``hreset_n``     Resets (R8)
+an ERROR response takes two cycles, IDLE and BUSY transfers get a          AHB-Lite registers
+zero-wait OKAY, and an unselected transfer is ignored
+``RECLAIM_POP`` gives the slots of clean pages in the order of their       Ordering, AHB-Lite registers
+remaps, a slot only after its remap, and zero when empty
+counters, ``LAST_ERROR``, ``STATUS``, ``FRAME_STATUS`` and                 AHB-Lite registers
+``RECLAIM_STATUS`` agree with the bench once the engine is idle
+the workload sustains one page per 160 cycles or better                    Requirements (R3)
+=========================================================================  ================================
+
+The bench does not assume the order in which the free-frame cache hands out
+frames. It keeps every accepted write in a log and judges a page's writes
+when its remap names the frame. Only writes accepted after the page's command
+count for it, because a page holds its frame from acceptance to retirement. A
+failed page's writes are not compared with anything, since its frame holds no
+valid page, and they are dropped once every page older than them has
+finished.
+
+Decisions where the specification is silent
+-------------------------------------------
+
+* Only the fields that the register table defines are compared. Reserved bits
+  of ``CONTROL``, ``REGION_BASE_HI``, ``STATUS``, ``FRAME_STATUS`` and
+  ``RECLAIM_STATUS`` are not checked.
+* A write that gets an ERROR response must not change the register.
+* A write to a read-only register must leave it unchanged, and a write to
+  ``RECLAIM_POP`` must not pop. Its response is not checked.
+* An access to a core register whose address phase is in the first ``hclk``
+  cycle after ``rst_n`` rises must end OKAY and take effect.
+* A write cut by a reset may take effect, but not after a later write to the
+  same register.
+* A clean page's completion may not be presented in the same cycle as its
+  remap's handshake or earlier.
+* A reclaim pop cut by ``hreset_n`` may have popped one entry, so the next
+  valid pop may skip exactly one slot.
+
+Sustained throughput
+--------------------
+
+The ``workload`` run sends its 64 commands back to back with every ready high
+and frames always available. ``FIGURE cycles_per_page`` is the number of
+``clk`` cycles between the completion handshakes of the ninth and the last
+page, divided by the pages completed in between (55), which leaves out the
+first eight pages while the page table fills. ``FIGURE cycles`` is the
+number of cycles from the first command handshake to the last completion.
+The run fails above 160 cycles per page. The ``order`` run prints the same
+measure for the worst return order, for information only.
+
+Results on the RTL
+------------------
+
+The table gives the state of each run on the current RTL with seed 1. The
+twelve runs take about 1 s of simulation together in Verilator. Seeds 2 to 5
+and the four-state simulator give the same results, except where noted.
+
+================  ======  =====================================================================
+run               result  note
+================  ======  =====================================================================
+``workload``      fail    162.4 cycles per page (161.3 to 162.4 over five seeds, 160.4 in the
+                          four-state simulator), where the reference model gives 155.0 for this
+                          set at 64 to 80 cycles of latency
+``frames``        fail    ``STATUS`` reads 7 with eight pages accepted and none completed, and
+                          a ninth command is taken while eight completions are outstanding
+``errors``        pass    fails with seeds 3 and 5 on the same ninth command
+``order``         pass    178 cycles per page with the worst return order
+other runs        pass
+================  ======  =====================================================================
+
+From a random start state ``reset_both`` passes, but assertions inside the RTL
+fire at the first ``clk`` edges, before the reset has acted, and stop the run.
+
+Not covered
+-----------
+
+* Scan shift and ``test_mode`` are held at zero. The scan chains have their
+  own shift simulation.
+* Counter wrap-around of ``PAGES_DONE`` and ``PAGES_FAILED``.
+* ``LANES`` other than 4, because the bench does not override parameters.
+* The lane's assertion that no history word is read before it is written
+  (R5) belongs to the lane and is not repeated here.
+* The same frame pushed twice, which the specification leaves to the manager.
+* A write to a frame that sits in the free-frame cache is caught only when its
+  data matches no page in flight.
