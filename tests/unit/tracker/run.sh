@@ -14,4 +14,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$root/tests/unit/tracker/tracker_tb.sv" > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 echo "tracker unit: running with seed $seed"
 "$build/Vtracker_tb" +verilator+seed+"$seed" | tee "$build/run.log"
-tail -1 "$build/run.log" | grep -q '^BENCH PASS$'
+grep -q '^BENCH PASS$' "$build/run.log" && ! grep -q 'BENCH FAIL' "$build/run.log"
