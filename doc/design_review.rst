@@ -36,7 +36,7 @@ lists its state.
    * - R4
      - A 32-byte beat takes four cycles to enter a 64-bit input buffer, so long bursts for one lane block the other lanes' beats.
      - high
-     - Requests of one or two beats in lane rotation, three beats of staging per lane, ``rd_rsp_ready`` registered and high while every lane has room.
+     - Requests of one or two beats in lane rotation, staging per lane (four beats as built, since three left the workload at 162 cycles a page), ``rd_rsp_ready`` registered and high while every lane has room.
      - ``test=workload`` with random return order. ``test=order`` with the worst order allowed. ``test=backpressure``.
    * - R5
      - Unaligned far matches and joins of far matches need up to four history words in a cycle, so short tokens with far matches run at about 4.9 bytes a cycle.

@@ -54,7 +54,7 @@ Read return
 
 The ``rd_rsp_*`` inputs are registered at the pins in every cycle. A beat is
 taken when ``rd_rsp_valid`` was high and ``rd_rsp_ready`` was high at the
-same edge. The tag steers it into its lane's staging, which holds three
+same edge. The tag steers it into its lane's staging, which holds four
 beats and drains one 64-bit word per cycle into the input buffer
 (``in_write``, ``in_data``). Words of a beat are written in order, word 0
 being bytes 0 to 7. When the staging is empty, word 0 of an arriving beat
@@ -69,15 +69,15 @@ the beat that the present value admits and the beat that the next value
 admits, and it drains at least min(W, 3) words meanwhile. The next value is
 therefore high only while
 
-  max(W - 3, 0) + 4 * ``rd_rsp_ready`` <= 8
+  max(W - 3, 0) + 4 * ``rd_rsp_ready`` <= 12
 
-holds for every lane. Without the straight path for word 0, two back-to-back
-beats of one lane would overrun this bound by one word and lower the ready
-after every two-beat request.
+holds for every lane. Without the straight path for word 0, a lane would
+hold one more word after each beat that reaches an empty staging, and the
+ready would fall sooner.
 
 The controller may return up to three requests of one lane in a row (the
 interface specification, section "The controller's side of the read
-channel"). Six beats do not fit in three beats of staging, so the ready
+channel"). Six beats do not fit in four beats of staging, so the ready
 falls for every lane until that lane has drained. The unit test measures
 what this costs (see "Verification").
 
@@ -215,6 +215,15 @@ These points are not fixed by the specification and were decided here.
   one page in the same cycle.
 * A beat with a tag at or above ``LANES``, or a dispatch to such a lane, is
   an error that only assertions report.
+* Each lane's staging holds four beats, not the three of the design plan.
+  With three beats, the testbench's sustained run measured 161.3 to 162.4
+  cycles per page over seeds 1 to 5, against the specification's 160. Two
+  requests of one lane that the controller returns back to back filled the
+  staging and lowered ``rd_rsp_ready`` for every lane, which starved the
+  lanes of raw chunks most. With four beats the same run measures 158.5 to
+  159.7 cycles per page, and its ``order`` run 172.8 instead of 178.1. The
+  fourth beat costs 1,024 flip-flops and about 4,500 cells with four lanes
+  (see "Estimated size").
 
 Assertions
 ----------
@@ -257,23 +266,25 @@ page's 128th write is accepted before its release, that ``write_pending``
 covers every waiting write, and that a failed page retires with exactly its
 full groups written.
 
-Read channel use with four lanes, raw chunks and consumers that take one
-word per cycle:
+Read channel use with four lanes and consumers that take one word per
+cycle, in beats per cycle and the share of cycles with ``rd_rsp_ready``
+high. The first two rows use raw chunks. The last row is the ``order`` run,
+with compressed chunks and 20 to 60 cycles of latency.
 
-=======================  ===================  =================
-controller order         beats per cycle      ``rd_rsp_ready``
-=======================  ===================  =================
-oldest allowed first     0.68                 74% of cycles
-random within the bound  0.59                 60% of cycles
-worst within the bound   0.36 (``order``)     37% of cycles
-=======================  ===================  =================
+=======================  ======================  ======================
+controller order         three beats of staging  four beats of staging
+=======================  ======================  ======================
+oldest allowed first     0.68, 74%               0.70, 91%
+random within the bound  0.59, 60%               0.68, 82%
+worst within the bound   0.36, 37%               0.40, 44%
+=======================  ======================  ======================
 
 In order, the credit loop limits the rate, to 16 beats per lane in a round
-trip of about 90 cycles. The gap to the random order comes from runs of
-one lane that fill its staging. With four beats of staging, the same runs
-gave 0.68 and 0.56 beats per cycle for random and worst order. The write
-port takes one write per cycle with four or six lanes streaming, and every
-cycle in which ``wr_ready`` is high with writes waiting.
+trip of about 90 cycles. With three beats, the gap to the random order
+came from runs of one lane that filled its staging, and the fourth beat
+closes most of it. The write port takes one write per cycle with four or
+six lanes streaming, and every cycle in which ``wr_ready`` is high with
+writes waiting.
 
 Estimated size
 ~~~~~~~~~~~~~~
@@ -291,6 +302,9 @@ write     7,977               7,186                            3,085
 
 Both units meet 1.0 ns in the synthesis estimate of the layout, with 150 ps
 of input and output delay on their ports. Most of the fetch unit is the
-staging (3,072 flip-flops with four lanes) and its 12-to-1 word select.
+staging and its word select. The figures above are for three beats of
+staging (3,072 flip-flops with four lanes). The fourth beat adds 1,024
+flip-flops, and in the synthesis of the whole engine it added 4,519 cells
+(76,168 to 80,687) and 1,028 registers.
 Most of the write assembler is the packing buffers (2,048 flip-flops), the
 write queue and the output register.

@@ -16,7 +16,7 @@ unit                          function                                          
 ``ppe_tracker``               8-entry page table, command checks, frame allocation, chunk dispatch, write counting,   ``cmd_``, ``cpl_``, ``remap_``
                               in-order retirement (remap, completion, reclaim push)
 ``ppe_fetch``                 read requests of one or two beats in lane rotation against each lane's input-buffer     ``rd_req_``, ``rd_rsp_``
-                              credits, return steering by tag into three beats of staging per lane
+                              credits, return steering by tag into four beats of staging per lane
 ``ppe_lane`` (``LANES``)      two-entry chunk queue, input buffer, byte window, token parser, copy stage,
                               history RAM
 ``ppe_write``                 per-lane 32-byte packing with double buffers, round-robin write arbiter,                ``wr_``
@@ -134,8 +134,10 @@ Read channel pacing
 The fetch unit issues a request for a lane only while the lane has credits
 for its beats in the input buffer (16 beats). It rotates among the lanes that
 have credits and data left, and issues two-beat requests except for a
-chunk's last beat. Each lane has three beats of staging, which drain into
-its input buffer at one word a cycle. ``rd_rsp_ready`` is registered and is
+chunk's last beat. Each lane has four beats of staging, which drain into
+its input buffer at one word a cycle. The first plan had three beats, which
+left the sustained workload at 162 cycles a page (Veena-PPE fetch and write
+units, "Decisions"). ``rd_rsp_ready`` is registered and is
 high while every lane has room for two more beats after the beats that can
 arrive in the current cycle. With the controller's order bound (a request is
 never overtaken by more than two later requests), at most three requests of

@@ -17,14 +17,14 @@ ordering models found.
 Command intake
 --------------
 
-Every command input is registered at its pin, and ``cmd_ready`` comes from
-a flop. Because the tracker cannot see ``cmd_valid`` before its input
+Every command input is registered at its pin, and ``cmd_ready`` comes from a
+flop. Because the tracker cannot see ``cmd_valid`` before its input
 register, ``cmd_ready`` is high for one cycle at a time, and only while the
-intake is empty, a page entry is free, a frame is available and ``enable``
-is set. A command taken at an edge is checked in the next cycle and held in
-the checked-command register until it gets a page entry. The tracker then
-accepts at most one command every four cycles, which is far above the page
-rate of one every 128 cycles.
+intake is empty, fewer than eight pages are in flight, a frame is available
+and ``enable`` is set. A command taken at an edge is checked in the next
+cycle and held in the checked-command register until it gets a page entry.
+The tracker then accepts at most one command every four cycles, which is far
+above the page rate of one every 128 cycles.
 
 The check computes the four chunk sizes and flags a command error as the
 interface document defines it. The compressed page's base address
@@ -92,6 +92,14 @@ failed               every chunk is done and ``write_pending``      completion w
                      is clear for it                                frame returned to the cache
 command error        its turn comes                                 completion COMMAND_ERROR
 ===================  =============================================  ======================================
+
+A page counts as in flight from its allocation until the manager accepts
+its completion. The count (``pages_in_flight``, read as ``STATUS``) falls in
+the cycle after the completion handshake, not when the head retires the
+page. A retired page whose completion still waits in the output register
+therefore keeps its place, so with ``cpl_ready`` held low the tracker holds
+at most seven pages in the ring and one in the register, and takes no ninth
+command.
 
 A clean page's completion is loaded only after its remap has been taken, so
 the manager never sees a completion before the translation block has the
@@ -268,18 +276,23 @@ What the models leave out
 -------------------------
 
 The models work at two entries, two lanes and two writes per chunk, so
-counter widths, the eight-entry ring and the 128-write count are not
-checked by them. They treat the fetch unit and the lanes as sources of
-chunk ends and read errors with any timing that the contracts above allow,
-and the memory channels, the byte data, frame addresses and write data are
-not modelled. The pipeline models merge the checked-command register into
-the intake, dispatch a page's chunks to the lane queues at allocation, and
-model the free-frame cache by its occupancy, not its RAM, staging and head.
-The reclaim queue is modelled only in the message model. Resets are not
-modelled. Liveness ("every page can drain") is checked in the pipeline
-models only, because the message model's state space is too large for it;
-the message model checks for deadlock states instead. These parts are left
-to the testbench.
+counter widths, the eight-entry ring and the 128-write count are not checked
+by them. They treat the fetch unit and the lanes as sources of chunk ends
+and read errors with any timing that the contracts above allow, and the
+memory channels, the byte data, frame addresses and write data are not
+modelled. The pipeline models merge the checked-command register into the
+intake, dispatch a page's chunks to the lane queues at allocation, and model
+the free-frame cache by its occupancy, not its RAM, staging and head. The
+reclaim queue is modelled only in the message model. Resets are not
+modelled. The models count a page out of flight when its completion is
+loaded into the output register, while the RTL counts it until the
+completion is accepted. The RTL's allocation condition is the models' one
+with a further term, so every behaviour of the RTL is one that the models
+allow, and their ordering, ownership and frame results still hold. Draining
+still needs only that the manager takes each completion in the end. Liveness
+("every page can drain") is checked in the pipeline models only, because the
+message model's state space is too large for it; the message model checks
+for deadlock states instead. These parts are left to the testbench.
 
 Unit testbench
 --------------

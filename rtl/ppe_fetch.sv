@@ -268,7 +268,7 @@ module ppe_fetch #(
 
   // stage the beat for its lane
   logic [LANES-1:0]      beat_lane;
-  logic [LANES-1:0][3:0] staged_words;
+  logic [LANES-1:0][4:0] staged_words;
   logic [LANES-1:0]      lane_room;
 
   always_comb begin
@@ -289,7 +289,7 @@ module ppe_fetch #(
     );
   end
 
-  // A lane's staging holds 12 words. Counting the beat in the pin register,
+  // A lane's staging holds 16 words. Counting the beat in the pin register,
   // it holds W words, and it may still receive the beat that the present
   // ready admits and the beat that the next ready admits, while it drains
   // at least min(W, 3) words meanwhile. Ready is driven only when that
@@ -298,8 +298,8 @@ module ppe_fetch #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      held_words[l] = 5'(staged_words[l]) + (beat_lane[l] ? 5'd4 : 5'd0);
-      lane_room[l] = ((held_words[l] > 5'd3) ? held_words[l] - 5'd3 : 5'd0) + (rd_rsp_ready ? 5'd4 : 5'd0) <= 5'd8;
+      held_words[l] = staged_words[l] + (beat_lane[l] ? 5'd4 : 5'd0);
+      lane_room[l] = ((held_words[l] > 5'd3) ? held_words[l] - 5'd3 : 5'd0) + (rd_rsp_ready ? 5'd4 : 5'd0) <= 5'd12;
     end
   end
 

@@ -6,13 +6,13 @@ module ppe_fetch_staging (
 
   input  logic         beat_write,
   input  logic [255:0] beat_data,
-  output logic [3:0]   words,
+  output logic [4:0]   words,
 
   output logic         in_write,
   output logic [63:0]  in_data
 );
 
-  logic [3:0][63:0] slot [3];
+  logic [3:0][63:0] slot [4];
   logic [3:0][63:0] head;
   logic [1:0]       write_slot;
   logic [1:0]       read_slot;
@@ -22,7 +22,7 @@ module ppe_fetch_staging (
   // An empty staging passes word 0 of an arriving beat straight on. That
   // word of drain is what lets the read channel run at full rate with
   // two-beat requests.
-  assign drain = (words != 4'd0) || beat_write;
+  assign drain = (words != 5'd0) || beat_write;
 
   // store incoming beats
   always_ff @(posedge clk) begin
@@ -37,18 +37,18 @@ module ppe_fetch_staging (
       write_slot <= 2'd0;
       read_slot <= 2'd0;
       read_word <= 2'd0;
-      words <= 4'd0;
+      words <= 5'd0;
     end else begin
       if (beat_write) begin
-        write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
+        write_slot <= write_slot + 2'd1;
       end
       if (drain) begin
         read_word <= read_word + 2'd1;
         if (read_word == 2'd3) begin
-          read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
+          read_slot <= read_slot + 2'd1;
         end
       end
-      words <= words + (beat_write ? 4'd4 : 4'd0) - (drain ? 4'd1 : 4'd0);
+      words <= words + (beat_write ? 5'd4 : 5'd0) - (drain ? 5'd1 : 5'd0);
     end
   end
 
@@ -63,21 +63,17 @@ module ppe_fetch_staging (
 
   // select the oldest beat
   always_comb begin
-    case (read_slot)
-      2'd1:    head = slot[1];
-      2'd2:    head = slot[2];
-      default: head = slot[0];
-    endcase
+    head = slot[read_slot];
   end
 
   always_ff @(posedge clk) begin
-    in_data <= (words == 4'd0) ? beat_data[63:0] : head[read_word];
+    in_data <= (words == 5'd0) ? beat_data[63:0] : head[read_word];
   end
 
   // check that the read pacing never overfills the staging
   always_ff @(posedge clk) begin
     if (!reset && beat_write) begin
-      assert (words + 4'd4 - (drain ? 4'd1 : 4'd0) <= 4'd12)
+      assert (words + 5'd4 - (drain ? 5'd1 : 5'd0) <= 5'd16)
         else $error("staging overflow with %0d words held", words);
     end
   end

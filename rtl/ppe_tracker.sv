@@ -189,6 +189,9 @@ module ppe_tracker #(
   logic [2:0]  remap_pointer;
   logic [3:0]  in_flight;
   logic [3:0]  held;
+  logic        cpl_valid_was;
+  logic        cpl_ready_was;
+  logic        completed;
 
   // Dispatch register, one command's chunks at a time
   logic        source_valid;
@@ -442,6 +445,8 @@ module ppe_tracker #(
   end
 
   // Pointers and counts
+  // A page stays in flight until the manager accepts its completion, so the
+  // completion register never holds a ninth page.
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= 3'd0;
@@ -453,7 +458,7 @@ module ppe_tracker #(
       head <= head + {2'd0, retire};
       tail <= tail + {2'd0, allocate};
       remap_pointer <= remap_pointer + {2'd0, remap_pass};
-      in_flight <= in_flight + {3'd0, allocate} - {3'd0, retire};
+      in_flight <= in_flight + {3'd0, allocate} - {3'd0, completed};
       held <= held + {3'd0, frame_pop} - {3'd0, retire & !entry_command_error[head]};
     end
   end
@@ -501,10 +506,6 @@ module ppe_tracker #(
   end
 
   // Completion output register, loaded by cpl_ready
-  logic cpl_valid_was;
-  logic cpl_ready_was;
-  logic completed;
-
   always_ff @(posedge clk) begin
     if (port_reset) begin
       cpl_valid <= 1'b0;
