@@ -33,7 +33,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE)
 
-.PHONY: all floorplan global_place place cts route final ci-flow check-place picture clean-flow FORCE
+.PHONY: all floorplan global_place place cts global_route route final clock-report views ci-flow check-place \
+  picture picture-placed picture-routed signoff clean-flow FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -58,15 +59,17 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_FILES) doc/interface.rst 
   flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl flow/write_views.tcl
 PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_FILES) flow/write_views.tcl
-CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_FILES)
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_FILES)
-FINAL_INPUTS = $(RESULTS)/5_route.odb $(FLOW_FILES)
+CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_FILES) flow/cts_prepare.tcl flow/cts_repair.tcl
+GLOBAL_ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_FILES) flow/route_prepare.tcl
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_FILES)
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(FLOW_FILES) flow/clock_report.tcl
 
 $(eval $(call stage_inputs,floorplan,$(SYNTH_NETLIST),$(FLOORPLAN_INPUTS)))
 $(eval $(call stage_inputs,global_place,$(STAMPS)/floorplan.done,$(GLOBAL_PLACE_INPUTS)))
 $(eval $(call stage_inputs,place,$(STAMPS)/global_place.done,$(PLACE_INPUTS)))
 $(eval $(call stage_inputs,cts,$(STAMPS)/place.done,$(CTS_INPUTS)))
-$(eval $(call stage_inputs,route,$(STAMPS)/cts.done,$(ROUTE_INPUTS)))
+$(eval $(call stage_inputs,global_route,$(STAMPS)/cts.done,$(GLOBAL_ROUTE_INPUTS)))
+$(eval $(call stage_inputs,route,$(STAMPS)/global_route.done,$(ROUTE_INPUTS)))
 $(eval $(call stage_inputs,final,$(STAMPS)/route.done,$(FINAL_INPUTS)))
 
 # Floorplan: outline, macros, pins, scan flops, taps and power grid
@@ -97,21 +100,77 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=3_place_views
 	@touch $@
 
-# Later stages, on the stock steps and the hooks in flow/config.mk
+# Clock tree, with the SRAM clocks hung on it afterwards, and timing
+# repair at both corners
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	@echo "Clock tree and timing repair"
 	$(ORFS) do-cts
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=4_cts
 	@touch $@
 
+# Insertion delay, skew, clock slew, SRAM clock lead and hold buffers of
+# a stage, in one session for each corner
+CLOCK_REPORT_STAGE ?= 6_final
+CLOCK_REPORT_CORNERS = slow typical fast
+clock-report:
+	@for corner in $(CLOCK_REPORT_CORNERS); do \
+	  echo "Clock report of $(CLOCK_REPORT_STAGE) at the $$corner corner"; \
+	  CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=clock_$(CLOCK_REPORT_STAGE)_$$corner CORNERS=$$corner >/dev/null || exit 1; \
+	  cat $(FLOW_BUILD)/reports/asap7/veena_ppe/base/clock_$(CLOCK_REPORT_STAGE)_$$corner.rpt; \
+	done
+
+# Global routing with repair on its parasitics, judged before the
+# detailed router starts
+global_route: $(STAMPS)/global_route.done
+$(STAMPS)/global_route.done: $(STAMPS)/global_route.inputs
+	@echo "Global routing and repair"
+	$(ORFS) do-5_1_grt
+	@touch $@
+
+# Detailed routing and fill cells
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
-	$(ORFS) do-route
+	@echo "Detailed routing"
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
+# Extraction, final report, GDS and the clock report of the routed block
 final: $(STAMPS)/final.done
 $(STAMPS)/final.done: $(STAMPS)/final.inputs
-	$(ORFS) do-finish
+	@echo "Final report and GDS"
+	$(ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=6_final
 	@touch $@
+
+# Hand-off views: GDS, abstract, netlist, and Liberty and SPEF for each
+# corner, each corner in a session of its own so that no view takes
+# another corner's delays, and the constraints of each mode
+HANDOFF = $(FLOW_BUILD)/handoff
+VIEW_CORNERS = slow typical fast
+views: $(STAMPS)/final.done
+	@echo "Hand-off views in $(HANDOFF)"
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/veena_ppe.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/veena_ppe.v
+	@set -e; first=1; for corner in $(VIEW_CORNERS); do \
+	  echo "Views at the $$corner corner"; \
+	  HANDOFF_DIR=$(HANDOFF) VIEWS_SDC=$(abspath $(filter %_func.sdc,$(MODE_SDCS))) VIEWS_ABSTRACT=$$first \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner >/dev/null; \
+	  first=0; \
+	done
+	@set -e; for sdc in $(abspath $(MODE_SDCS)); do \
+	  mode=$${sdc##*_}; mode=$${mode%.sdc}; \
+	  echo "Constraints of mode $$mode"; \
+	  HANDOFF_DIR=$(HANDOFF) VIEWS_SDC=$$sdc VIEWS_MODE=$$mode \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode CORNERS=slow >/dev/null; \
+	done
+	@for view in veena_ppe.gds veena_ppe.lef veena_ppe.v $(foreach c,$(VIEW_CORNERS),veena_ppe_$(c).lib veena_ppe_$(c).spef) \
+	  $(foreach m,$(MODES),veena_ppe_$(m).sdc); do \
+	  test -s $(HANDOFF)/$$view || { echo "views: $$view is missing"; exit 1; }; \
+	done
+	@ls -l $(HANDOFF)
 
 # Checks on the globally placed design, as run in CI
 ci-flow: $(addprefix check-mode-,$(MODES))
@@ -133,12 +192,35 @@ check-place: $(STAMPS)/place.done
 	$(PYTHON) scripts/check_floorplan.py --stage placed --def $(VIEWS)/3_place.def \
 	  --settings $(VIEWS)/3_place.settings.json --chains $(SCAN_CHAINS_FILE)
 
-# Picture of the placed layout
-picture: $(STAMPS)/place.done
+# Pictures of the placed and the routed layout
+picture: picture-placed picture-routed
+picture-placed: $(STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(VIEWS)/3_place.def \
 	  PICTURE_SETTINGS=$(VIEWS)/3_place.settings.json PICTURE_PNG=$(VIEWS)/veena_ppe_placed.png \
 	  $(PICTURE_EXE) -no_init -no_splash -gui flow/picture.tcl
 	@test -s $(VIEWS)/veena_ppe_placed.png && echo "Picture: $(VIEWS)/veena_ppe_placed.png"
 
+picture-routed: $(STAMPS)/final.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def \
+	  PICTURE_SETTINGS=$(VIEWS)/3_place.settings.json PICTURE_PNG=$(VIEWS)/veena_ppe_routed.png \
+	  $(PICTURE_EXE) -no_init -no_splash -gui flow/views_picture.tcl
+	@test -s $(VIEWS)/veena_ppe_routed.png && echo "Picture: $(VIEWS)/veena_ppe_routed.png"
+
+# Sign-off: the command's checks on the routed block, then the project's
+# own. Both always run, and the target fails if either failed.
+SIGNOFF_CONFIG = signoff/veena_ppe.toml
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/veena_ppe
+SIGNOFF_JOBS ?= 4
+signoff: final
+	@status=0; \
+	echo "Sign-off run of $(SIGNOFF_CONFIG), reports in $(SIGNOFF_OUT)"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	echo "Own checks"; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+include scripts/checks.mk

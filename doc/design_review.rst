@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it by reading and arithmetic, and ran no flow. A second reading of the
-plan added cases S1 to S3. Each row gives the failing case, its severity, the
+plan added cases S1 to S3, and a review of the changes made during the first implementation added C1 to C4. Each row gives the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. A cover
 marked *open* has not passed yet, and the test plan (Veena-PPE verification)
 lists its state.
@@ -87,4 +87,24 @@ lists its state.
      - Three beats of staging cannot keep the read channel moving when the controller returns all of one lane's requests first.
      - high
      - The return order is bounded in the interface: a request is never overtaken by more than two later ones. The fetch unit paces each lane's requests against that bound.
-     - ``test=order`` with the worst order allowed, measuring cycles per page.
+     - ``test=order`` with the worst order allowed, measuring cycles per page: 172.8 against 160, so the bound is not enough in every order (*open*, see C1).
+   * - C1
+     - With staging raised to four beats, the order L0a L0b L0c L1a L2a L3a is still within the bound and hands lane 0 six beats in six cycles. Repeated, it holds the read channel at about two thirds of its rate.
+     - medium
+     - None in this revision. The interface states the rate under that order. Seven beats of staging, or a tighter bound agreed with the controller, would cure it.
+     - ``test=order``: 172.8 cycles per page (*open*).
+   * - C2
+     - A core reset whose ports clear between a page's 128th accepted write and its remap leaves the page with no remap, while the translation block stalls host access to it.
+     - medium
+     - The interface states the exception, and the translation block must end its stall on an engine reset.
+     - ``test=reset_core`` (reset in mid-traffic); the exact cycles around a final write are not swept (*open*).
+   * - C3
+     - A registered ``free_ready`` that counts only occupancy and held frames lets one or more pushes through after the cache reaches 256.
+     - high
+     - ``free_ready`` also counts pushes not yet in the cache, the current one included (tracker pipeline model, counterexample P1).
+     - ``test=frames`` (cache kept full by a manager that pushes whenever it can).
+   * - C4
+     - If ``rst_n`` falls inside the first edge's setup window, the ports clear at the fifth edge, not the fourth.
+     - low
+     - The interface now says the fifth edge.
+     - ``test=reset_core`` sweeps the reset's start over a transfer.

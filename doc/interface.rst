@@ -135,8 +135,12 @@ number as its tag. The controller returns the beats of one request back to
 back, with ``rd_rsp_last`` on the last. Requests with the same tag return in
 request order. Requests with different tags may return in any order, but a
 request is never overtaken by more than two requests that were issued after
-it. The engine relies on this bound to keep ``rd_rsp_ready`` high (see
-"Read channel pacing" in the plan).
+it. With returns in random order within this bound, the engine keeps
+``rd_rsp_ready`` high enough for one page per 160 cycles (see "Read channel
+pacing" in the plan). The bound does not keep it high in every order: a
+controller that delays one lane's requests by two places over and over can
+hand one lane six beats in six cycles, more than its staging holds, and the
+sustained workload then takes about 173 cycles a page.
 
 While ``rst_n`` is low the controller discards every read that the engine has
 outstanding and returns none of its beats after ``rst_n`` rises. A write is
@@ -225,6 +229,10 @@ cycles of the page's last accepted write. The remap stays valid until
 follows the completion of the page before it. The slot of a clean page is
 pushed into the reclaim queue in the same order.
 
+A core reset is the one exception. A page whose last write was accepted
+before the ports cleared gets no remap and no completion, so the translation
+block must end its stall of every page in flight when the engine is reset.
+
 AHB-Lite registers
 ------------------
 
@@ -263,8 +271,9 @@ Resets
 
 ``rst_n`` resets the core domain. It is sampled by a two-flop synchronizer
 at assertion and at release, and the synchronized reset is distributed as a
-registered signal. From the fourth rising ``clk`` edge after ``rst_n`` falls,
-every valid and ready output of the core domain is low. The logic behind the
+registered signal. From the fifth rising ``clk`` edge after ``rst_n`` falls
+(the fourth after the first edge that samples it low), every valid and ready
+output of the core domain is low. The logic behind the
 ports is reset one cycle after the ports, and is released at the same edge
 as the ports, so no port accepts a transfer while the logic behind it is in
 reset. Transfers completed before the ports clear are real transfers, but
@@ -307,7 +316,7 @@ case                                               outcome
 the same host page twice in flight                 both commands are processed. Their remaps leave in command order, so the later frame is published last
 the same frame pushed twice                        the engine does not check. The frame is handed out twice, so the manager must never do this
 push and pop of the free-frame cache in one cycle  both take place. A frame pushed into an empty cache can be taken by a command from the fourth cycle after the push
-free push while the cache is full                  cannot happen. ``free_ready`` is high only while occupancy plus frames held by pages in flight is under 256
+free push while the cache is full                  cannot happen. ``free_ready`` is high only while occupancy plus frames held by pages in flight plus pushes not yet in the cache, the one in the current cycle included, stays under 256
 reclaim pop over AHB while a push arrives          both take place. A pop of an empty queue reads zero even if a push arrives in that cycle
 reclaim queue full when a clean page retires       retirement waits until a pop makes room. The remap is not held back by it
 an AHB access during a core reset                  ERROR response for core registers, OKAY for ``ID``

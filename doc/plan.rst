@@ -184,7 +184,8 @@ timed like any other path. Its output drives two registered stages: the
 first (``reset_first``) and the second (``reset``). Port registers are reset
 by either stage (``port_reset``), and the logic by the second alone, so the
 ports clear one cycle before the logic behind them and are released with
-it. ``test_mode`` selects ``rst_n`` in place of the synchronizer output.
+it. ``test_mode`` selects ``rst_n`` in place of the second registered
+stage, so in test mode the reset acts on the next ``clk`` edge.
 
 Each lane and each packing buffer in ``ppe_write`` has a clock gate
 (``ppe_clock_gate``, test enable tied to ``scan_en``). Every gate's enable

@@ -21,6 +21,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Cells kept out of repair. Only the scan swap makes SDFH flops, and
@@ -71,3 +72,28 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLOCK_WIRE_LAYER = M5
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export MACRO_CLOCK_LEAD = 30
+export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_REACH = 50
+
+# Timing repair after the tree, at both corners
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export CONSTRAINTS_SDC = $(FLOW_SDC)
+export SETUP_SLACK_MARGIN = 10
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export MACRO_PIN_LAYER = M4
+export MACRO_PIN_COVER_LAYER = M5
+
+# Fill and GDS
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
+  DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
