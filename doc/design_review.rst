@@ -102,7 +102,7 @@ lists its state.
      - A registered ``free_ready`` that counts only occupancy and held frames lets one or more pushes through after the cache reaches 256.
      - high
      - ``free_ready`` also counts pushes not yet in the cache, the current one included (tracker pipeline model, counterexample P1).
-     - ``test=frames`` (cache kept full by a manager that pushes whenever it can).
+     - ``test=frames`` (cache filled to 256 frames with eight failing pages in flight, and a check in every run that the engine never holds more than 256 frames).
    * - C4
      - If ``rst_n`` falls inside the first edge's setup window, the ports clear at the fifth edge, not the fourth.
      - low
