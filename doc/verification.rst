@@ -53,7 +53,9 @@ run                case set     what it does                                    
                                 2^44 so that reads wrap through address zero.
 ``errors``         errors       every decode error kind in chunk 0 and chunk 3, every command error,
                                 and read errors planted in every third command that reads, half of
-                                them with corrupted data. Completion ready is random.
+                                them with corrupted data. Completion ready is random. Then two pages
+                                that the bench builds (see below): input that ends at a token
+                                boundary in all four chunks, and the same chunks complete.
 ``backpressure``   workload     24 pages with every ready input toggling each cycle, ``wr_ready`` held   R1, R2, R4
                                 low for up to 40 cycles when a frame has 123 or more writes, gaps in
                                 the read returns and in the commands and frame pushes.
@@ -70,13 +72,14 @@ run                case set     what it does                                    
                                 on other sizes and unaligned addresses, IDLE and BUSY transfers,
                                 another slave's wait states, pipelined transfers, ``enable`` and
                                 ``REGION_BASE`` changed while pages are in flight.
-``reset_core``     small        ``rst_n`` alone in mid-traffic at the minimum length, a long reset with  R8, S1, S2
-                                AHB accesses during it, and a sweep of the reset's start over a
-                                bridge read, one ``clk`` cycle per step.
-``reset_ahb``      workload     ``hreset_n`` alone during a reclaim pop, then a sweep of its start over  R8
-                                reclaim pops and register writes, one ``clk`` cycle per step. The
-                                workload's slots are all different, so a pop that a cut read took is
-                                seen as a gap in the slots.
+``reset_core``     small        ``rst_n`` alone in mid-traffic at the minimum length, a long reset      R8, S1, S2
+                                with AHB accesses during it, a sweep of the reset's start over a
+                                bridge read, one ``clk`` cycle per step, and a last reset in
+                                mid-traffic with ``test_mode`` set.
+``reset_ahb``      workload     ``hreset_n`` alone during a reclaim pop, then a sweep of its start      R8
+                                over reclaim pops and register writes, one ``clk`` cycle per step.
+                                The workload's slots are all different, so a pop that a cut read
+                                took is seen as a gap in the slots.
 ``reset_both``     small        both resets together at their minimum length, their start swept over    R9, S2
                                 a bridge read or write one ``clk`` cycle per step.
 =================  ===========  ======================================================================  ==========
@@ -85,6 +88,20 @@ Every run ends by reading ``STATUS``, ``FRAME_STATUS``, ``PAGES_DONE``,
 ``PAGES_FAILED``, ``LAST_ERROR``, ``LAST_ERROR_PAGE`` and ``RECLAIM_STATUS``
 once the engine is idle, and by draining the reclaim queue through
 ``RECLAIM_POP``.
+
+The ``errors`` run appends two pages of its own to the case set, because no
+case set has a short input in chunks 1 and 2. Each chunk is one token with 15
+to 64 literals and a match at the literal count's distance, coded with literal
+and match extensions. In the first page every chunk's input ends at a token
+boundary, 333 to 905 bytes into the output, and the byte after it is 0xFF,
+which reads as a token with a literal extension. That page must complete with
+DECODE_ERROR. The second page carries the same chunks at full length and must
+complete with OK and the expected data.
+
+The last phase of ``reset_core`` sets ``test_mode`` while pages are in flight,
+lets one page complete, applies ``rst_n`` at its minimum length with the
+first-cycle accesses described below, and clears ``test_mode`` after two more
+pages have completed.
 
 Each reset run checks an access in the first cycle after the reset. After
 ``rst_n`` the bench writes ``REGION_BASE_LO`` with the address phase sampled
@@ -140,7 +157,7 @@ at most eight pages are in flight                                          Requi
 no command is accepted while ``CONTROL.enable`` is clear                   AHB-Lite registers
 the engine never holds more than 256 frames (pushed and not published)     Requests that meet (R7)
 every valid and ready output is low from the fourth ``clk`` edge after     Resets
-``rst_n`` falls until it rises
+``rst_n`` falls until it rises, and from the first edge in test mode
 no control output, and no data field of a valid transfer, is unknown       Resets (R9)
 once reset has acted
 ``ahb_readyout`` is high from the second ``hclk`` edge in ``hreset_n``     Resets (R8)
@@ -194,31 +211,59 @@ measure for the worst return order, for information only.
 Results on the RTL
 ------------------
 
-The table gives the state of each run on the current RTL with seed 1. The
-twelve runs take about 1 s of simulation together in Verilator. Seeds 2 to 5
-and the four-state simulator give the same results, except where noted.
+All twelve runs pass on the current RTL with seeds 1 to 5. They take 0.78 s of
+simulation together in Verilator, and the longest, ``reclaim_full``, takes
+0.14 s. In the four-state simulator ``errors`` and ``reset_core`` were rerun
+with seed 1 after their last change and pass.
 
-================  ======  =====================================================================
-run               result  note
-================  ======  =====================================================================
-``workload``      fail    162.4 cycles per page (161.3 to 162.4 over five seeds, 160.4 in the
-                          four-state simulator), where the reference model gives 155.0 for this
-                          set at 64 to 80 cycles of latency
-``frames``        fail    ``STATUS`` reads 7 with eight pages accepted and none completed, and
-                          a ninth command is taken while eight completions are outstanding
-``errors``        pass    fails with seeds 3 and 5 on the same ninth command
-``order``         pass    178 cycles per page with the worst return order
-other runs        pass
-================  ======  =====================================================================
+================  =================================================================
+run               note
+================  =================================================================
+``workload``      158.5 cycles per page (158.5 to 159.7 over five seeds)
+``order``         172.8 cycles per page with the worst return order (169.5 to 172.8)
+================  =================================================================
 
 From a random start state ``reset_both`` passes, but assertions inside the RTL
 fire at the first ``clk`` edges, before the reset has acted, and stop the run.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+counts a mutant as caught when a run fails or hangs. You can repeat a single
+mutant with the ``.cmd`` file beside its log. With the runs above, 26 of 30
+are caught over all modules and 18 of 20 in control logic. The
+``test_mode`` phase of ``reset_core`` catches a fetch port reset that stays
+asserted in test mode. The short input page of ``errors`` catches a lane 1
+parser that misses its input running out while the window holds a byte that
+reads as a token. Line coverage is 99.5% and branch coverage 98.7%.
+
+The survivors cannot change any output that the interface specification
+(Veena-PPE interface) defines, so no run can catch them:
+
+======================================================  ============================================================
+mutant                                                  why no output changes
+======================================================  ============================================================
+lane 3 parser, bit 10 of the bytes present in the       The window holds 32 bytes, so the difference between the
+window stuck at 0                                       bytes loaded and the read position lies between -31 and 32.
+                                                        Bit 10 never decides the result there, because the sign bit
+                                                        already makes a negative value read as no bytes.
+lane 3 clock gate enable stuck at 1, and its test       The gate stays open. Every flop behind it has its own load
+enable inverted                                         condition and the gate closes only when the lane is idle, so
+                                                        an open gate costs only power.
+lane 1 history reader's next word without its reset     The next word of a far match is written in every cycle that
+                                                        marks the match as started, and it is read only while it is
+                                                        started, which its own reset clears.
+lane 3 history read address loaded in every cycle,      The history RAM samples an address only with its read or
+lane 0 history write address loaded in every cycle      write enable, and in those cycles the address equals the one
+                                                        the unchanged logic would load.
+======================================================  ============================================================
+
 Not covered
 -----------
 
-* Scan shift and ``test_mode`` are held at zero. The scan chains have their
-  own shift simulation.
+* Scan shift is held at zero, and ``test_mode`` is set only in the last phase
+  of ``reset_core``. The scan chains have their own shift simulation.
 * Counter wrap-around of ``PAGES_DONE`` and ``PAGES_FAILED``.
 * ``LANES`` other than 4, because the bench does not override parameters.
 * The lane's assertion that no history word is read before it is written

@@ -350,11 +350,11 @@ module veena_ppe_tb;
     return $sformatf("frame %08h", frame);
   endfunction
 
-  // Ports must be quiet from the fourth clk edge after rst_n falls
+  // Ports must be quiet from the fourth clk edge after rst_n falls, or from the first in test mode
   task automatic check_core_reset();
     if (rst_n === 1'b0) begin
       core_reset_edges++;
-      if (core_reset_edges > 4) begin
+      if (core_reset_edges > (test_mode ? 1 : 4)) begin
         if (cmd_ready !== 1'b0 || cpl_valid !== 1'b0 || remap_valid !== 1'b0 || free_ready !== 1'b0 ||
             rd_req_valid !== 1'b0 || rd_rsp_ready !== 1'b0 || wr_valid !== 1'b0)
           fail($sformatf("core port not low %0d edges into rst_n: cmd_ready %b cpl_valid %b remap_valid %b free_ready %b rd_req_valid %b rd_rsp_ready %b wr_valid %b",
@@ -1281,6 +1281,35 @@ module veena_ppe_tb;
     check_idle_registers();
   endtask
 
+  // Build a page whose four chunks all run out of input at a token boundary, and the same page complete
+  task automatic build_short_input_pages(output int short_index, output int clean_index);
+    int literal_counts [4] = '{15, 16, 40, 64};
+    int short_outputs [4] = '{700, 531, 905, 333};
+    logic [27:0] slots [2] = '{28'h0C00, 28'h0C10};
+    int indices [2];
+
+    // Clear both slots so that no unknown byte is read past a chunk's end
+    for (int word = int'(slots[0]) * 8; word < int'(slots[1]) * 8 + 64; word++)
+      region_words[word] = '0;
+    foreach (slots[p]) begin
+      int start = int'(slots[p]) * 64;
+      int address = start;
+      logic [47:0] offsets = '0;
+      indices[p] = add_command(32'hFFFF_FF00 + 32'(p), slots[p], 0, '0, p == 0 ? STATUS_DECODE_ERROR : STATUS_OK);
+      foreach (literal_counts[c]) begin
+        offsets[12 * c +: 12] = 12'(address - start);
+        address = put_chunk(address, indices[p], c, literal_counts[c], p == 0 ? short_outputs[c] : 1024);
+      end
+
+      // The byte after the last chunk looks like a token with a literal extension
+      for (int b = 0; b < 32; b++)
+        region_byte(address + b, 8'hFF);
+      command_words[indices[p]][66:6] = {13'(address - start), offsets};
+    end
+    short_index = indices[0];
+    clean_index = indices[1];
+  endtask
+
   task automatic run_errors();
     start_run("errors", random_base());
     memory_spread = 24;
@@ -1296,6 +1325,18 @@ module veena_ppe_tb;
         plant_read_error(i);
     send_all();
     wait_idle();
+
+    // Input ending before byte 1024 in every lane, then the same chunks complete
+    begin
+      int short_index;
+      int clean_index;
+      $display("errors: input ends at a token boundary in every lane");
+      build_short_input_pages(short_index, clean_index);
+      send_command(short_index);
+      send_command(clean_index);
+      send_command(short_index);
+      wait_idle();
+    end
     popper_enabled = 0;
     if (memory_error_beats == 0)
       fail("no read beat came back with rd_rsp_error");
@@ -1709,6 +1750,21 @@ module veena_ppe_tb;
       program_engine(base);
       wait_completions(1);
     end
+
+    // Test mode bypasses the reset synchronizer, so rst_n acts on the next clk edge
+    $display("reset_core: rst_n in test mode");
+    if (send_position >= send_index.size())
+      send_all();
+    wait_until_open(2);
+    #0.23;
+    test_mode = 1;
+    wait_completions(1);
+    wait_core(random_range(20, 120));
+    #0.23;
+    core_reset_then_access(CORE_RESET_NS, base);
+    wait_completions(2);
+    #0.23;
+    test_mode = 0;
     wait_idle();
     expect_events(memory_discarded, "a read discarded by the memory in a core reset");
     check_idle_registers();

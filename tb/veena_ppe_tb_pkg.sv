@@ -139,6 +139,50 @@ package veena_ppe_tb_pkg;
     return {page_words[word + 3], page_words[word + 2], page_words[word + 1], page_words[word]};
   endfunction
 
+  // Pages built by the bench, appended to the loaded set
+  function automatic void region_byte(int address, logic [7:0] value);
+    region_words[address / 8][8 * (address % 8) +: 8] = value;
+  endfunction
+
+  function automatic void page_byte(int index, int address, logic [7:0] value);
+    page_words[index * PAGE_WORDS + address / 8][8 * (address % 8) +: 8] = value;
+  endfunction
+
+  function automatic int add_command(logic [31:0] host_page, logic [27:0] slot, int length, logic [47:0] offsets, int status);
+    int index = command_count;
+    command_words[index] = {1'b0, host_page, slot, 13'(length), offsets, 4'h0, 2'(status)};
+    command_count++;
+    command_words[command_count] = '1;
+    return index;
+  endfunction
+
+  // Write a literal or match extension and return the address after it
+  function automatic int put_extension(int address, int count);
+    while (count >= 255) begin
+      region_byte(address, 8'hFF);
+      address++;
+      count -= 255;
+    end
+    region_byte(address, 8'(count));
+    return address + 1;
+  endfunction
+
+  // Write a chunk of one 0xFF token, its literals and a match at the literal count's distance, and return the address after it
+  function automatic int put_chunk(int address, int index, int chunk, int literals, int output_bytes);
+    region_byte(address, 8'hFF);
+    address = put_extension(address + 1, literals - 15);
+    for (int j = 0; j < literals; j++) begin
+      logic [7:0] value = {4'hF, 4'(j + 5 * chunk)};
+      region_byte(address + j, value);
+      for (int k = j; k < output_bytes; k += literals)
+        page_byte(index, 1024 * chunk + k, value);
+    end
+    address += literals;
+    region_byte(address, 8'(literals));
+    region_byte(address + 1, 8'(literals >> 8));
+    return put_extension(address + 2, output_bytes - literals - 19);
+  endfunction
+
   // Frames are numbered by an odd multiplier, a bijection on 32 bits, so a frame maps back to its push number
   localparam logic [31:0] FRAME_MULTIPLIER = 32'h9E37_79B1;
   logic [31:0] frame_salt = 32'h0;
