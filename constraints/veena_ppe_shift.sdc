@@ -76,3 +76,5 @@ set_false_path -hold -from [get_cells u_regs.front.request*] -to [get_clocks clk
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_regs.registers.acknowledge*] -to [get_clocks hclk]
 # Same paths as above, which have no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_cells u_regs.registers.acknowledge*] -to [get_clocks hclk]
+# hreset_n reaches clk only through the first stage of ppe_sync, which has no hold relation to the AHB side; its setup to clk stays timed.
+set_false_path -hold -from [get_ports hreset_n] -to [get_clocks clk]
