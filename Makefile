@@ -224,3 +224,4 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 include scripts/checks.mk
+include ci.mk

@@ -1,0 +1,166 @@
+Veena-PPE clock tree, routing and hand-off
+==========================================
+
+This guide covers the layout from the legal placement to the GDS and the
+views that go to chip integration. The floorplan, the power grid, scan and
+placement are described in the floorplan guide. Every step keeps its
+database under ``build/flow/results/asap7/veena_ppe/base``, and the settings
+are in ``flow/config.mk``, grouped by stage.
+
+======================  ===========================================================================
+target                  result
+======================  ===========================================================================
+``make cts``            clock tree, SRAM clock buffers, timing repair at both corners (``4_cts``)
+``make global_route``   global routes and repair on their parasitics (``5_1_grt``)
+``make route``          detailed routes and fill cells (``5_route``)
+``make final``          extraction, final report, ``6_final.def``, ``6_final.gds``, clock report
+``make views``          hand-off views in ``build/flow/handoff``
+``make picture``        pictures of the placed and the routed layout in ``build/flow/views``
+``make clock-report``   clock report of a stage at each corner (``CLOCK_REPORT_STAGE=4_cts``)
+``make signoff``        the sign-off command on the routed block, then the project's own checks
+======================  ===========================================================================
+
+Judge a change at global routing before you start detailed routing. The
+global router should end with no overflow, or only on edges that still have
+free tracks, and setup should be met on the global-route parasitics.
+
+Clock tree
+----------
+
+Both clocks get a buffered tree of LVT buffers (``BUFx4``, ``BUFx8`` and
+``BUFx12``), and the clock wires are estimated on M5, the layer that the
+trunks take. ``clk`` enters at the middle of the north edge and reaches
+17,587 flops in five or six levels, through the twelve clock gates of the
+lanes and the packing buffers. The tree builder balances each gated branch
+against the free-running flops, so a flop behind a gate sees the same
+latency as one beside it. ``hclk`` enters on the west edge and drives the
+124 flops of the AHB front end through one level of five buffers.
+
+Every flop is timed against the mean arrival of its clock, because the port
+budgets count from there. The sign-off limits on the tree are these:
+
+=============================================  ===============================
+item                                           limit
+=============================================  ===============================
+flops on port paths, at every corner           within 30 ps of the mean
+slew at the clock pins, typical corner         60 ps
+=============================================  ===============================
+
+The tree builder aims at a leaf slew of about 33 ps at the slow corner,
+which keeps the typical corner well inside its limit.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM input needs 50 ps of hold in its Liberty view. With 8 ps of hold
+uncertainty and a hold margin of 5 ps, a flop that drives a macro pin
+directly (clock to ``QN`` about 28 ps at the fast corner, and an inverter of
+about 15 ps) falls short by about 20 ps when the macro and the flop are
+clocked together. The macro clock must therefore arrive about 20 to 30 ps
+ahead of its launching flops, or hold repair adds buffers on each of the
+1,200 or so macro inputs.
+
+``flow/cts_prepare.tcl`` takes the clock pins of all ten macros off their
+nets before the tree is built. Left on, they would be balanced as sinks of
+their own, and each pin loads its net with 25 fF, as much as 50 flops.
+After the tree is built, ``flow/cts_repair.tcl`` gives each macro one
+``BUFx12`` beside its clock pins. It finds the leaf of the macro's own
+branch that ends nearest the macro, behind the macro's own clock gate, and
+walks up that branch until the macro pins arrive ``MACRO_CLOCK_LEAD``
+(30 ps) ahead of the mean arrival at the flops that launch into the macro,
+timed at the fast corner. It never hangs the buffer on a net whose driver
+stands more than ``MACRO_CLOCK_REACH`` (50 um) from the macro, because the
+long wire would blunt the edge at the buffer input, nor on the clock gate's
+own output, whose ``ICGx1`` would slow the whole lane. The lead that the
+buffer reaches is printed for each macro, and the rest is left to hold
+repair.
+
+Timing repair
+-------------
+
+The constraints count port delays from the mean clock arrival, which only
+exists once the tree is built. ``flow/cts_repair.tcl`` therefore sets
+``clock_tree_built`` and reads the functional constraints again, from the
+path in ``CONSTRAINTS_SDC``, before it repairs setup and hold at the slow
+and the fast corner together. Global routing repairs once more on its own
+parasitics.
+
+==========================  ========  ======================================================
+setting                     value     reason
+==========================  ========  ======================================================
+``SETUP_SLACK_MARGIN``      10 ps     room for the change from estimated to extracted wires
+``HOLD_SLACK_MARGIN``       5 ps      the same, for hold at the fast corner
+SLVT                        repair    flops, clock gates and clock buffers stay LVT
+==========================  ========  ======================================================
+
+Before the repair, every input port whose net meets logic directly gets a
+``BUFx4`` of its own, marked so that repair keeps it. Sign-off wants a
+buffer at each switching port, and repair at placement can take the port
+buffer out of a critical path, as it did on ``wr_ready``, whose net drives
+the load enables of the write channel's output register.
+
+Most hold buffers sit on the scan path. Each ``QN`` drives the next ``SI``
+directly, and a link whose capturing flop is clocked more than about 10 ps
+after its launching flop misses hold at the fast corner. The inputs of the
+read return channel have a minimum delay of 0 against the mean clock
+arrival and need a buffer or two each as well. Check the SLVT share after
+each run, since repair swaps cells to SLVT freely. It must stay at or below
+28% of the standard cells.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, with a quarter of
+each layer's tracks held back in global routing. The SRAM pins are on M4 at
+the macro edge, and in the history RAM (``fakeregfile_128x64``) its M4
+supply strips begin 24 nm inside the pins, which is the M4 spacing. A via
+dropped onto such a pin breaks that spacing, and neighbouring pins then
+share one M5 track, so ``flow/route_prepare.tcl`` puts an M5 obstruction
+over the pin column of every macro. The router then enters each pin on M4
+from the side. The final DEF drops routing obstructions, so sign-off never
+sees them.
+
+After detailed routing, filler and decap cells fill the rows, all LVT, and
+the tap cells stay in place. The fakeregfile macros have no GDS of their own,
+so ``GDS_ALLOW_EMPTY`` lets the GDS merge leave them as empty cells.
+
+Hand-off views
+--------------
+
+``make views`` writes these files to ``build/flow/handoff``:
+
+====================================  ==================================================================
+file                                  content
+====================================  ==================================================================
+``veena_ppe.gds``                     the routed block, with fill cells
+``veena_ppe.lef``                     abstract: outline, pins and blocked layers
+``veena_ppe.v``                       routed netlist without fill, decap and tap cells
+``veena_ppe_slow.lib``                timing model at the slow corner (SS, 0.63 V, 100 C)
+``veena_ppe_typical.lib``             timing model at the typical corner (TT, 0.70 V, 0 C)
+``veena_ppe_fast.lib``                timing model at the fast corner (FF, 0.77 V, 25 C)
+``veena_ppe_CORNER.spef``             extracted parasitics, one file for each corner
+``veena_ppe_func.sdc``                functional constraints as timed on the routed block
+``veena_ppe_shift.sdc``               scan shift constraints as timed on the routed block
+====================================  ==================================================================
+
+Each corner is written in a session of its own with only that corner's
+Liberty loaded, because a timing model written with several corners loaded
+takes the slow corner's clock-to-output delays. The models are written from
+the functional constraints without their ``set_driving_cell`` lines. A
+driving cell on ``clk`` would be counted into every arc, about 25 ps, and
+the top level would read hold from the block that much better than it is.
+The kit has one set of extraction rules, so the three SPEF files hold the
+same parasitics under each corner's name. The SDC files are written after
+the mode's constraints are read on the routed block, so the mean clock
+arrival that each port delay refers to is resolved to a named flop.
+
+Clock report
+------------
+
+``make clock-report`` reads a stage in three sessions, one for each corner,
+and prints for each clock the insertion delay at its flops, the skew, the
+furthest port flop from the mean, the worst slew in the clock network, the
+lead of each SRAM clock over its launching flops, and the number of hold
+buffers and the SLVT share. It uses extracted parasitics on a routed stage
+and estimates before that. The reports go to
+``build/flow/reports/asap7/veena_ppe/base/clock_STAGE_CORNER.rpt``.
