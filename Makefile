@@ -59,7 +59,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_FILES) doc/interface.rst 
   flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl flow/write_views.tcl
 PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_FILES) flow/write_views.tcl
-CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_FILES) flow/cts_prepare.tcl flow/cts_repair.tcl
+CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_FILES) $(MODE_SDCS) flow/cts_prepare.tcl flow/cts_repair.tcl
 GLOBAL_ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_FILES) flow/route_prepare.tcl
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_FILES)
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(FLOW_FILES) flow/clock_report.tcl

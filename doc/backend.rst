@@ -73,7 +73,9 @@ stands more than ``MACRO_CLOCK_REACH`` (50 um) from the macro, because the
 long wire would blunt the edge at the buffer input, nor on the clock gate's
 own output, whose ``ICGx1`` would slow the whole lane. The lead that the
 buffer reaches is printed for each macro, and the rest is left to hold
-repair.
+repair. Note that the placement estimates put the tree's latency about 70%
+above what extraction finds on the routed block, so the lead measured by
+``make clock-report`` on ``6_final`` is smaller than the one chosen here.
 
 Timing repair
 -------------
@@ -82,7 +84,10 @@ The constraints count port delays from the mean clock arrival, which only
 exists once the tree is built. ``flow/cts_repair.tcl`` therefore sets
 ``clock_tree_built`` and reads the functional constraints again, from the
 path in ``CONSTRAINTS_SDC``, before it repairs setup and hold at the slow
-and the fast corner together. Global routing repairs once more on its own
+and the fast corner together. The scan shift constraints are read as a
+second mode with scenes of their own at both corners, so the same repair
+also mends hold on paths that only shift mode checks, such as ``rst_n``
+into its synchronizer, which the tester drives in step with ``clk``. Global routing repairs once more on its own
 parasitics.
 
 ==========================  ========  ======================================================

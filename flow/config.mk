@@ -85,6 +85,7 @@ export MACRO_CLOCK_REACH = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CONSTRAINTS_SDC = $(FLOW_SDC)
+export SHIFT_CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/veena_ppe_shift.sdc
 export SETUP_SLACK_MARGIN = 10
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5

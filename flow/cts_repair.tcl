@@ -55,9 +55,18 @@ proc distance {inst x y} {
 
 # Read the constraints again, so that port delays follow the built tree
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Time scan shift as well, at both corners, so that repair also mends
+# hold on the paths that only shift mode checks, from the tester's
+# resets into their synchronizers
+read_sdc -mode shift $::env(SHIFT_CONSTRAINTS_SDC)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
 foreach scene {slow fast} {
   puts [latency_spread clk $scene]
 }
@@ -294,6 +303,7 @@ estimate_parasitics -placement
 foreach scene {slow fast} {
   puts [latency_spread clk $scene]
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+foreach scene {slow fast shift_slow shift_fast} {
+  puts [format "%s: setup %.1f ps, hold %.1f ps" $scene \
+    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import tomllib
 import os
 import re
 import shlex
@@ -67,6 +68,15 @@ def design_files():
         design = json.load(design_file)
     rtl = [os.path.join(ROOT, path) for path in design["files"]]
     models = [os.path.join(ROOT, path) for path in design["bench"]["files"] if path.startswith("tb/macros/")]
+
+    # take the SRAM models from the sign-off configuration, which names them once
+    with open(os.path.join(ROOT, "signoff", "veena_ppe.toml"), "rb") as config_file:
+        config = tomllib.load(config_file)
+    for macro in config.get("macro", []):
+        for path in macro.get("model", []):
+            full = os.path.join(ROOT, path)
+            if full not in models:
+                models.append(full)
     return rtl, models
 
 
