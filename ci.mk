@@ -2,7 +2,7 @@
 
 CI_DIR = build/ci
 CI_CORES ?= 8
-CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 PLACED_VIEW = $(VIEWS)/3_3_place_gp
 
 .PHONY: ci ci-model ci-units ci-function ci-layout ci-equivalence ci-early
