@@ -3,6 +3,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/unit/write
+mkdir -p "$build"
 status=0
 
 for lanes in 4 3 6; do
