@@ -73,7 +73,9 @@ port_budget $core_clock {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] 
 port_budget $core_clock {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} 500 500
 port_budget $ahb_clock {scan_in[7] scan_out[7]} 500 500
 
-# Bound rst_n in place of a port delay, because it is asynchronous and reaches only its synchronizer.
+# Give rst_n the default port budget, so that the timer has a start for its bound
+port_budget $core_clock rst_n 500 500
+# Bound rst_n as well, because it is asynchronous and reaches only its synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # Same path as above, which has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
