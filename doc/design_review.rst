@@ -62,12 +62,12 @@ lists its state.
      - Flops behind a clock gate whose enable is low or unknown in reset never see their synchronous reset, so ``wr_valid`` can be unknown after reset.
      - medium
      - Every gate's enable includes its domain's reset, and each reset's minimum length covers the gate latch and the synchronizer.
-     - four-state simulation in which no control output is unknown after reset (*open*). Reset from a random start state in ``test=reset_both``.
+     - four-state reset check (``make reset-xcheck``) on the RTL and the synthesized netlist, four seeds each. Reset from a random start state in ``test=reset_both``, and sign-off's gate simulation from three random starts and from all ones.
    * - R10
      - The first outline was sized for 52% before scan, hold buffers and repair growth, so the routed block would land at 59 to 66%.
      - high
      - Utilization is measured on the routed layout. The core starts at about 210 by 105 um and is set from the first full pass. Macro clocks arrive slightly early to save hold buffers.
-     - first synthesis and placement (runs/). The routed figure is *open* until the first full pass.
+     - runs 1 to 4 (runs/). The routed block is at 52.0% on a 259.2 by 129.6 um die, with 5,300 hold buffers.
    * - R11
      - The 42 um free-frame cache does not fit the north band, and lane macros turned toward the logic are 61.6 um wide against a 45 um column.
      - medium

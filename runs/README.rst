@@ -1,0 +1,69 @@
+Runs
+====
+
+``signoff.csv`` is written by ``signoff run signoff/veena_ppe.toml --record``
+and is not edited by hand.
+
+One row per run that decided something. Figures are at the slow corner
+(SS, 0.63 V, 100 C) in mode ``func``. Before the clock tree, clocks are
+ideal. Figures that rest on the SRAMs' typical-only timing views are
+estimates. Each run has a short record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+     - record
+   * - 1
+     - 29e0571
+     - synthesis
+     - -202.9
+     - -323,846
+     - n/a
+     - n/a
+     - n/a
+     - 11,310
+     - n/a
+     - ``r01_first_synthesis.rst``
+   * - 2
+     - 29e0571
+     - detailed placement
+     - +65.6
+     - 0
+     - -9.9
+     - 0.099 (placement)
+     - n/a
+     - 13,156
+     - 49.1%
+     - ``r02_first_placement.rst``
+   * - 3
+     - 94d31db
+     - sign-off
+     - +87.3
+     - 0
+     - -13.1
+     - 0
+     - 0
+     - 14,098
+     - 52.0%
+     - ``r03_first_full_pass.rst``
+   * - 4
+     - b340e6a
+     - sign-off (PASS)
+     - +75.4
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 14,137
+     - 52.0%
+     - ``r04_signed_off.rst``
