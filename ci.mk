@@ -40,7 +40,7 @@ ci-layout:
 
 # The last netlist of that flow against the RTL
 ci-equivalence:
-	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED_VIEW).v EQCHECK_DIR=$(CI_DIR)/equivalence
+	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED_VIEW).v
 
 # Constraints and taps of the placed design in every mode and corner
 ci-early:
