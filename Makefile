@@ -223,5 +223,10 @@ signoff: final
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
+# Murphi models of the tracker's ordering rules, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD_DIR))/model
+
 include scripts/checks.mk
 include ci.mk

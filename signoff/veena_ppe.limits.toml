@@ -85,3 +85,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_page"
 max = 160
+
+# Outline at RTL freeze: 259.2 x 129.6 um die for 52% utilization on the routed layout
+[[goal]]
+figure = "die_area_um2"
+max = 33600
