@@ -211,7 +211,83 @@ foreach inst [$block getInsts] {
 }
 
 # Buffers added by hold repair, and the Vt mix
+proc is_buffer {inst} {
+  set cell [get_property [sta::db_inst_to_sta $inst] liberty_cell]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Sort a hold buffer by the path that it delays: a chain that ends on a
+# scan input is a scan link, one that ends on a macro pin delays a macro
+# input, one that starts at a port delays an input port
+proc hold_class {inst} {
+  set pending [list [output_net $inst]]
+  set seen {}
+  set sinks {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      if {![[$load_inst getMaster] isBlock] && [is_buffer $load_inst]} {
+        lappend pending [output_net $load_inst]
+      } else {
+        lappend sinks $load
+      }
+    }
+  }
+  foreach sink $sinks {
+    if {[[$sink getMTerm] getName] eq "SI"} {
+      return "scan links"
+    }
+  }
+  foreach sink $sinks {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      return "macro inputs"
+    }
+  }
+  set net [input_net $inst]
+  for {set step 0} {$net ne "NULL" && $step < 100} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "input ports"
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set net [input_net [$driver getInst]]
+  }
+  return "other functional paths"
+}
+
 set hold 0
+set hold_classes [dict create "scan links" 0 "input ports" 0 "macro inputs" 0 "other functional paths" 0]
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -225,7 +301,13 @@ foreach inst [$block getInsts] {
   }
   if {[string match hold* [$inst getName]]} {
     incr hold
+    dict incr hold_classes [hold_class $inst]
   }
 }
 say [format "cells: %d standard cells, %d hold buffers, %.1f%% SLVT" $cells $hold [expr {100.0 * $slvt / $cells}]]
+set line "hold buffers by class:"
+dict for {class count} $hold_classes {
+  append line [format " %s %d," $class $count]
+}
+say [string trimright $line ,]
 close $report

@@ -80,6 +80,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export MACRO_CLOCK_LEAD = 30
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_REACH = 50
+export MACRO_CLOCK_MIN_LEAD = 15
 
 # Timing repair after the tree, at both corners
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -199,23 +199,35 @@ dict for {inst_name pins} $by_macro {
   if {[llength $chain] == 0} {
     set chain [list $root]
   }
+  # The reach is passed only while the macro would still be clocked less
+  # than MACRO_CLOCK_MIN_LEAD ahead of its flops, because a clock that
+  # arrives after the launching flops costs hold buffers on every input.
   set chosen ""
+  set chosen_lead ""
   foreach net $chain {
-    if {$chosen ne "" && [distance [[$net getFirstOutput] getInst] $pin_x $pin_y] > $reach} {
+    set far [expr {[distance [[$net getFirstOutput] getInst] $pin_x $pin_y] > $reach}]
+    if {$chosen ne "" && $far && $chosen_lead >= $::env(MACRO_CLOCK_MIN_LEAD)} {
       break
     }
-    set chosen $net
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set arrival [rise_arrival $macro_pin $hold_scene]
-    if {$arrival ne "" && $arrival <= $launch - $lead} {
+    [$buffer findITerm A] disconnect
+    if {$arrival eq ""} {
+      continue
+    }
+    set chosen $net
+    set chosen_lead [expr {$launch - $arrival}]
+    puts [format "  %s from %s: %.1f ps ahead%s" $inst_name [$net getName] $chosen_lead \
+      [expr {$far ? ", beyond the reach" : ""}]]
+    if {$chosen_lead >= $lead} {
       break
     }
-    [$buffer findITerm A] disconnect
   }
-  if {[[$buffer findITerm A] getNet] eq "NULL"} {
-    [$buffer findITerm A] connect $chosen
+  if {$chosen eq ""} {
+    set chosen [lindex $chain end]
   }
+  [$buffer findITerm A] connect $chosen
   set_dont_touch [sta::db_inst_to_sta $buffer]
   puts [format "Clocked %s from %s through %s, %.1f ps ahead of its launching flops" \
     $inst_name [[[$buffer findITerm A] getNet] getName] [$buffer getName] \

@@ -110,8 +110,26 @@ if {[llength $free_frames] != 1 || [llength $reclaim] != 1} {
 }
 puts "Found $lanes lanes"
 
+# Widest spacing rule among the layers that both macros block
+proc blocked_spacing {first second} {
+  set layers {}
+  foreach obstruction [$first getObstructions] {
+    dict set layers [[$obstruction getTechLayer] getName] [$obstruction getTechLayer]
+  }
+  set spacing 0
+  foreach obstruction [$second getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {[dict exists $layers [$layer getName]]} {
+      set spacing [expr {max($spacing, [$layer getSpacing])}]
+    }
+  }
+  return $spacing
+}
+
 # Lane columns east of the west column, history RAM and input buffer
-# back to back in the middle with their pins facing outwards
+# back to back in the middle with their pins facing outwards. The pair
+# stands apart by at least the spacing of the layers that both block,
+# since the router checks blockages of two macros against each other.
 set lane_width [expr {($core_x1 - $core_x0 - $::env(WEST_COLUMN_WIDTH)) / $lanes}]
 set band_y [expr {$core_y0 + $::env(LANE_BAND_CENTER) * $core_height}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -123,7 +141,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set input_height [expr {[[$input_ram getMaster] getHeight] / double($dbu)}]
   set history_east [put_macro $history_ram R0 [expr {$centre - $history_width}] \
     [expr {$band_y - $history_height / 2}]]
-  put_macro $input_ram MY $history_east [expr {$band_y - $input_height / 2}]
+  set pair_gap [expr {[blocked_spacing [$history_ram getMaster] [$input_ram getMaster]] / double($dbu)}]
+  put_macro $input_ram MY [expr {$history_east + $pair_gap}] [expr {$band_y - $input_height / 2}]
 }
 
 # Free-frame cache flush with the west edge, pins east

@@ -9,10 +9,9 @@ foreach lef [dict get $settings ADDITIONAL_LEFS] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show signal wires over the cells, without the power grid or fill
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# Show the placed cells and the macros of the routed layout, without
+# wires, fill or the power grid, so that the lane columns stand out
+gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
@@ -21,5 +20,5 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
-save_image -area $area -resolution 0.5 $::env(PICTURE_PNG)
+save_image -area $area -resolution 0.25 $::env(PICTURE_PNG)
 exit

@@ -56,6 +56,7 @@ def matches(name, patterns):
 def read_lefs(paths):
     cells = {}
     layers = []
+    spacing = {}
     grid = None
     for path in paths:
         with open(path) as lef:
@@ -63,8 +64,10 @@ def read_lefs(paths):
         found = re.search(r"MANUFACTURINGGRID\s+([0-9.]+)", text)
         if found:
             grid = float(found.group(1))
-        for found in re.finditer(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+ROUTING", text, re.M):
+        for found in re.finditer(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+ROUTING(.*?)^END\s+\1", text, re.M | re.S):
             layers.append(found.group(1))
+            rule = re.search(r"^\s*SPACING\s+([0-9.]+)\s*;", found.group(2), re.M)
+            spacing[found.group(1)] = float(rule.group(1)) if rule else 0.0
         for found in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
             name, body = found.group(1), found.group(2)
             size = re.search(r"SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", body)
@@ -74,7 +77,17 @@ def read_lefs(paths):
                 "height": float(size.group(2)),
                 "class": (kind.group(1) + (kind.group(2) or "")).strip(),
                 "pin": None,
+                "obstructions": [],
             }
+            blocked = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", body, re.M | re.S)
+            if blocked:
+                layer = None
+                for token in re.finditer(r"LAYER\s+(\S+)\s*;|RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)",
+                                         blocked.group(1)):
+                    if token.group(1):
+                        layer = token.group(1)
+                    else:
+                        cell["obstructions"].append((layer,) + tuple(float(v) for v in token.group(2, 3, 4, 5)))
             for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
                 if "USE POWER" in pin.group(2) or "USE GROUND" in pin.group(2):
                     continue
@@ -85,7 +98,7 @@ def read_lefs(paths):
                     cell["pin"] = (shape.group(1),) + tuple(float(v) for v in shape.group(2, 3, 4, 5))
                     break
             cells[name] = cell
-    return cells, layers, grid
+    return cells, layers, spacing, grid
 
 
 # Placed design
@@ -185,7 +198,7 @@ class Checker:
         with open(args.settings) as settings_file:
             self.settings = json.load(settings_file)
         lefs = [self.settings["TECH_LEF"], self.settings["SC_LEF"]] + self.settings["ADDITIONAL_LEFS"].split()
-        self.cells, self.layers, self.grid = read_lefs(lefs)
+        self.cells, self.layers, self.spacing, self.grid = read_lefs(lefs)
         self.design = read_def(args.def_file)
         self.units = self.design["units"]
         core = [float(v) for v in self.settings["CORE_AREA"].split()]
@@ -212,6 +225,33 @@ class Checker:
         if comp["orient"] in ("E", "W", "FE", "FW"):
             width, height = height, width
         return (comp["x"], comp["y"], comp["x"] + width, comp["y"] + height)
+
+    def obstructions(self, name):
+        comp = self.design["components"][name]
+        cell = self.cells[comp["master"]]
+        width = cell["width"] * self.units
+        height = cell["height"] * self.units
+        shapes = []
+        for layer, x0, y0, x1, y1 in cell["obstructions"]:
+            x0, y0, x1, y1 = (v * self.units for v in (x0, y0, x1, y1))
+            if comp["orient"] in ("FN", "S"):
+                x0, x1 = width - x1, width - x0
+            if comp["orient"] in ("FS", "S"):
+                y0, y1 = height - y1, height - y0
+            shapes.append((layer, comp["x"] + x0, comp["y"] + y0, comp["x"] + x1, comp["y"] + y1))
+        return shapes
+
+    def blockage_gaps(self, first, second):
+        gaps = {}
+        for layer, ax0, ay0, ax1, ay1 in self.obstructions(first):
+            for other, bx0, by0, bx1, by1 in self.obstructions(second):
+                if other != layer:
+                    continue
+                dx = max(bx0 - ax1, ax0 - bx1, 0)
+                dy = max(by0 - ay1, ay0 - by1, 0)
+                gap = round((dx * dx + dy * dy) ** 0.5)
+                gaps[layer] = min(gap, gaps.get(layer, gap))
+        return sorted(gaps.items())
 
     def check_outline(self):
         x0, y0, x1, y1 = self.design["die"]
@@ -284,6 +324,12 @@ class Checker:
                 a, b = boxes[first], boxes[second]
                 if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
                     problems.append(f"{first} overlaps {second}")
+                    continue
+                for layer, gap in self.blockage_gaps(first, second):
+                    limit = round(self.spacing.get(layer, 0.0) * self.units)
+                    if 0 < gap < limit:
+                        problems.append(f"{first} and {second} block {layer} {gap / self.units * 1000:.0f} nm apart, "
+                                        f"under its spacing of {limit / self.units * 1000:.0f} nm")
         self.report("macro_legality", problems, f"{len(self.macros)} macros")
 
     def check_macro_plan(self):
@@ -594,6 +640,17 @@ def overlap_macros(def_text, settings, chains):
     return def_text[:place.start()] + moved + def_text[place.end():], settings, chains
 
 
+def narrow_macro_gap(def_text, settings, chains):
+    history = re.search(r"fakeregfile_128x64 \+ FIXED \( (-?\d+) (-?\d+) \) N ;", def_text)
+    buffer = None
+    for found in re.finditer(r"fakeregfile_64x64 \+ FIXED \( (-?\d+) (-?\d+) \) FN ;", def_text):
+        if abs(int(found.group(2)) - int(history.group(2))) < 10000 and int(found.group(1)) > int(history.group(1)):
+            if buffer is None or int(found.group(1)) < int(buffer.group(1)):
+                buffer = found
+    moved = f"fakeregfile_64x64 + FIXED ( {int(history.group(1)) + 8360 + 8} {buffer.group(2)} ) FN ;"
+    return def_text[:buffer.start()] + moved + def_text[buffer.end():], settings, chains
+
+
 def raise_top_layer(def_text, settings, chains):
     changed = dict(settings)
     changed["MAX_ROUTING_LAYER"] = "M8"
@@ -608,6 +665,7 @@ def shrink_outline(def_text, settings, chains):
 MUTATIONS = [
     ("a history RAM flipped", flip_macro, "macro_plan"),
     ("a history RAM moved onto its input buffer", overlap_macros, "macro_legality"),
+    ("an input buffer 8 nm from its history RAM", narrow_macro_gap, "macro_legality"),
     ("two south pins swapped", swap_south_pins, "pins"),
     ("a flop left out of the chains", drop_chain_member, "chains"),
     ("signals allowed on M8", raise_top_layer, "layers"),
