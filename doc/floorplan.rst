@@ -79,8 +79,11 @@ flops, and the north band (about 39 um) for the tracker. The reclaim queue
 stands in the north band at ``RECLAIM_BAND_CENTER`` (0.85).
 
 Each macro origin is moved up to the next point where its first pin is centred
-on an M4 track and an M5 track. The input buffer therefore stands 8 nm east of
-its history RAM, not flush with it.
+on an M4 track and an M5 track. The input buffer starts at least the spacing of
+the layers that both macros block (18 nm on M1 to M3) east of its history RAM,
+and the track step then sets the gap to 56 nm. The router checks the
+blockages of two macros against each other, so a smaller gap gives a spacing
+marker on each of those layers, and the floorplan check fails on it.
 
 Keep-outs
 ---------
