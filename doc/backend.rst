@@ -68,12 +68,15 @@ After the tree is built, ``flow/cts_repair.tcl`` gives each macro one
 branch that ends nearest the macro, behind the macro's own clock gate, and
 walks up that branch until the macro pins arrive ``MACRO_CLOCK_LEAD``
 (30 ps) ahead of the mean arrival at the flops that launch into the macro,
-timed at the fast corner. It never hangs the buffer on a net whose driver
-stands more than ``MACRO_CLOCK_REACH`` (50 um) from the macro, because the
-long wire would blunt the edge at the buffer input, nor on the clock gate's
-own output, whose ``ICGx1`` would slow the whole lane. The lead that the
-buffer reaches is printed for each macro, and the rest is left to hold
-repair. Note that the placement estimates put the tree's latency about 70%
+timed at the fast corner. It passes a net whose driver stands more than
+``MACRO_CLOCK_REACH`` (50 um) from the macro only while the lead is still
+under ``MACRO_CLOCK_MIN_LEAD`` (15 ps), because the long wire blunts the
+edge at the buffer input, but a macro clocked after its flops costs a hold
+buffer on every input. It never takes the clock gate's own output, whose
+``ICGx1`` would slow the whole lane. Each net tried and the lead that it
+gives are printed for each macro, and the rest is left to hold repair.
+In run 5 only lane 0's macros passed the reach: every net of their branch
+within 50 um clocked them 11 to 35 ps after their flops. Note that the placement estimates put the tree's latency about 70%
 above what extraction finds on the routed block, so the lead measured by
 ``make clock-report`` on ``6_final`` is smaller than the one chosen here.
 
@@ -165,7 +168,10 @@ Clock report
 ``make clock-report`` reads a stage in three sessions, one for each corner,
 and prints for each clock the insertion delay at its flops, the skew, the
 furthest port flop from the mean, the worst slew in the clock network, the
-lead of each SRAM clock over its launching flops, and the number of hold
-buffers and the SLVT share. It uses extracted parasitics on a routed stage
+lead of each SRAM clock over its launching flops, the number of hold
+buffers and the SLVT share. It sorts the hold buffers by the path that
+each one delays: a chain that ends on a scan input is a scan link, one
+that ends on a macro pin serves a macro input, one that starts at an input
+port serves that port, and the rest are other functional paths. It uses extracted parasitics on a routed stage
 and estimates before that. The reports go to
 ``build/flow/reports/asap7/veena_ppe/base/clock_STAGE_CORNER.rpt``.
