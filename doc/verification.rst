@@ -7,7 +7,9 @@ against the interface specification (Veena-PPE interface). It was written from
 the specification alone, without reading the RTL. It instantiates
 ``veena_ppe`` once as ``dut`` with its default parameters, reaches nothing
 inside it, and reads its stimulus and expected results from the case sets in
-``tests/cases/``, which the reference model writes.
+``tests/cases/``, which the reference model writes. The one internal signal it
+sees is the gated clock of each clock gate cell, which the cell's simulation
+model counts (see "Clock gates").
 
 =============================  ==============================================================
 file                           contents
@@ -59,9 +61,10 @@ run                case set     what it does                                    
 ``backpressure``   workload     24 pages with every ready input toggling each cycle, ``wr_ready`` held   R1, R2, R4
                                 low for up to 40 cycles when a frame has 123 or more writes, gaps in
                                 the read returns and in the commands and frame pushes.
-``order``          workload     64 pages with the worst return order the bound allows (the memory        R4, R6, S3
-                                keeps returning one lane while it may), 64 to 112 cycles of latency,
-                                and ``remap_ready`` low for stretches of 10 to 200 cycles.
+``order``          workload     64 pages with the worst return order the bound allows (the memory        R4, R6, S3,
+                                keeps returning one lane while it may), 64 to 112 cycles of latency,     C1
+                                and ``remap_ready`` low for stretches of 10 to 200 cycles. Fails above
+                                160 cycles per page.
 ``frames``         small        eight failing pages on the only eight frames with completions held,     R7
                                 then eight clean pages that must reuse those frames, a command on an
                                 empty cache, then a full cache (256 frames) with eight failing pages
@@ -72,10 +75,11 @@ run                case set     what it does                                    
                                 on other sizes and unaligned addresses, IDLE and BUSY transfers,
                                 another slave's wait states, pipelined transfers, ``enable`` and
                                 ``REGION_BASE`` changed while pages are in flight.
-``reset_core``     small        ``rst_n`` alone in mid-traffic at the minimum length, a long reset      R8, S1, S2
-                                with AHB accesses during it, a sweep of the reset's start over a
-                                bridge read, one ``clk`` cycle per step, and a last reset in
-                                mid-traffic with ``test_mode`` set.
+``reset_core``     small        ``rst_n`` alone in mid-traffic at the minimum length, a long reset      R8, S1, S2,
+                                with AHB accesses during it, a sweep of the reset's start over a         C2
+                                bridge read, one ``clk`` cycle per step, a sweep of the port clear
+                                over the end of a page (see below), and a last reset in mid-traffic
+                                with ``test_mode`` set.
 ``reset_ahb``      workload     ``hreset_n`` alone during a reclaim pop, then a sweep of its start      R8
                                 over reclaim pops and register writes, one ``clk`` cycle per step.
                                 The workload's slots are all different, so a pop that a cut read
@@ -97,6 +101,29 @@ boundary, 333 to 905 bytes into the output, and the byte after it is 0xFF,
 which reads as a token with a literal extension. That page must complete with
 DECODE_ERROR. The second page carries the same chunks at full length and must
 complete with OK and the expected data.
+
+The page end sweep of ``reset_core`` runs one clean page at a time with
+``wr_ready`` held low under its last write and ``remap_ready`` held low until
+its remap has been presented for three cycles. A first page without a reset
+gives the cycles from the last write to the remap handshake (6 on the current
+RTL, with the remap presented 3 cycles after the write). Each later step
+releases the last write at a planned edge and starts ``rst_n`` so that the
+ports clear at that edge plus 0, 1, and so on up to one cycle after the
+handshake. In each step the bench checks the outcome that the interface
+specification gives:
+
+* When the ports clear at the last write, the write is not taken, and the page
+  gets no remap.
+* When the ports clear later but before the remap handshake, the page gets
+  no remap and no completion, before or after the reset.
+* The remap is presented within 4 cycles of the last write whenever the ports
+  stay up that long, and a presented remap stays valid until the ports clear.
+* When the ports clear after the handshake, the remap was real and nothing of
+  the page appears after the reset.
+
+The page is then sent again and must complete with OK, so the frame that it
+lost is never written or published again. The run fails unless each of these
+cases, and a remap presented but not taken, occurred at least once.
 
 The last phase of ``reset_core`` sets ``test_mode`` while pages are in flight,
 lets one page complete, applies ``rst_n`` at its minimum length with the
@@ -145,7 +172,11 @@ equal to the expected page
 no block of a page is written twice before its remap                       Overview (R1)
 ``remap_valid`` is high at one of the four ``clk`` edges after the edge    Ordering (R6)
 that accepted the page's last write, on every page of every run
-``remap_data`` is held until ``remap_ready``                               Ordering
+``remap_valid`` and ``remap_data`` are held until ``remap_ready``, unless   Ordering, Resets
+the ports clear in a core reset
+a page whose last write was taken before the ports cleared gets no         Ordering (C2)
+remap and no completion, and its remap was presented within 4 cycles of
+that write if the ports stayed up that long
 remaps carry the host page of the oldest clean page without one, so        Ordering
 they leave in command order
 completions come in command order with the expected host page and status   Completion status, Ordering
@@ -167,7 +198,12 @@ zero-wait OKAY, and an unselected transfer is ignored
 remaps, a slot only after its remap, and zero when empty
 counters, ``LAST_ERROR``, ``STATUS``, ``FRAME_STATUS`` and                 AHB-Lite registers
 ``RECLAIM_STATUS`` agree with the bench once the engine is idle
-the workload sustains one page per 160 cycles or better                    Requirements (R3)
+the workload sustains one page per 160 cycles or better, and so does       Requirements (R3), The
+the worst return order                                                     controller's side of the read
+                                                                           channel (C1)
+every clock gate passes no edge while the engine is idle                   Decode lane, "Chunk queue and
+                                                                           clock gate", Fetch and write
+                                                                           units, "Packing"
 =========================================================================  ================================
 
 The bench does not assume the order in which the free-frame cache hands out
@@ -206,21 +242,53 @@ page, divided by the pages completed in between (55), which leaves out the
 first eight pages while the page table fills. ``FIGURE cycles`` is the
 number of cycles from the first command handshake to the last completion.
 The run fails above 160 cycles per page. The ``order`` run prints the same
-measure for the worst return order, for information only.
+measure for the worst return order as ``FIGURE order_cycles_per_page`` and is
+held to the same 160 cycles.
+
+Clock gates
+-----------
+
+Each lane and each packing buffer has its own clock gate. A lane's gate
+opens only while the lane holds a chunk or output, and a packing buffer's
+only when it takes a word (Decode lane, Fetch and write units), so every gate
+is closed while the engine is idle. A gate that stays open changes no port,
+so the bench watches the gated clocks through the cell model in
+``tb/macros/ICGx1_ASAP7_75t_L.v``. Each
+instance of the model adds itself to the package ``clock_gate_activity`` at
+time zero, under its instance path, and counts the rising edges of its gated
+clock there. The bench takes no instance name from the RTL. Every run ends
+with the idle register reads, 40 cycles after the last completion, and the
+bench fails the run when any gate counted an edge during those reads (225 to
+1676 cycles, depending on the run), or when no gate counted an edge in the
+whole run.
+
+The check holds wherever the model is simulated. That is the RTL and the
+netlist of sign-off's mutant runs, which keeps the twelve gate cells as
+instances. Sign-off's gate-level runs build the cells from Liberty, so the
+model is compiled but not used. The bench then prints that the check is not
+made. A netlist with clock gates that synthesis inferred would put them under
+the same check, and a gate on registers that load while the engine is idle
+would then fail it.
 
 Results on the RTL
 ------------------
 
-All twelve runs pass on the current RTL with seeds 1 to 5. They take 0.78 s of
-simulation together in Verilator, and the longest, ``reclaim_full``, takes
-0.14 s. In the four-state simulator ``errors`` and ``reset_core`` were rerun
-with seed 1 after their last change and pass.
+Eleven runs pass on the current RTL with seeds 1 to 5. ``order`` fails with
+every seed, because the worst return order misses the 160-cycle target
+(design review C1), and it stands in the open items until the fetch unit
+meets it. With seed 1 the twelve runs take 1.2 s of simulation together in
+Verilator, and the longest, ``reclaim_full``, takes 0.27 s. In the four-state
+simulator the twelve runs were run with seed 1 and give the same verdicts,
+with 159.9 cycles per page for ``workload`` and 171.0 for ``order``.
 
 ================  =================================================================
 run               note
 ================  =================================================================
 ``workload``      158.5 cycles per page (158.5 to 159.7 over five seeds)
-``order``         172.8 cycles per page with the worst return order (169.5 to 172.8)
+``order``         172.8 cycles per page with the worst return order (169.5 to 172.8),
+                  fails
+``reset_core``    remap presented 3 cycles after the last write, handshake after 6,
+                  so the port clear is swept over 8 cycles
 ================  =================================================================
 
 From a random start state ``reset_both`` passes, but assertions inside the RTL
@@ -231,14 +299,18 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 counts a mutant as caught when a run fails or hangs. You can repeat a single
-mutant with the ``.cmd`` file beside its log. With the runs above, 26 of 30
-are caught over all modules and 18 of 20 in control logic. The
+mutant with the ``.cmd`` file beside its log. Sign-off tries no mutant while a
+run fails with no mutant on, so the check stays open as long as ``order``
+fails. Before the clock gate check, 26 of 30 were caught over all modules and
+18 of 20 in control logic. The clock gate check catches the two lane 3 gate
+mutants of that draw (enable stuck at 1, and test enable inverted), which
+``directed`` and ``order`` now fail on the mutants' netlist. The
 ``test_mode`` phase of ``reset_core`` catches a fetch port reset that stays
 asserted in test mode. The short input page of ``errors`` catches a lane 1
 parser that misses its input running out while the window holds a byte that
 reads as a token. Line coverage is 99.5% and branch coverage 98.7%.
 
-The survivors cannot change any output that the interface specification
+The other survivors cannot change any output that the interface specification
 (Veena-PPE interface) defines, so no run can catch them:
 
 ======================================================  ============================================================
@@ -248,9 +320,6 @@ lane 3 parser, bit 10 of the bytes present in the       The window holds 32 byte
 window stuck at 0                                       bytes loaded and the read position lies between -31 and 32.
                                                         Bit 10 never decides the result there, because the sign bit
                                                         already makes a negative value read as no bytes.
-lane 3 clock gate enable stuck at 1, and its test       The gate stays open. Every flop behind it has its own load
-enable inverted                                         condition and the gate closes only when the lane is idle, so
-                                                        an open gate costs only power.
 lane 1 history reader's next word without its reset     The next word of a far match is written in every cycle that
                                                         marks the match as started, and it is read only while it is
                                                         started, which its own reset clears.
@@ -271,3 +340,5 @@ Not covered
 * The same frame pushed twice, which the specification leaves to the manager.
 * A write to a frame that sits in the free-frame cache is caught only when its
   data matches no page in flight.
+* Clock gates in sign-off's gate-level runs, whose cells do not use the
+  bench's model (see "Clock gates").

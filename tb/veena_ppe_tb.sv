@@ -185,6 +185,10 @@ module veena_ppe_tb;
   bit  popper_enabled = 0;
   int  popper_interval = 24;
 
+  // Page end holds: wr_ready low once write_count reaches write_stop_at, remap_ready low until a remap has waited remap_wait cycles
+  int  write_stop_at = -1;
+  int  remap_wait = 0;
+
   // Scoreboard state
 
   // Commands waiting to be sent, each a list index and an expected status
@@ -542,8 +546,15 @@ module veena_ppe_tb;
   endtask
 
   task automatic monitor_remap();
-    if (remap_valid !== 1'b1)
+    if (remap_valid !== 1'b1) begin
+
+      // Only a port clear may take a presented remap away, which is the first edge of a reset in test mode
+      if (remap_presented && !(test_mode && core_reset_edges > 0)) begin
+        fail($sformatf("remap %016h withdrawn before remap_ready", remap_present_data));
+        remap_presented = 0;
+      end
       return;
+    end
     if (!remap_presented) begin
       remap_presented = 1;
       remap_present_cycle = core_cycle;
@@ -720,12 +731,16 @@ module veena_ppe_tb;
     if (write_hold_left > 0) begin
       write_hold_left--;
       wr_ready <= 0;
+    end else if (write_stop_at >= 0 && write_count >= write_stop_at) begin
+      wr_ready <= 0;
     end else begin
       wr_ready <= ready_value(write_ready_mode, write_ready_percent, wr_ready);
     end
     cpl_ready <= ready_value(completion_ready_mode, completion_ready_percent, cpl_ready);
     if (remap_hold_left > 0) begin
       remap_hold_left--;
+      remap_ready <= 0;
+    end else if (remap_wait > 0 && !(remap_presented && core_cycle - remap_present_cycle >= remap_wait - 1)) begin
       remap_ready <= 0;
     end else begin
       if (remap_low_stretches && random_percent(3))
@@ -1128,9 +1143,42 @@ module veena_ppe_tb;
       fail($sformatf("only %0d pages taken in, waited for %0d", open_count(), count));
   endtask
 
+  // Clock gate edges seen so far, one entry per gate cell
+  function automatic longint unsigned gate_edges(int gate);
+    return clock_gate_activity::edges[gate];
+  endfunction
+
+  // Every clock gate must stay closed while the engine is idle
+  task automatic check_gates_closed(longint unsigned edges_before [$], longint window_start);
+    int gates = clock_gate_activity::names.size();
+    int open_gates = 0;
+    longint unsigned total = 0;
+    if (gates == 0) begin
+      $display("idle: no clock gate runs on the bench's cell model here, so the idle gate check is not made");
+      return;
+    end
+    for (int g = 0; g < gates; g++) begin
+      total += gate_edges(g);
+      if (gate_edges(g) != edges_before[g]) begin
+        open_gates++;
+        fail($sformatf("clock gate %s passed %0d edges in %0d idle cycles", clock_gate_activity::names[g],
+                       gate_edges(g) - edges_before[g], core_cycle - window_start));
+      end
+    end
+    if (total == 0)
+      fail($sformatf("none of the %0d clock gates passed an edge in the whole run", gates));
+    else if (open_gates == 0)
+      $display("idle: all %0d clock gates closed for %0d cycles", gates, core_cycle - window_start);
+  endtask
+
   // Counters and status once the engine is idle
   task automatic check_idle_registers();
+    longint unsigned gate_before [$];
+    longint window_start;
     wait_core(40);
+    window_start = core_cycle;
+    foreach (clock_gate_activity::edges[g])
+      gate_before.push_back(clock_gate_activity::edges[g]);
     expect_read(REG_STATUS, 32'h0, 32'h0000_000F, "STATUS pages in flight");
     expect_read(REG_FRAME_STATUS, {12'h0, 4'h0, 7'h0, 9'(engine_owned)}, 32'h000F_01FF, "FRAME_STATUS");
     expect_read(REG_PAGES_DONE, done_count, '1, "PAGES_DONE");
@@ -1149,6 +1197,7 @@ module veena_ppe_tb;
     end
     drain_reclaim();
     expect_read(REG_RECLAIM_STATUS, 0, 32'h0000_007F, "RECLAIM_STATUS after draining");
+    check_gates_closed(gate_before, window_start);
   endtask
 
   // Fail a run whose case never arose
@@ -1377,8 +1426,16 @@ module veena_ppe_tb;
     wait_idle();
     popper_enabled = 0;
     last = accepted_count - 1;
-    if (last > 8)
-      $display("order: %0.1f cycles per page with the worst return order", real'(completed_cycle[last] - completed_cycle[8]) / real'(last - 8));
+
+    // Same measure as the workload, held to the same target
+    if (last > 8) begin
+      real per_page = real'(completed_cycle[last] - completed_cycle[8]) / real'(last - 8);
+      $display("FIGURE order_cycles_per_page %0.1f", per_page);
+      if (per_page > THROUGHPUT_TARGET)
+        fail($sformatf("worst return order: %0.1f cycles per page, target %0d", per_page, THROUGHPUT_TARGET));
+    end else begin
+      fail($sformatf("order run completed %0d pages, too few to measure", accepted_count));
+    end
     expect_events(memory_overtakes, "a read return overtaking an older request");
     expect_events(remap_waits, "a remap kept waiting for remap_ready");
     expect_events(page_overlaps, "a page written before the previous page's last write");
@@ -1699,6 +1756,126 @@ module veena_ppe_tb;
       fail($sformatf("bench: sweep transfer loaded at %0.3f ns, planned %0.3f ns", ahb_result_load_time[id], sample_time - HCLK_PERIOD));
   endtask
 
+  // Sweep the port clear of a core reset over the end of a page, from its last write to after its remap
+  task automatic sweep_page_end(longint unsigned base);
+    localparam int RELEASE_DELAY = 6;
+    localparam int REMAP_WAIT = 3;
+    int clean [$];
+    int span = 0;
+    int cut_writes = 0;
+    int lost_remaps = 0;
+    int lost_presented = 0;
+    int taken_remaps = 0;
+    pick_commands(1, 1, clean);
+    write_ready_mode = READY_ALWAYS;
+    remap_wait = REMAP_WAIT;
+
+    // Step -1 runs without a reset and gives the cycles from the last write to the remap handshake
+    for (int step = -1; step <= span + 1; step++) begin
+      int page;
+      int first_write_count;
+      longint start;
+      longint held_edge;
+      longint last_write_edge = -1;
+      longint remap_first_edge = -1;
+      longint remap_taken_edge = -1;
+      longint drop_edge = -1;
+      longint clear_edge = -1;
+      real drop_time = 0.0;
+
+      // Run one clean page alone and hold its last write at the port
+      wait_idle();
+      page = accepted_count;
+      first_write_count = write_count;
+      write_stop_at = write_count + 127;
+      send_command(clean[0]);
+      start = core_cycle;
+      do begin
+        @(posedge clk);
+        #0.23;
+      end while (!(write_count >= write_stop_at && wr_valid === 1'b1) && core_cycle - start < 20000);
+      if (write_count < write_stop_at) begin
+        fail("page end sweep: the page never reached its last write");
+        write_stop_at = -1;
+        remap_wait = 0;
+        return;
+      end
+      held_edge = core_cycle;
+
+      // Release wr_ready so that the last write is taken at held_edge + RELEASE_DELAY + 2, and plan the port clear from there
+      if (step >= 0) begin
+        clear_edge = held_edge + RELEASE_DELAY + 2 + step;
+        drop_edge = clear_edge - 5;
+      end
+      while (core_cycle < held_edge + RELEASE_DELAY + span + 40) begin
+        if (core_cycle == held_edge + RELEASE_DELAY)
+          write_stop_at = -1;
+        if (core_cycle == drop_edge) begin
+          rst_n = 0;
+          drop_time = $realtime;
+        end
+        if (drop_edge >= 0 && rst_n === 1'b0 && $realtime >= drop_time + CORE_RESET_NS)
+          rst_n = 1;
+        @(posedge clk);
+        #0.23;
+        if (clear_edge < 0 || core_cycle < clear_edge) begin
+          if (last_write_edge < 0 && write_count == first_write_count + 128)
+            last_write_edge = core_cycle;
+          if (remap_first_edge < 0 && remap_present_cycle > held_edge)
+            remap_first_edge = remap_present_cycle;
+          if (remap_taken_edge < 0 && accepted_count > page && accepted_remapped[page])
+            remap_taken_edge = accepted_remap_cycle[page];
+        end
+      end
+      if (rst_n !== 1'b1)
+        fail("bench: page end sweep left rst_n low");
+      if (last_write_edge >= 0 && last_write_edge != held_edge + RELEASE_DELAY + 2)
+        fail($sformatf("bench: last write taken at edge %0d, planned %0d", last_write_edge, held_edge + RELEASE_DELAY + 2));
+      remap_wait = 0;
+
+      if (step < 0) begin
+        if (remap_taken_edge < 0) begin
+          fail("page end sweep: the page without a reset got no remap");
+          return;
+        end
+        span = int'(remap_taken_edge - last_write_edge);
+        $display("reset_core: last write to remap %0d cycles, to its handshake %0d", remap_first_edge - last_write_edge, span);
+      end else begin
+
+        // The remap bound holds for as long as the ports are up
+        if (last_write_edge >= 0 && last_write_edge + REMAP_BOUND < clear_edge &&
+            (remap_first_edge < 0 || remap_first_edge > last_write_edge + REMAP_BOUND))
+          fail($sformatf("page end sweep: no remap within %0d cycles of the last write, ports cleared %0d cycles after it",
+                         REMAP_BOUND, clear_edge - last_write_edge));
+        if (last_write_edge < 0) begin
+          cut_writes++;
+          $display("reset_core: ports clear at the last write, which is not taken");
+        end else if (remap_taken_edge < 0) begin
+          lost_remaps++;
+          if (remap_first_edge >= 0)
+            lost_presented++;
+          if (remap_first_edge >= 0)
+            $display("reset_core: ports clear %0d cycles after the last write, remap presented and not taken", clear_edge - last_write_edge);
+          else
+            $display("reset_core: ports clear %0d cycles after the last write, remap not yet presented", clear_edge - last_write_edge);
+        end else begin
+          taken_remaps++;
+          $display("reset_core: ports clear %0d cycles after the last write, remap taken", clear_edge - last_write_edge);
+        end
+
+        // Reprogram and see the lost page finish again
+        program_engine(base);
+      end
+      remap_wait = REMAP_WAIT;
+    end
+    remap_wait = 0;
+    wait_idle();
+    expect_events(cut_writes, "a reset that cut a page's last write");
+    expect_events(lost_remaps - lost_presented, "a reset between a page's last write and its remap");
+    expect_events(lost_presented, "a reset that took away a presented remap");
+    expect_events(taken_remaps, "a reset just after a page's remap");
+  endtask
+
   task automatic run_reset_core();
     longint unsigned base = random_base();
     real duration;
@@ -1750,6 +1927,11 @@ module veena_ppe_tb;
       program_engine(base);
       wait_completions(1);
     end
+
+    // Port clear swept over a page's last write and its remap
+    $display("reset_core: rst_n swept over the end of a page");
+    sweep_page_end(base);
+    write_ready_mode = READY_RANDOM;
 
     // Test mode bypasses the reset synchronizer, so rst_n acts on the next clk edge
     $display("reset_core: rst_n in test mode");
