@@ -205,34 +205,68 @@ Ordering models
 ---------------
 
 The ordering rules were checked in Murphi before the tracker's RTL was
-written, at the smallest size at which requests collide: two page entries,
-two lanes, two writes per chunk, three frames and a cache of two. Run them
-with ``make model``. Each model must finish with no error, no deadlock and
-every cover point hit.
+written, and the models were later brought in line with the RTL's in-flight
+count. Run them with
+``make model``, which builds and runs each model under ``build/model``. A
+model passes only when its search finishes within five minutes with no
+error, no deadlock, no failed invariant and every cover point hit. Set
+``THREADS`` to choose the thread count (two by default).
 
-=================================  ===========================================================  ==========  ======
-model                              what it covers                                               states      time
-=================================  ===========================================================  ==========  ======
-message model                      tracker, lanes, packing buffers, write port, remap port,     13,721,943  192 s
-                                   free-frame cache and reclaim queue, with any delay on each
-                                   message; a message that a state does not expect is an error
-pipeline model, two chunks a page  the tracker cycle by cycle with its page table, the          1,297,419   260 s
+The models work at the smallest size at which requests collide. Two page
+entries stand for the RTL's eight. Two is the smallest count at which a
+younger page can finish, fail or be released while an older one is still in
+flight, and at which a completion can wait in the output register while
+another page is in the ring. The in-flight limit has the RTL's form. A page
+counts from its allocation until the tracker sees its completion taken, so
+with ``cpl_ready`` held low a model holds one page in the ring and one in the
+completion register, as the RTL holds seven and one. Two lanes stand for
+four, two chunks a page for four and two writes per chunk for 32. The
+free-frame cache holds two frames against the RTL's 256, so that the frames
+held by two pages in flight can fill it, as eight held frames fill the RTL's
+cache when it holds 248. A third frame lets the manager offer a push while
+the other two are held or cached. ``free_ready`` rises only while
+the occupancy, a push not yet in the cache, a frame on its way back and the
+frames held sum to less than the cache size, which is the rule of the RTL
+and of design review case C3.
+
+=================================  ===========================================================  =========  ======
+model                              what it covers                                               states     time
+=================================  ===========================================================  =========  ======
+message model                      tracker, lanes, packing buffers, write port, remap and       8,330,680  63 s
+                                   completion ports, free-frame cache and reclaim queue, with
+                                   any delay on each message. A message that a state does not
+                                   expect is an error.
+pipeline model, two chunks a page  the tracker cycle by cycle with its page table, the          486,082    210 s
                                    packing buffers, the final-write hold and release rule,
-                                   both output registers, frames held and ``free_ready``
-pipeline model, one chunk a page   as above, with pages on alternate lanes, so a younger        148,439     25 s
+                                   both output registers, the in-flight count, frames held
+                                   and ``free_ready``
+pipeline model, one chunk a page   as above, with pages on alternate lanes, so a younger        62,044     30 s
                                    page can finish first
-=================================  ===========================================================  ==========  ======
+=================================  ===========================================================  =========  ======
 
-The times are for two threads. Most of the two-chunk pipeline model's time
-is spent proving that every page can drain, after the search itself has
-finished in about a minute. Both models check that no remap is
-presented before every write of its page is accepted, that remaps and
-completions leave in command order, that no failed page is remapped or
-reclaimed, that no frame is handed out twice or lost, that no write lands
-in a frame that its page no longer holds, and that no state deadlocks. The
-pipeline model also checks that the remap is presented within four cycles
-of its page's last accepted write, that no remap is presented twice, and
-that every page can drain.
+The times are for four threads on the project's build machine. The search
+of the two-chunk pipeline model takes about 25 s, and the rest of its time
+is spent proving that every page can drain, which runs on one thread, so
+more threads do not shorten it.
+
+Both models check that no remap is presented before every write of its
+page is accepted, that remaps and completions leave in command order, that
+no failed page is remapped or reclaimed, that no frame is handed out twice
+or lost, that no write lands in a frame that its page no longer holds, that
+a page counts as in flight until its completion is taken, and that no state
+deadlocks. The pipeline model also checks that the remap is presented
+within four cycles of its page's last accepted write, that no remap is
+presented twice, and that every page can drain.
+
+Each model undefines the fields of an idle entry, buffer or message, and the
+write counts of a retired page, so that two states differ only in what the
+hardware holds. The pass rule was seen to fail on copies of the models with
+one rule broken. With ``free_ready`` blind to the push on its way in, the
+message model breaks the cache size in 20 states and the one-chunk pipeline
+model overflows the cache in 489. With the in-flight count taken from the
+ring alone, the message model takes a third page while a command-error
+completion waits in the register, which is the ninth command of the RTL at
+full size. A run cut off by the five-minute limit also fails.
 
 Counterexamples and cases for the testbench
 -------------------------------------------
@@ -250,7 +284,7 @@ M1     A read error arrived after the ``chunk_done`` of its chunk,  The read err
 M2     A failed page retired while its last accepted write was      ``write_pending`` stays high until that       Failed page whose last write is accepted
        still on its way to the tracker. The entry was reused and    write's accepted pulse is sent.               just before it retires, followed at once
        the late pulse was counted for the new page.                                                               by a command in the same entry.
-M3     With ``chunk_done`` sent only after the chunk's writes were  ``chunk_done`` follows the packing of the      A page whose final write is held while
+M3     With ``chunk_done`` sent only after the chunk's writes were  ``chunk_done`` follows the packing of the     A page whose final write is held while
        accepted, the held final write waited for the release, the   last word, not its write.                     another lane is still decoding.
        release for the page to be clean, and the page for
        ``chunk_done``: a deadlock.
@@ -275,24 +309,38 @@ P5     Two lanes started chunks with read errors in one cycle, and  One read err
 What the models leave out
 -------------------------
 
-The models work at two entries, two lanes and two writes per chunk, so
-counter widths, the eight-entry ring and the 128-write count are not checked
-by them. They treat the fetch unit and the lanes as sources of chunk ends
-and read errors with any timing that the contracts above allow, and the
-memory channels, the byte data, frame addresses and write data are not
-modelled. The pipeline models merge the checked-command register into the
-intake, dispatch a page's chunks to the lane queues at allocation, and model
-the free-frame cache by its occupancy, not its RAM, staging and head. The
-reclaim queue is modelled only in the message model. Resets are not
-modelled. The models count a page out of flight when its completion is
-loaded into the output register, while the RTL counts it until the
-completion is accepted. The RTL's allocation condition is the models' one
-with a further term, so every behaviour of the RTL is one that the models
-allow, and their ordering, ownership and frame results still hold. Draining
-still needs only that the manager takes each completion in the end. Liveness
-("every page can drain") is checked in the pipeline models only, because the
-message model's state space is too large for it; the message model checks
-for deadlock states instead. These parts are left to the testbench.
+Both models leave out the sizes of the RTL. The eight-entry ring, the
+128-write count, counter widths and the 256-frame cache are not checked.
+They treat the fetch unit and the lanes as sources of chunk ends and read
+errors with any timing that the contracts above allow, and the memory
+channels, byte data, frame addresses and write data are not modelled.
+Resets are not modelled, so a reset in mid-traffic is left to the
+testbench.
+
+The message model has no clock. Every message can take any delay, so it
+checks order and ownership but not the remap bound. Each command carries
+its outcome from the start, a read error always falls on lane 0's chunk and
+a decode error on lane 1's, and each lane has a single packing buffer. It
+checks that no state deadlocks but not that every page can drain, because
+its state space is too large for that proof.
+
+The pipeline models take the checked-command register as part of the
+intake, send a page's chunks to the lane queues at allocation in place of
+the dispatch register, and model the free-frame cache by its occupancy, not
+by its RAM, staging and head. Because of that, ``cmd_ready`` and
+``free_ready`` may each stay low in any cycle, which stands for ``enable``,
+the head refill and the staging term of the RTL, so every port timing of
+the RTL is one that the models allow. They do not model the reclaim queue,
+so a clean page retires as if the queue always had room. Each command
+carries its outcome from the start, a read error comes with the first word
+of chunk 0, and a decode error ends the last chunk after its first word. The
+write unit's accepted pulse comes in the cycle after the accepting edge,
+without the further register that the contract allows. In the two-chunk
+model every page uses both lanes, so a younger page cannot finish before an
+older one, and the one-chunk model, with pages on alternate lanes, covers
+that case.
+
+These parts are left to the testbench.
 
 Unit testbench
 --------------

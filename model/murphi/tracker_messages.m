@@ -101,6 +101,7 @@ var
   remap_pointer: page_t;
   dispatch: record valid: boolean; page: page_t; chunk: lane_t; end;
   tail: page_t;
+  -- a page stays in flight until the tracker sees its completion taken
   in_flight: 0..PAGES;
   to_remap: 0..PAGES;
   held: 0..PAGES;
@@ -122,6 +123,7 @@ var
   remap_port: remap_message_t;
   remap_acknowledge: boolean;
   completion_port: completion_t;
+  completion_acknowledge: 0..PAGES;
   reclaim_valid: boolean;
 
 -- Frame bookkeeping
@@ -155,6 +157,16 @@ begin
     if i < accept_count & accept_queue[i] = p then return true; endif;
   endfor;
   return false;
+end;
+
+function pages_in_table(): 0..PAGES;
+var total: 0..PAGES;
+begin
+  total := 0;
+  for p: page_t do
+    if entries[p].valid then total := total + 1; endif;
+  endfor;
+  return total;
 end;
 
 function pages_holding_frames(): 0..PAGES;
@@ -204,8 +216,8 @@ procedure retire(p: page_t);
 begin
   undefine entries[p];
   entries[p].valid := false;
+  undefine filled[p];
   head := page_after(head);
-  in_flight := in_flight - 1;
 end;
 
 startstate "reset"
@@ -223,7 +235,7 @@ begin
     undefine entries[p];
     entries[p].valid := false;
     read_error_queue[p] := false;
-    filled[p] := 0;
+    undefine filled[p];
   endfor;
   head := 0;
   remap_pointer := 0;
@@ -254,6 +266,7 @@ begin
   remap_acknowledge := false;
   undefine completion_port;
   completion_port.valid := false;
+  completion_acknowledge := 0;
   reclaim_valid := false;
 end;
 
@@ -572,7 +585,7 @@ end;
 
 -- Retirement in command order
 rule "tracker retires command-error page"
-  in_flight > 0 & entries[head].passed & entries[head].kind = command_error
+  entries[head].valid & entries[head].passed & entries[head].kind = command_error
   & !completion_port.valid
 ==>
 begin
@@ -583,7 +596,7 @@ begin
 end;
 
 rule "tracker retires failed page"
-  in_flight > 0 & entries[head].passed & entries[head].kind != command_error
+  entries[head].valid & entries[head].passed & entries[head].kind != command_error
   & failed(head) & entries[head].chunks_done = LANES
   & !write_pending(head) & !completion_port.valid
 ==>
@@ -603,7 +616,7 @@ begin
 end;
 
 rule "tracker retires clean page"
-  in_flight > 0 & entries[head].passed & entries[head].remap = remap_taken
+  entries[head].valid & entries[head].passed & entries[head].remap = remap_taken
   & !completion_port.valid & !reclaim_valid
 ==>
 begin
@@ -623,9 +636,22 @@ begin
   assert completion_port.seq = 0 "completions out of command order";
   assert completion_port.kind = expected_kind[0] "wrong completion status";
   assert completion_port.kind != ok | remapped[0] "completion before its remap";
+  cover "read-error completion" completion_port.kind = read_error;
+  cover "decode-error completion" completion_port.kind = decode_error;
+  cover "command-error completion" completion_port.kind = command_error;
   renumber();
   undefine completion_port;
   completion_port.valid := false;
+  completion_acknowledge := completion_acknowledge + 1;
+end;
+
+rule "tracker sees completion taken"
+  completion_acknowledge > 0
+==>
+begin
+  assert in_flight > pages_in_table() "completion taken for no page in flight";
+  in_flight := in_flight - 1;
+  completion_acknowledge := completion_acknowledge - 1;
 end;
 
 rule "registers pop reclaim queue"
@@ -654,5 +680,22 @@ invariant "no frame written by two pages"
 invariant "frames held match the pages in flight"
   held = pages_holding_frames();
 
+invariant "pages in flight until their completions are taken"
+  in_flight = pages_in_table() + (completion_port.valid ? 1 : 0) + completion_acknowledge;
+
 invariant "free-frame cache within its size"
   frames_at(in_cache) + frames_at(pushing) + held <= CACHE;
+
+-- Cases that the checks above must see
+cover "command waits for a completion to be taken"
+  command.valid & in_flight = PAGES & pages_in_table() < PAGES;
+
+cover "final write held for release"
+  exists l: lane_t do exists b: 0..BUFFERS-1 do
+    buffers[l][b].valid & buffers[l][b].final & !entries[buffers[l][b].page].released
+  endexists endexists;
+
+cover "mapped frame back in the cache while its page is in flight"
+  exists p: page_t do
+    entries[p].valid & entries[p].remap = remap_taken & frame_place[entries[p].frame] = in_cache
+  endexists;

@@ -72,6 +72,7 @@ var
   head: page_t;
   remap_pointer: page_t;
   tail: page_t;
+  -- a page stays in flight until the cycle after its completion handshake
   in_flight: 0..PAGES;
   held: 0..PAGES;
 
@@ -87,6 +88,7 @@ var
   remap_valid_was: boolean;
   remap_ready_was: boolean;
   cpl_valid: boolean;
+  completed: boolean;
 
   -- lanes and fetch
   lanes: array [lane_t] of lane_state_t;
@@ -143,9 +145,31 @@ begin
          & (!buffers[l][0].final | released[buffers[l][0].page]);
 end;
 
+function pages_in_table(): 0..PAGES;
+var total: 0..PAGES;
+begin
+  total := 0;
+  for p: page_t do
+    if entries[p].valid then total := total + 1; endif;
+  endfor;
+  return total;
+end;
+
 function frames_at_manager(): 0..FRAMES;
 begin
   return FRAMES - free_count - held - (push_in ? 1 : 0) - (return_pulse ? 1 : 0);
+end;
+
+function command_ready_rises(): boolean;
+begin
+  return !cmd_ready & !intake.valid & in_flight < PAGES & free_count >= 1;
+end;
+
+-- Pushes and returned frames on their way in count as taken
+function free_ready_rises(): boolean;
+begin
+  return !free_ready
+         & free_count + (push_in ? 1 : 0) + (return_pulse ? 1 : 0) + held < CACHE;
 end;
 
 startstate "reset"
@@ -157,8 +181,8 @@ begin
     undefine entries[p];
     entries[p].valid := false;
     pending_in[p] := false;
-    filled[p] := 0;
-    pin_accepted[p] := 0;
+    undefine filled[p];
+    undefine pin_accepted[p];
     undefine remap_timer[p];
     for q: page_t do older[p][q] := false; endfor;
   endfor;
@@ -191,6 +215,7 @@ begin
   remap_valid_was := false;
   remap_ready_was := false;
   cpl_valid := false;
+  completed := false;
   priority := 0;
   next_lane := 0;
   wr_valid := false;
@@ -201,12 +226,17 @@ begin
   return_pulse := false;
 end;
 
+-- Let either ready stay low in any cycle, because enable, the cache's head
+-- refill and its staging, which are not modelled, can hold it low.
 ruleset command: input_t;
         wr_ready: boolean; remap_ready: boolean; cpl_ready: boolean;
-        free_valid: boolean; advance_0: boolean; advance_1: boolean do
+        free_valid: boolean; advance_0: boolean; advance_1: boolean;
+        command_held: boolean; push_held: boolean do
 -- Inputs that nothing samples in this cycle are left at zero
 rule "clock"
   (command = none | cmd_ready)
+  & (!command_held | command_ready_rises())
+  & (!push_held | free_ready_rises())
   & (!wr_ready | wr_valid)
   & (!remap_ready | remap_valid)
   & (!cpl_ready | cpl_valid)
@@ -236,6 +266,7 @@ var
   frame_return: boolean;
   remap_taken: boolean;
   remap_load: boolean;
+  completed_now: boolean;
   advance: boolean;
 begin
   -- Sample every register before the edge
@@ -247,14 +278,14 @@ begin
   accepted_now := accepted_pulse;
   done_now := done_pulse;
   read_error_now := read_error_pulse;
+  completed_now := completed;
 
   -- Command port, ready for one cycle at a time
-  next_cmd_ready := !cmd_ready & !intake.valid & in_flight < PAGES & free_count >= 1;
+  next_cmd_ready := command_ready_rises() & !command_held;
 
   -- Free-frame port, counting pushes and returns in flight
   next_push_in := free_ready & free_valid;
-  next_free_ready := !free_ready
-                     & free_count + (push_in ? 1 : 0) + (return_pulse ? 1 : 0) + held < CACHE;
+  next_free_ready := free_ready_rises() & !push_held;
   count := free_count + (push_in ? 1 : 0) + (return_pulse ? 1 : 0);
 
   -- Tracker input registers update the page table
@@ -318,6 +349,7 @@ begin
   -- Retirement at the head, while the completion register is empty
   h := head;
   frame_return := false;
+  completed := cpl_valid & cpl_ready;
   if cpl_valid then
     cpl_valid := !cpl_ready;
   elsif e[h].valid & e[h].passed
@@ -345,7 +377,12 @@ begin
     for q: page_t do older[h][q] := false; endfor;
     undefine entries[h];
     entries[h].valid := false;
+    undefine filled[h];
+    undefine pin_accepted[h];
     head := (h + 1) % PAGES;
+  endif;
+  if completed_now then
+    assert in_flight > 0 "completion taken for no page in flight";
     in_flight := in_flight - 1;
   endif;
 
@@ -534,6 +571,13 @@ cover "push refused for frames held"
 
 cover "two pages in flight, one frame in the cache"
   in_flight = PAGES & free_count = 1;
+
+cover "page entry free while its completion waits"
+  in_flight = PAGES & cpl_valid
+  & exists p: page_t do !entries[p].valid endexists;
+
+invariant "pages in flight until their completions are taken"
+  in_flight = pages_in_table() + (cpl_valid ? 1 : 0) + (completed ? 1 : 0);
 
 liveness "pages drain" in_flight = 0;
 
