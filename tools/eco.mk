@@ -1,0 +1,48 @@
+# ECO revision on the routed base
+
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/veena_ppe/eco
+ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/veena_ppe/eco
+ECO_FUNC_SDC = constraints/veena_ppe_eco_func.sdc
+ECO_SHIFT_SDC = constraints/veena_ppe_eco_shift.sdc
+ECO_SHARE_LIMIT ?= 2
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco eco-report eco-check-targets eco-check-targets-selftest
+
+# The ECO runs again when the base database, its own scripts and
+# constraints, the pin map or the flow settings change
+ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def eco/eco.tcl eco/interface_timing.tcl \
+  eco/disturbed.py $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) $(MODE_SDCS) doc/interface.rst \
+  $(FLOW_FILES) flow/route_prepare.tcl tools/eco.mk
+$(eval $(call stage_inputs,eco,$(STAMPS)/final.done,$(ECO_INPUTS)))
+
+# Pins, repair, legalization, incremental routing and fill in the router,
+# then the stock final report and GDS of the eco variant
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	@echo "ECO revision on $(RESULTS)/6_final.odb"
+	@mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
+	ECO_BASE_ODB=$(RESULTS)/6_final.odb ECO_FUNC_SDC=$(abspath $(ECO_FUNC_SDC)) \
+	  ECO_SHIFT_SDC=$(abspath $(ECO_SHIFT_SDC)) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+	$(PYTHON) eco/disturbed.py --base $(RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+	  --limit $(ECO_SHARE_LIMIT) --list $(ECO_REPORTS)/eco_disturbed_cells.txt
+	@touch $@
+
+# Added, resized, moved and removed cells against the base
+eco-report: $(STAMPS)/eco.done
+	$(PYTHON) eco/disturbed.py --base $(RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+	  --limit $(ECO_SHARE_LIMIT) --list $(ECO_REPORTS)/eco_disturbed_cells.txt
+
+# Budgets, pins and macros of the ECO revision, with the base targets
+ECO_TARGET_ARGS = --revision eco --def $(ECO_RESULTS)/6_final.def --base-def $(RESULTS)/6_final.def \
+  --sdc $(ECO_RESULTS)/6_final.sdc --interface doc/interface.rst \
+  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
+eco-check-targets: $(STAMPS)/eco.done
+	$(PYTHON) scripts/check_targets.py $(ECO_TARGET_ARGS)
+
+eco-check-targets-selftest: $(STAMPS)/eco.done
+	$(PYTHON) scripts/check_targets.py $(ECO_TARGET_ARGS) --selftest
