@@ -230,3 +230,4 @@ model:
 
 include scripts/checks.mk
 include ci.mk
+include tools/eco.mk
