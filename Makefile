@@ -206,17 +206,25 @@ picture-routed: $(STAMPS)/final.done
 	  $(PICTURE_EXE) -no_init -no_splash -gui flow/views_picture.tcl
 	@test -s $(VIEWS)/veena_ppe_routed.png && echo "Picture: $(VIEWS)/veena_ppe_routed.png"
 
-# Sign-off: the command's checks on the routed block, then the project's
-# own. Both always run, and the target fails if either failed.
+# Sign-off of both revisions: the command's checks on each routed
+# layout, then the project's own. Every step runs, and the target fails
+# if any of them failed.
 SIGNOFF_CONFIG = signoff/veena_ppe.toml
+SIGNOFF_ECO_CONFIG = signoff/veena_ppe_eco.toml
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/veena_ppe
+SIGNOFF_ECO_OUT ?= $(BUILD_DIR)/signoff/veena_ppe_eco
 SIGNOFF_JOBS ?= 4
-signoff: final
+SIGNOFF_ARGS ?=
+signoff: final eco
 	@status=0; \
 	echo "Sign-off run of $(SIGNOFF_CONFIG), reports in $(SIGNOFF_OUT)"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
-	echo "Own checks"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	echo "Own checks of the base revision"; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "Sign-off run of $(SIGNOFF_ECO_CONFIG), reports in $(SIGNOFF_ECO_OUT)"; \
+	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	echo "Own checks of the ECO revision"; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
 	exit $$status
 

@@ -7,7 +7,7 @@ FINAL_NETLIST ?= $(RESULTS)/6_final.v
 FINAL_DEF ?= $(RESULTS)/6_final.def
 LAYOUT_SETTINGS ?= $(VIEWS)/3_place.settings.json
 
-.PHONY: scan-sim reset-xcheck check-targets own-checks own-checks-selftest
+.PHONY: scan-sim reset-xcheck check-targets own-checks own-checks-selftest eco-own-checks eco-scan-sim
 
 own-checks: scan-sim reset-xcheck check-targets
 
@@ -40,3 +40,14 @@ own-checks-selftest: $(STAMPS)/final.done $(SYNTH_NETLIST)
 	  --work $(OWN_CHECKS_DIR)/reset_xcheck
 	$(PYTHON) scripts/check_targets.py --selftest --def $(FINAL_DEF) \
 	  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
+
+# The ECO revision's own checks: scan shift through its routed netlist,
+# its targets and its disturbed share. Its RTL and synthesized netlist
+# are the base's, so the reset check of the base stands for both.
+eco-own-checks: eco-scan-sim eco-check-targets eco-report
+
+eco-scan-sim: $(STAMPS)/eco.done
+	@echo "Scan shift simulation of $(ECO_RESULTS)/6_final.v"
+	GATE_SIM_COMMAND='$(GATE_SIM_COMMAND)' $(PYTHON) scripts/scan_shift_sim.py \
+	  --netlist $(ECO_RESULTS)/6_final.v --chains $(SCAN_CHAINS_FILE) \
+	  --platform-dir $(PLATFORM_DIR) --work $(OWN_CHECKS_DIR)/eco_scan_sim
