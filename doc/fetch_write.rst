@@ -34,12 +34,14 @@ Read requests
 ~~~~~~~~~~~~~
 
 A chunk takes ``ceil((skip + length) / 32)`` beats, starting at the beat
-that holds its first byte. Every lane has 16 credits, one for each beat of
-its input buffer. At most one request is issued per cycle, in rotation
-among the lanes that have beats left and enough credits. A request asks for
-two beats, or for one when only one beat of the chunk is left, and carries
-the lane number as its tag. Its credits are taken when it is issued and
-returned one at a time by the lane's ``in_release`` pulses.
+that holds its first byte. Every lane has 18 credits, one for each beat of
+its input buffer and two for beats that wait in its staging. At most one
+request is issued per cycle, in rotation among the lanes that have beats
+left and a credit, and a lane is granted at most one request in four
+cycles, the rate at which its staging drains. Every request asks for one beat (``rd_req_len`` = 0) and
+carries the lane number as its tag. Its credit is taken when it is issued
+and returned by the lane's ``in_release`` pulse. The design plan derives
+the request size from the controller's order bound ("Read channel pacing").
 
 Only ``rd_req_ready`` loads the request output register
 (``rd_req_valid``, ``rd_req_addr``, ``rd_req_len``, ``rd_req_tag``), so it
@@ -59,8 +61,11 @@ beats and drains one 64-bit word per cycle into the input buffer
 (``in_write``, ``in_data``). Words of a beat are written in order, word 0
 being bytes 0 to 7. When the staging is empty, word 0 of an arriving beat
 goes straight to ``in_data``. Every beat is written whole, including bytes
-outside the chunk. Because credits cover every beat in flight, the input
-buffer always has room and the staging never waits.
+outside the chunk. The unit counts the beats started into each input
+buffer and not yet released. A new beat starts only while that count is
+under 16, and a beat once started is written whole. A lane whose buffer is
+full therefore keeps up to two beats in its staging, which is all that its
+two extra credits allow.
 
 ``rd_rsp_ready`` is a register. Let W be the words that lane ``l`` holds
 in its staging plus those of a beat for it in the pin register. Before the
@@ -77,9 +82,16 @@ ready would fall sooner.
 
 The controller may return up to three requests of one lane in a row (the
 interface specification, section "The controller's side of the read
-channel"). Six beats do not fit in four beats of staging, so the ready
-falls for every lane until that lane has drained. The unit test measures
-what this costs (see "Verification").
+channel"). With one-beat requests that is three beats, which fit, and with
+a lane's requests at least four cycles apart a staging never holds more
+than 11 words. The ready rule counts an arriving beat before it drains, so
+at 8 staged words and a beat arriving (12 words) the ready still falls for
+one cycle. In the worst order this happens in up to one cycle in ten, which
+leaves the channel at 0.9 beats a cycle. A staging that waits for a full
+input buffer holds at most 8 words with nothing more to come, so it never
+lowers the ready. Without the four-cycle spacing, a lane fetching alone
+could be granted a request in every cycle, and their return in a run would
+fill its staging and hold the ready low for the other lanes as well.
 
 Read errors
 ~~~~~~~~~~~
@@ -225,15 +237,50 @@ These points are not fixed by the specification and were decided here.
   fourth beat costs 1,024 flip-flops and about 4,500 cells with four lanes
   (see "Estimated size").
 
+* Read requests are one beat long, and each lane has two credits beyond
+  its input buffer. Three changes to the pacing were measured in the
+  testbench, with four beats of staging, in cycles per page:
+
+  ===================================  ============  =========  ==============
+  pacing                               ``workload``  ``order``  ``order``,
+                                       seeds 1 to 5             64 to 80 cycles
+  ===================================  ============  =========  ==============
+  two-beat requests, 16 credits        158.5-159.7   172.8      162.1
+  one-beat requests, 16 credits        157.9-158.2   166.4      158.9
+  one-beat requests, 18 credits        155.3-155.5   168.2      156.1
+  18 credits below 8 buffered beats    156.1-157.4   165.7      158.2
+  ===================================  ============  =========  ==============
+
+  The last column is the ``order`` run with the workload's latency (64
+  cycles plus up to 16) in place of its own 64 plus up to 48. The
+  ``order`` run stays above 160 in every row because its mean latency of
+  88 cycles lengthens the credit loop of raw chunks. The fourth row uses
+  the two extra credits only while the lane's input buffer holds fewer
+  than 8 beats. With returns in
+  request order, or with at most one later request overtaking, it
+  measures 167 to 170 with one-beat requests, so no tighter order bound
+  brings it to 160. At 88 cycles of fixed latency and random order the
+  third row measures 159.1. The third row is kept for its margin on the
+  sustained workload. One-beat requests double the request rate, to one
+  request a cycle on a busy channel.
+* A lane is granted at most one request in four cycles. A review of the
+  one-beat pacing showed that a lane fetching alone got consecutive grants,
+  whose return in a run held ``rd_rsp_ready`` low for the other lanes (the
+  raw case set, repeated, measured about 170 cycles a page). With the
+  spacing the sustained workload measures 155.1 to 155.2 cycles per page
+  over seeds 1 to 5, the ``order`` run at 64 to 80 cycles 154.8 to 159.0,
+  and at 64 to 112 cycles 162.2.
+
 Assertions
 ----------
 
 ======================  =============================================================
 unit                    invariant
 ======================  =============================================================
-fetch                   credits of a lane never exceed 16, and no beat is released that was not given
+fetch                   credits of a lane never exceed 18, and no beat is released that was not given
 fetch                   no beat arrives for a lane without a chunk in flight
 fetch                   no staging receives a beat that does not fit
+fetch                   no input buffer holds more than 16 beats, or a beat not requested
 fetch                   the beats of one request arrive back to back
 fetch                   the request register never loads from an empty queue
 write                   words of a chunk are packed in order, and a clean chunk ends after 128 words
@@ -282,7 +329,9 @@ worst within the bound   0.36, 37%               0.40, 44%
 In order, the credit loop limits the rate, to 16 beats per lane in a round
 trip of about 90 cycles. With three beats, the gap to the random order
 came from runs of one lane that filled its staging, and the fourth beat
-closes most of it. The write port takes one write per cycle with four or
+closes most of it. The table predates one-beat requests. With them and
+18 credits, the four-lane unit runs use 81% of the channel in ``streaming``
+and 50% in ``order``, with ``rd_rsp_ready`` high in 98% and 54% of cycles. The write port takes one write per cycle with four or
 six lanes streaming, and every cycle in which ``wr_ready`` is high with
 writes waiting.
 

@@ -72,75 +72,95 @@ Data interfaces
 All signals below are sampled and driven on ``clk``, except the AHB-Lite
 slave, which is on ``hclk``. Directions are seen from the engine.
 
-============  =====  ======================================================
-signal        dir    meaning
-============  =====  ======================================================
+==================================  =====  ==================================================================
+signal                              dir    meaning
+==================================  =====  ==================================================================
 **read request (south)**
-rd_req_valid  out    request valid
-rd_req_addr   out    [43:5] 32-byte block address of the first beat
-rd_req_len    out    beats minus one (0 or 1)
-rd_req_tag    out    [2:0] lane number
-rd_req_ready  in     controller takes the request
+rd_req_valid                        out    request valid
+rd_req_addr                         out    [43:5] 32-byte block address of the first beat
+rd_req_len                          out    beats minus one (0 or 1)
+rd_req_tag                          out    [2:0] lane number
+rd_req_ready                        in     controller takes the request
 **read return (south)**
-rd_rsp_valid  in     beat valid
-rd_rsp_data   in     [255:0] beat, byte ``k`` of the block in bits [8k+7:8k]
-rd_rsp_tag    in     [2:0] tag of the request
-rd_rsp_last   in     last beat of the request
-rd_rsp_error  in     the beat's data is bad (uncorrectable)
-rd_rsp_ready  out    engine takes the beat
+rd_rsp_valid                        in     beat valid
+rd_rsp_data                         in     [255:0] beat, byte ``k`` of the block in bits [8k+7:8k]
+rd_rsp_tag                          in     [2:0] tag of the request
+rd_rsp_last                         in     last beat of the request
+rd_rsp_error                        in     the beat's data is bad (uncorrectable)
+rd_rsp_ready                        out    engine takes the beat
 **write (south)**
-wr_valid      out    write valid
-wr_addr       out    [43:5] 32-byte block address
-wr_data       out    [255:0] data, byte ``k`` in bits [8k+7:8k]
-wr_ready      in     controller accepts the write
+wr_valid                            out    write valid
+wr_addr                             out    [43:5] 32-byte block address
+wr_data                             out    [255:0] data, byte ``k`` in bits [8k+7:8k]
+wr_ready                            in     controller accepts the write
 **command (north)**
-cmd_valid           in   command valid
-cmd_host_page       in   [31:0] host page number
-cmd_slot            in   [27:0] compressed slot, a 64-byte granule of the compressed region
-cmd_length          in   [12:0] compressed length of the page in bytes
-cmd_chunk_offset    in   [47:0] four 12-bit chunk offsets, chunk ``i`` in bits [12i+11:12i]
-cmd_chunk_raw       in   [3:0] chunk ``i`` is stored raw
-cmd_ready           out  engine takes the command
+cmd_valid                           in     command valid
+cmd_host_page                       in     [31:0] host page number
+cmd_slot                            in     [27:0] compressed slot, a 64-byte granule of the compressed region
+cmd_length                          in     [12:0] compressed length of the page in bytes
+cmd_chunk_offset                    in     [47:0] four 12-bit chunk offsets, chunk ``i`` in bits [12i+11:12i]
+cmd_chunk_raw                       in     [3:0] chunk ``i`` is stored raw
+cmd_ready                           out    engine takes the command
 **completion (north)**
-cpl_valid           out  completion valid
-cpl_host_page       out  [31:0] host page of the command
-cpl_status          out  [1:0] status code
-cpl_ready           in   manager takes the completion
+cpl_valid                           out    completion valid
+cpl_host_page                       out    [31:0] host page of the command
+cpl_status                          out    [1:0] status code
+cpl_ready                           in     manager takes the completion
 **remap (north)**
-remap_valid         out  remap valid
-remap_data          out  [63:0] {host page [63:32], frame [31:0]}
-remap_ready         in   translation block takes the remap
+remap_valid                         out    remap valid
+remap_data                          out    [63:0] {host page [63:32], frame [31:0]}
+remap_ready                         in     translation block takes the remap
 **free-frame push (north)**
-free_valid          in   frame push valid
-free_frame          in   [31:0] frame number
-free_ready          out  engine takes the frame
+free_valid                          in     frame push valid
+free_frame                          in     [31:0] frame number
+free_ready                          out    engine takes the frame
 **AHB-Lite slave (west, on hclk)**
-ahb_sel             in   slave select
-ahb_addr            in   [7:0] byte address
-ahb_trans           in   [1:0] transfer type, BUSY is taken as IDLE and SEQ as NONSEQ
-ahb_write           in   write
-ahb_size            in   [2:0] transfer size, must be 2 (word)
-ahb_wdata           in   [31:0] write data
-ahb_ready           in   previous transfer has ended (HREADY)
-ahb_readyout        out  this slave's HREADYOUT
-ahb_resp            out  0 OKAY, 1 ERROR
-ahb_rdata           out  [31:0] read data
-============  =====  ======================================================
+ahb_sel                             in     slave select
+ahb_addr                            in     [7:0] byte address
+ahb_trans                           in     [1:0] transfer type, BUSY is taken as IDLE and SEQ as NONSEQ
+ahb_write                           in     write
+ahb_size                            in     [2:0] transfer size, must be 2 (word)
+ahb_wdata                           in     [31:0] write data
+ahb_ready                           in     previous transfer has ended (HREADY)
+ahb_readyout                        out    this slave's HREADYOUT
+ahb_resp                            out    0 OKAY, 1 ERROR
+ahb_rdata                           out    [31:0] read data
+==================================  =====  ==================================================================
 
 The controller's side of the read channel
 -----------------------------------------
 
 A read request asks for one or two beats of 32 bytes and carries the lane
-number as its tag. The controller returns the beats of one request back to
-back, with ``rd_rsp_last`` on the last. Requests with the same tag return in
-request order. Requests with different tags may return in any order, but a
-request is never overtaken by more than two requests that were issued after
-it. With returns in random order within this bound, the engine keeps
-``rd_rsp_ready`` high enough for one page per 160 cycles (see "Read channel
-pacing" in the plan). The bound does not keep it high in every order: a
-controller that delays one lane's requests by two places over and over can
-hand one lane six beats in six cycles, more than its staging holds, and the
-sustained workload then takes about 173 cycles a page.
+number as its tag. The engine asks for one beat only (``rd_req_len`` is
+always 0) and issues at most one request a cycle, so a controller that takes
+a request only every other cycle halves the read bandwidth. The controller returns the
+beats of one request back to back, with ``rd_rsp_last`` on the last. Requests
+with the same tag return in request order. Requests with different tags may
+return in any order, but a request is never overtaken by more than two
+requests that were issued after it.
+
+The engine keeps up to 18 one-beat reads of each lane outstanding, 72 in
+all, and grants a lane at most one request in four cycles, the rate at which
+the lane drains its beats. A controller that serves a 32-byte read as a whole
+64-byte burst, or that tracks fewer reads, lowers the read bandwidth below
+what raw pages need (0.83 beats a cycle) unless it merges the two halves of
+a burst, which arrive four or more requests apart.
+
+The engine sustains one page per 160 cycles in any return order within this
+bound, for any mix of compressed and raw chunks, as long as the controller
+returns every read within 76 cycles after it takes the request. The latency
+bound follows from the lanes' credits. A lane has 18 beats of credit (16 in
+its input buffer and 2 in its staging), so at most 576 bytes of one lane are
+in flight. At one page per 160 cycles each lane decodes one chunk per 160
+cycles, and a raw chunk that does not start on a 32-byte boundary takes 33
+beats, 6.6 bytes a cycle. A credit therefore has to come back within 87
+cycles of the request that used it. The engine's own registers, staging and
+input buffer take 10 of them, which leaves 77 cycles for the controller, and
+76 keeps one cycle in hand. In the worst order the bound allows,
+``rd_rsp_ready`` can still be low in up to one cycle in ten, which leaves the
+channel at 0.9 beats a cycle, above what raw pages need. With a longer
+latency the rate falls: at 64 to 112 cycles the worst order gives about 162
+cycles a page on the workload mix (design review C1).
 
 While ``rst_n`` is low the controller discards every read that the engine has
 outstanding and returns none of its beats after ``rst_n`` rises. A write is

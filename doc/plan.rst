@@ -15,8 +15,8 @@ unit                          function                                          
 ============================  =====================================================================================  ============
 ``ppe_tracker``               8-entry page table, command checks, frame allocation, chunk dispatch, write counting,   ``cmd_``, ``cpl_``, ``remap_``
                               in-order retirement (remap, completion, reclaim push)
-``ppe_fetch``                 read requests of one or two beats in lane rotation against each lane's input-buffer     ``rd_req_``, ``rd_rsp_``
-                              credits, return steering by tag into four beats of staging per lane
+``ppe_fetch``                 one-beat read requests in lane rotation against each lane's credits (input buffer and    ``rd_req_``, ``rd_rsp_``
+                              staging), return steering by tag into four beats of staging per lane
 ``ppe_lane`` (``LANES``)      two-entry chunk queue, input buffer, byte window, token parser, copy stage,
                               history RAM
 ``ppe_write``                 per-lane 32-byte packing with double buffers, round-robin write arbiter,                ``wr_``
@@ -131,18 +131,50 @@ A command-error page holds no frame and retires in its turn.
 Read channel pacing
 -------------------
 
-The fetch unit issues a request for a lane only while the lane has credits
-for its beats in the input buffer (16 beats). It rotates among the lanes that
-have credits and data left, and issues two-beat requests except for a
-chunk's last beat. Each lane has four beats of staging, which drain into
-its input buffer at one word a cycle. The first plan had three beats, which
-left the sustained workload at 162 cycles a page (Veena-PPE fetch and write
-units, "Decisions"). ``rd_rsp_ready`` is registered and is
+The fetch unit issues one-beat read requests, one a cycle at most, in
+rotation among the lanes that have data left and a credit, and grants a lane
+at most one request in four cycles. A lane has 18 credits: 16 for the beats
+of its input buffer and 2 for beats that wait in its staging while the
+buffer is full. Each lane has four beats of staging, which drain into its
+input buffer at one word a cycle, so a lane takes a quarter of the channel
+and the four lanes take all of it. ``rd_rsp_ready`` is registered and is
 high while every lane has room for two more beats after the beats that can
-arrive in the current cycle. With the controller's order bound (a request is
-never overtaken by more than two later requests), at most three requests of
-one lane arrive in a row while other lanes wait, which the staging and the
-input buffer absorb at the rates of the sustained workload.
+arrive in the current cycle.
+
+Request size is set by the controller's order bound (a request is never
+overtaken by more than two later requests). Whatever the issue order, the
+bound lets any three requests of one lane return back to back. As two-beat
+requests, they bring six beats (24 words) in six cycles, and the staging
+(16 words) overflows even from empty. As one-beat requests they bring 12
+words in three cycles, which fit. At any moment the returned requests are
+every request before the oldest one still waiting plus at most two later
+ones. With a lane's requests at least four cycles apart, a lane gets at most
+``ceil(n/4) + 2`` of any ``n`` consecutive returns, and its staging holds at
+most ``4 * (ceil(n/4) + 2) - n <= 11`` words, with the worst case reached in
+the order k, k+4, k+8, k+3, k+12 (four beats of one lane in five cycles).
+The spacing matters when fewer than four lanes are fetching: without it a
+lane alone could be granted a request in every cycle, and their return in a
+run would fill its staging and hold the shared ready low for the others.
+The ready rule counts an arriving beat before it drains, so it still falls
+for a cycle at 8 staged words and a beat arriving. In the worst order that
+costs up to one cycle in ten, and the channel still carries 0.9 beats a
+cycle, more than the 0.83 that raw pages need. No per-lane limit on beats
+outstanding is used, because the staging (five beats back to back from
+empty) would then cap a lane at five beats in a round trip of about 80
+cycles, a quarter of the rate that a raw chunk needs.
+
+The two extra credits cannot hold ``rd_rsp_ready`` low. A staging waits only
+while its input buffer holds 16 unreleased beats, and then at most two beats
+of the lane are in the staging or still to come, 8 words in all, which the
+ready rule always admits.
+
+The credits set the latency that the rate allows. A raw chunk that does not
+start on a 32-byte boundary takes 33 beats in 160 cycles, 6.6 bytes a cycle,
+so the 576 bytes of 18 credits must come back within 87 cycles. The
+engine's registers, staging and input buffer take 10 of them, and the
+interface asks the controller to return every read within 76 cycles. With
+64 to 112 cycles of latency the worst order gives about 162 cycles a page
+on the workload mix (Veena-PPE fetch and write units, "Decisions").
 
 Lane pipeline
 -------------

@@ -51,7 +51,11 @@ module ppe_fetch #(
   output logic [2:0]             read_error_page
 );
 
+  // Two credits beyond the input buffer let two beats wait in the staging
+  // while the buffer is full. Any more would let a stalled staging hold
+  // enough words to lower rd_rsp_ready for every lane.
   localparam int BUFFER_BEATS = 16;
+  localparam int CREDITS = BUFFER_BEATS + 2;
 
   // chunk dispatch
   logic [LANES-1:0]      dispatch_take;
@@ -76,28 +80,45 @@ module ppe_fetch #(
     end
   end
 
-  // request issue in lane rotation
+  // Requests are always one beat long. The order bound lets three requests
+  // of one lane return back to back, and three beats fit in the staging
+  // where three two-beat requests do not.
   logic [LANES-1:0][43:5] lane_block;
   logic [LANES-1:0][8:0]  lane_beats;
   logic [LANES-1:0][4:0]  lane_credits;
-  logic [LANES-1:0]       lane_single;
   logic [LANES-1:0]       lane_eligible;
   logic [LANES-1:0]       priority_mask;
   logic [LANES-1:0]       masked;
   logic [LANES-1:0]       candidates;
   logic [LANES-1:0]       grant;
   logic [LANES-1:0]       grant_above;
+  logic [LANES-1:0][1:0]  lane_spacing;
   logic                   issue_room;
   logic                   issue;
   logic [43:5]            issue_block;
-  logic                   issue_single;
   logic [2:0]             issue_tag;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_active[l] = lane_beats[l] != 9'd0;
-      lane_single[l] = lane_beats[l] == 9'd1;
-      lane_eligible[l] = lane_active[l] && (lane_credits[l] >= (lane_single[l] ? 5'd1 : 5'd2));
+      lane_eligible[l] = lane_active[l] && (lane_credits[l] != 5'd0) && (lane_spacing[l] == 2'd0);
+    end
+  end
+
+  // A lane drains one beat in four cycles, so it is granted at most one
+  // request in four. Closer requests could come back in a run that fills
+  // its staging and holds rd_rsp_ready low for every other lane.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_spacing <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (grant[l]) begin
+          lane_spacing[l] <= 2'd3;
+        end else if (lane_spacing[l] != 2'd0) begin
+          lane_spacing[l] <= lane_spacing[l] - 2'd1;
+        end
+      end
     end
   end
 
@@ -117,12 +138,10 @@ module ppe_fetch #(
 
   always_comb begin
     issue_block = '0;
-    issue_single = 1'b0;
     issue_tag = 3'd0;
     for (int l = 0; l < LANES; l++) begin
       if (grant[l]) begin
         issue_block = lane_block[l];
-        issue_single = lane_single[l];
         issue_tag = 3'(l);
       end
     end
@@ -141,16 +160,16 @@ module ppe_fetch #(
     if (reset) begin
       for (int l = 0; l < LANES; l++) begin
         lane_beats[l] <= 9'd0;
-        lane_credits[l] <= 5'(BUFFER_BEATS);
+        lane_credits[l] <= 5'(CREDITS);
       end
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (dispatch_take[l]) begin
           lane_beats[l] <= dispatch_beats;
         end else if (grant[l]) begin
-          lane_beats[l] <= lane_beats[l] - (lane_single[l] ? 9'd1 : 9'd2);
+          lane_beats[l] <= lane_beats[l] - 9'd1;
         end
-        lane_credits[l] <= lane_credits[l] - (grant[l] ? (lane_single[l] ? 5'd1 : 5'd2) : 5'd0) + (in_release[l] ? 5'd1 : 5'd0);
+        lane_credits[l] <= lane_credits[l] - (grant[l] ? 5'd1 : 5'd0) + (in_release[l] ? 5'd1 : 5'd0);
       end
     end
   end
@@ -160,7 +179,7 @@ module ppe_fetch #(
       if (dispatch_take[l]) begin
         lane_block[l] <= dispatch_address[43:5];
       end else if (grant[l]) begin
-        lane_block[l] <= lane_block[l] + 39'd2;
+        lane_block[l] <= lane_block[l] + 39'd1;
       end
     end
   end
@@ -169,7 +188,6 @@ module ppe_fetch #(
   // its registered copy, so the queue keeps the next request ready while the
   // copy catches up, and a load is never repeated.
   logic [1:0][43:5] queue_block;
-  logic [1:0]       queue_single;
   logic [1:0][2:0]  queue_tag;
   logic [1:0]       queue_count;
   logic             queue_head;
@@ -202,7 +220,6 @@ module ppe_fetch #(
   always_ff @(posedge clk) begin
     if (issue) begin
       queue_block[queue_tail] <= issue_block;
-      queue_single[queue_tail] <= issue_single;
       queue_tag[queue_tail] <= issue_tag;
     end
   end
@@ -232,7 +249,7 @@ module ppe_fetch #(
   always_ff @(posedge clk) begin
     if (!rd_req_valid || rd_req_ready) begin
       rd_req_addr <= queue_block[next_index];
-      rd_req_len <= !queue_single[next_index];
+      rd_req_len <= 1'b0;
       rd_req_tag <= queue_tag[next_index];
     end
   end
@@ -270,6 +287,26 @@ module ppe_fetch #(
   logic [LANES-1:0]      beat_lane;
   logic [LANES-1:0][4:0] staged_words;
   logic [LANES-1:0]      lane_room;
+  logic [LANES-1:0][4:0] buffer_beats;
+  logic [LANES-1:0]      buffer_room;
+  logic [LANES-1:0]      beat_start;
+
+  // count beats started into each input buffer and not yet released
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      buffer_room[l] = buffer_beats[l] != 5'(BUFFER_BEATS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_beats <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        buffer_beats[l] <= buffer_beats[l] + (beat_start[l] ? 5'd1 : 5'd0) - (in_release[l] ? 5'd1 : 5'd0);
+      end
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -283,6 +320,8 @@ module ppe_fetch #(
       .reset      (reset),
       .beat_write (beat_lane[l]),
       .beat_data  (response_data),
+      .room       (buffer_room[l]),
+      .beat_start (beat_start[l]),
       .words      (staged_words[l]),
       .in_write   (in_write[l]),
       .in_data    (in_data[l])
@@ -396,10 +435,16 @@ module ppe_fetch #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int l = 0; l < LANES; l++) begin
-        assert (lane_credits[l] <= 5'(BUFFER_BEATS))
+        assert (lane_credits[l] <= 5'(CREDITS))
           else $error("lane %0d has %0d credits", l, lane_credits[l]);
-        assert (!(in_release[l] && lane_credits[l] == 5'(BUFFER_BEATS)))
+        assert (!(in_release[l] && lane_credits[l] == 5'(CREDITS)))
           else $error("lane %0d released a beat it was never given", l);
+        assert (buffer_beats[l] <= 5'(BUFFER_BEATS))
+          else $error("lane %0d input buffer holds %0d beats", l, buffer_beats[l]);
+        assert (!(in_release[l] && buffer_beats[l] == 5'd0))
+          else $error("lane %0d released a beat not in its input buffer", l);
+        assert (buffer_beats[l] + lane_credits[l] <= 5'(CREDITS))
+          else $error("lane %0d input buffer holds a beat that was never requested", l);
         assert (!(beat_lane[l] && flight_count[l] == 2'd0))
           else $error("beat for lane %0d with no chunk in flight", l);
       end

@@ -6,6 +6,8 @@ module ppe_fetch_staging (
 
   input  logic         beat_write,
   input  logic [255:0] beat_data,
+  input  logic         room,
+  output logic         beat_start,
   output logic [4:0]   words,
 
   output logic         in_write,
@@ -19,10 +21,11 @@ module ppe_fetch_staging (
   logic [1:0]       read_word;
   logic             drain;
 
-  // An empty staging passes word 0 of an arriving beat straight on. That
-  // word of drain is what lets the read channel run at full rate with
-  // two-beat requests.
-  assign drain = (words != 5'd0) || beat_write;
+  // An empty staging passes word 0 of an arriving beat straight on, which
+  // keeps a lane at one word a cycle. A new beat starts only while the input
+  // buffer has a free beat, so the staging can wait for the lane.
+  assign drain = ((words != 5'd0) || beat_write) && ((read_word != 2'd0) || room);
+  assign beat_start = drain && (read_word == 2'd0);
 
   // store incoming beats
   always_ff @(posedge clk) begin

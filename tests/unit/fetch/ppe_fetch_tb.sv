@@ -330,7 +330,7 @@ module ppe_fetch_tb;
           if (rd_req_addr != c.address[43:5] + 39'(lane_request_beat[l])) begin
             fail($sformatf("lane %0d request for block %h, expected %h", l, rd_req_addr, c.address[43:5] + 39'(lane_request_beat[l])));
           end
-          if (r.beats != ((remaining >= 2) ? 2 : 1)) begin
+          if (r.beats != 1) begin
             fail($sformatf("lane %0d request of %0d beats with %0d left", l, r.beats, remaining));
           end
           lane_request_beat[l] += r.beats;
