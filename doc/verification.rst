@@ -51,8 +51,11 @@ run                case set     what it does                                    
 ``directed``       directed     every match distance at every alignment, far matches with alternating    R5
                                 distances, extension bytes, chunks ending in a match. Random ready on
                                 the write, completion and remap ports.
-``raw``            raw          raw chunks in every combination, with the region placed 16 KiB below
-                                2^44 so that reads wrap through address zero.
+``raw``            raw          raw chunks in every combination, with the region placed 16 KiB below     C1
+                                2^44 so that reads wrap through address zero. Then the set three
+                                more times with every ready high and every read at the latency
+                                bound of 74 cycles, in request order. Fails above 160 cycles per
+                                page.
 ``errors``         errors       every decode error kind in chunk 0 and chunk 3, every command error,
                                 and read errors planted in every third command that reads, half of
                                 them with corrupted data. Completion ready is random. Then two pages
@@ -62,9 +65,10 @@ run                case set     what it does                                    
                                 low for up to 40 cycles when a frame has 123 or more writes, gaps in
                                 the read returns and in the commands and frame pushes.
 ``order``          workload     64 pages with the worst return order the bound allows (the memory        R4, R6, S3,
-                                keeps returning one lane while it may), 64 to 112 cycles of latency,     C1
-                                and ``remap_ready`` low for stretches of 10 to 200 cycles. Fails above
-                                160 cycles per page.
+                                keeps returning one lane while it may), every read at the latency        C1
+                                bound of 74 cycles or up to 8 cycles earlier when it overtakes an
+                                older one, and ``remap_ready`` low for stretches of 10 to 200 cycles.
+                                Fails above 160 cycles per page.
 ``frames``         small        eight failing pages on the only eight frames with completions held,     R7
                                 then eight clean pages that must reuse those frames, a command on an
                                 empty cache, then a full cache (256 frames) with eight failing pages
@@ -141,20 +145,43 @@ so the engine is seen to work after every reset.
 Memory model
 ------------
 
-The read channel model takes a request when ``rd_req_ready`` is high and
-returns it after the run's latency (64 cycles plus a random 0 to 16, 24, 32 or
-48). Beats of a request return back to back. Requests with the same tag
+The read channel model takes a request when ``rd_req_ready`` is high. A
+read's latency is counted from the ``clk`` edge that takes the request to the
+edge from which its first beat is valid, so the engine can take the beat one
+cycle after its latency. Most runs use 64 cycles plus a random 0 to 16, 24, 32
+or 48. Beats of a request return back to back. Requests with the same tag
 return in order. A request may start only when no older request is waiting
 with the same tag and no older request has already been overtaken twice, so
-no request is overtaken by more than two later ones. Among the requests that
-may start, the model draws one at random, or in the worst-order mode keeps to
-the last tag and otherwise takes the youngest. Beat data comes from the region
-image at every base that the run maps. A beat waits while ``rd_rsp_ready`` is
-low. An error beat has ``rd_rsp_error`` set, and its data is corrupted when
-its block address is odd. The model keeps running through a core reset. At
-every ``clk`` edge with ``rst_n`` low it drops every outstanding read and the
-beat that it is presenting, so no beat of an old read reaches the engine
-after the reset.
+no request is overtaken by more than two later ones. Among the requests whose
+latency is up and that may start, the model draws one at random.
+
+The worst-order mode, used by ``order`` and by the second phase of ``raw``,
+holds reads at the latency bound instead. A read whose latency is up starts
+first, oldest first. Otherwise the model may start a later read up to 8
+cycles early, but only when it overtakes an older one, and it keeps to the
+last tag while it can, so that one lane's beats come in runs. With no early
+window every read returns exactly at its latency and in request order, which
+is what the ``raw`` phase uses. A read that starts after its latency, because
+``rd_rsp_ready`` was low, is counted, and every run that measures the rate
+prints the count with the longest latency seen. You can change the mode's settings for both runs with
+these plusargs:
+
+=====================  =========================================================  ==========================
+plusarg                meaning                                                    default
+=====================  =========================================================  ==========================
+``+order_latency=N``   latency of every read in cycles                            74
+``+order_spread=N``    random 0 to N cycles added to each read's latency          0
+``+order_window=N``    cycles by which a read may start early to overtake         8 (``order``), 0 (``raw``)
+=====================  =========================================================  ==========================
+
+For example, ``+order_latency=64 +order_spread=48`` explores 64 to 112 cycles.
+
+Beat data comes from the region image at every base that the run maps. A beat
+waits while ``rd_rsp_ready`` is low. An error beat has ``rd_rsp_error`` set,
+and its data is corrupted when its block address is odd. The model keeps
+running through a core reset. At every ``clk`` edge with ``rst_n`` low it
+drops every outstanding read and the beat that it is presenting, so no beat of
+an old read reaches the engine after the reset.
 
 Checks
 ------
@@ -198,8 +225,8 @@ zero-wait OKAY, and an unselected transfer is ignored
 remaps, a slot only after its remap, and zero when empty
 counters, ``LAST_ERROR``, ``STATUS``, ``FRAME_STATUS`` and                 AHB-Lite registers
 ``RECLAIM_STATUS`` agree with the bench once the engine is idle
-the workload sustains one page per 160 cycles or better, and so does       Requirements (R3), The
-the worst return order                                                     controller's side of the read
+the workload sustains one page per 160 cycles or better, and so do the     Requirements (R3), The
+worst return order and raw pages at the latency bound                      controller's side of the read
                                                                            channel (C1)
 every clock gate passes no edge while the engine is idle                   Decode lane, "Chunk queue and
                                                                            clock gate", Fetch and write
@@ -242,8 +269,13 @@ page, divided by the pages completed in between (55), which leaves out the
 first eight pages while the page table fills. ``FIGURE cycles`` is the
 number of cycles from the first command handshake to the last completion.
 The run fails above 160 cycles per page. The ``order`` run prints the same
-measure for the worst return order as ``FIGURE order_cycles_per_page`` and is
-held to the same 160 cycles.
+measure for the worst return order as ``FIGURE order_cycles_per_page``. The
+second phase of ``raw`` sends the raw set three times (54 pages) with every
+ready high and every read at 74 cycles, and prints the same measure from the
+ninth page of the phase to its last (45 pages) as ``FIGURE
+raw_cycles_per_page``. Both are held to the same 160 cycles. With
+``+order_latency=112`` both runs fail this bar (162.6 and 210.1 cycles per
+page with seed 1).
 
 Clock gates
 -----------
@@ -273,20 +305,25 @@ would then fail it.
 Results on the RTL
 ------------------
 
-Eleven runs pass on the current RTL with seeds 1 to 5. ``order`` fails with
-every seed, because the worst return order misses the 160-cycle target
-(design review C1), and it stands in the open items until the fetch unit
-meets it. With seed 1 the twelve runs take 1.2 s of simulation together in
-Verilator, and the longest, ``reclaim_full``, takes 0.27 s. In the four-state
-simulator the twelve runs were run with seed 1 and give the same verdicts,
-with 159.9 cycles per page for ``workload`` and 171.0 for ``order``.
+All twelve runs pass on the current RTL with seeds 1 to 5. The ``raw``
+phase draws no random numbers, so every seed gives the same figure. At the
+interface's bound of 74 cycles it gives 158.4 cycles per page, at 75 cycles
+159.5 and at 76 cycles 160.7 (``+order_latency=N``), so the bound leaves one
+cycle in hand. The worst order with reads moved up to 8 cycles early gives
+about 159.3 on the same pages at 76 cycles, so returns in request order at
+the full latency are the harder case for raw chunks. With seed 1 the twelve
+runs take 1.4 s of simulation together in Verilator, and the longest,
+``reclaim_full``, takes 0.26 s. The four-state simulator was not run on this
+version of the bench.
 
 ================  =================================================================
 run               note
 ================  =================================================================
-``workload``      158.5 cycles per page (158.5 to 159.7 over five seeds)
-``order``         172.8 cycles per page with the worst return order (169.5 to 172.8),
-                  fails
+``workload``      155.2 cycles per page (155.1 to 155.2 over five seeds)
+``order``         157.7 cycles per page with the worst return order at 74 cycles
+                  (155.1 to 158.3)
+``raw``           158.4 cycles per page with every read at 74 cycles in request
+                  order, with every seed
 ``reset_core``    remap presented 3 cycles after the last write, handshake after 6,
                   so the port clear is swept over 8 cycles
 ================  =================================================================
@@ -300,7 +337,7 @@ Mutants
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 counts a mutant as caught when a run fails or hangs. You can repeat a single
 mutant with the ``.cmd`` file beside its log. Sign-off tries no mutant while a
-run fails with no mutant on, so the check stays open as long as ``order``
+run fails with no mutant on, so the check stays open as long as ``raw``
 fails. Before the clock gate check, 26 of 30 were caught over all modules and
 18 of 20 in control logic. The clock gate check catches the two lane 3 gate
 mutants of that draw (enable stuck at 1, and test enable inverted), which

@@ -21,6 +21,7 @@ module veena_ppe_read_memory (
     longint unsigned block;
     int              beats;
     int              tag;
+    longint          taken_cycle;
     longint          ready_cycle;
     int              overtaken;
   } request_t;
@@ -67,23 +68,32 @@ module veena_ppe_read_memory (
   // overtaken twice, since starting it overtakes every older request still waiting.
   function automatic int choose_request();
     int candidates [$];
+    int early [$];
     bit [7:0] blocked_tags = '0;
     bit saturated = 0;
     for (int i = 0; i < pending.size(); i++) begin
-      if (!saturated && !blocked_tags[pending[i].tag] && pending[i].ready_cycle <= cycle)
-        candidates.push_back(i);
+      if (!saturated && !blocked_tags[pending[i].tag]) begin
+        if (pending[i].ready_cycle <= cycle)
+          candidates.push_back(i);
+        else if (i > 0 && pending[i].ready_cycle - memory_order_window <= cycle)
+          early.push_back(i);
+      end
       blocked_tags[pending[i].tag] = 1;
       if (pending[i].overtaken >= 2)
         saturated = 1;
     end
-    if (candidates.size() == 0)
-      return -1;
     if (!memory_worst_order)
-      return candidates[random_range(0, candidates.size() - 1)];
-    foreach (candidates[c])
-      if (pending[candidates[c]].tag == last_tag)
-        return candidates[c];
-    return candidates[candidates.size() - 1];
+      return candidates.size() == 0 ? -1 : candidates[random_range(0, candidates.size() - 1)];
+
+    // Worst order: a read whose latency is up starts first, oldest first. Otherwise a later read
+    // starts up to memory_order_window cycles early, but only to overtake an older one, and the
+    // last tag is kept while it can be, so that one lane's beats come in runs.
+    if (candidates.size() > 0)
+      return candidates[0];
+    foreach (early[e])
+      if (pending[early[e]].tag == last_tag)
+        return early[e];
+    return early.size() == 0 ? -1 : early[early.size() - 1];
   endfunction
 
   task automatic present_beat();
@@ -128,6 +138,7 @@ module veena_ppe_read_memory (
         request.block = longint'(rd_req_addr);
         request.beats = rd_req_len ? 2 : 1;
         request.tag = int'(rd_req_tag);
+        request.taken_cycle = cycle;
         request.ready_cycle = cycle + memory_latency + random_range(0, memory_spread);
         request.overtaken = 0;
         pending.push_back(request);
@@ -154,6 +165,10 @@ module veena_ppe_read_memory (
             pending[i].overtaken++;
           active = pending[chosen];
           pending.delete(chosen);
+          if (cycle - active.taken_cycle > memory_latency_max)
+            memory_latency_max = int'(cycle - active.taken_cycle);
+          if (cycle > active.ready_cycle)
+            memory_late_reads++;
           active_valid = 1;
           active_beat = 0;
           last_tag = active.tag;

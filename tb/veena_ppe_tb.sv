@@ -11,6 +11,14 @@ module veena_ppe_tb;
   localparam int  CACHE_ENTRIES = 256;
   localparam int  REMAP_BOUND = 4;
   localparam int  THROUGHPUT_TARGET = 160;
+  localparam int  ORDER_LATENCY = 74;
+
+  // A read can overtake an older one only by returning early, so the worst order lets a later read start up to
+  // ORDER_WINDOW cycles before its latency is up. With no window every read returns at its latency in request order.
+  localparam int  ORDER_WINDOW = 8;
+  localparam int  RAW_WINDOW = 0;
+  localparam int  RAMP_PAGES = 8;
+  localparam int  RAW_REPEATS = 3;
   localparam int  ERROR_LIMIT = 10;
 
   // Minimum reset lengths in ns at a 1 ns clk and a 2.5 ns hclk
@@ -1271,30 +1279,34 @@ module veena_ppe_tb;
     program_engine(base);
   endtask
 
+  // Sustained rate from the completion of page first + RAMP_PAGES to the last completion, leaving out the page table's fill
+  task automatic check_rate(int first, string figure, string what);
+    int from = first + RAMP_PAGES;
+    int last = accepted_count - 1;
+    real per_page;
+    if (last - from < 32) begin
+      fail($sformatf("%s: only %0d pages completed, too few to measure", what, accepted_count - first));
+      return;
+    end
+    per_page = real'(completed_cycle[last] - completed_cycle[from]) / real'(last - from);
+    $display("%s: read latency up to %0d cycles, %0d reads started after their latency",
+             what, memory_latency_max, memory_late_reads);
+    $display("FIGURE %s %0.1f", figure, per_page);
+    if (per_page > THROUGHPUT_TARGET)
+      fail($sformatf("%s: %0.1f cycles per page, target %0d", what, per_page, THROUGHPUT_TARGET));
+  endtask
+
   // Runs
 
   task automatic run_workload();
     longint unsigned base = random_base();
-    int measured_from = 8;
-    int last;
     start_run("workload", base);
     popper_enabled = 1;
     send_all();
-    if (command_count < 32)
-      fail($sformatf("workload has %0d pages, fewer than 32", command_count));
     wait_idle();
     popper_enabled = 0;
-    last = accepted_count - 1;
-
-    // Sustained rate between the completions of the ninth and the last page
-    if (last > measured_from) begin
-      longint span = completed_cycle[last] - completed_cycle[measured_from];
-      real per_page = real'(span) / real'(last - measured_from);
-      $display("FIGURE cycles_per_page %0.1f", per_page);
-      $display("FIGURE cycles %0d", last_completion_cycle - first_command_cycle);
-      if (per_page > THROUGHPUT_TARGET)
-        fail($sformatf("sustained %0.1f cycles per page, target %0d", per_page, THROUGHPUT_TARGET));
-    end
+    check_rate(0, "cycles_per_page", "sustained workload");
+    $display("FIGURE cycles %0d", last_completion_cycle - first_command_cycle);
     expect_events(memory_overtakes, "a read return overtaking an older request");
     check_idle_registers();
   endtask
@@ -1319,6 +1331,7 @@ module veena_ppe_tb;
   // Raw chunks with the region straddling the top of the address space
   task automatic run_raw();
     longint unsigned base = (ADDRESS_MASK + 1 - 64'h4000) & ADDRESS_MASK;
+    int first;
     start_run("raw", base);
     memory_spread = 24;
     write_ready_mode = READY_RANDOM;
@@ -1326,7 +1339,15 @@ module veena_ppe_tb;
     popper_enabled = 1;
     send_all();
     wait_idle();
+
+    // Repeat the set with every read at the latency bound and measure the rate
+    set_order_latency("raw", RAW_WINDOW);
+    write_ready_mode = READY_ALWAYS;
+    first = accepted_count;
+    send_all(RAW_REPEATS);
+    wait_idle();
     popper_enabled = 0;
+    check_rate(first, "raw_cycles_per_page", "raw pages at the latency bound");
     check_idle_registers();
   endtask
 
@@ -1413,11 +1434,30 @@ module veena_ppe_tb;
     check_idle_registers();
   endtask
 
-  task automatic run_order();
-    int last;
-    start_run("workload", random_base());
+  // Set the read latency of a worst-order phase and state it
+  task automatic set_order_latency(string run, int window);
+    int latency = ORDER_LATENCY;
+    int spread = 0;
+    void'($value$plusargs("order_latency=%d", latency));
+    void'($value$plusargs("order_spread=%d", spread));
+    void'($value$plusargs("order_window=%d", window));
     memory_worst_order = 1;
-    memory_spread = 48;
+    memory_order_window = window;
+    memory_latency = latency;
+    memory_spread = spread;
+    memory_latency_max = 0;
+    memory_late_reads = 0;
+    if (spread == 0 && window == 0)
+      $display("%s: read latency %0d cycles for every read, in request order", run, latency);
+    else if (spread == 0)
+      $display("%s: worst return order, read latency %0d cycles, up to %0d cycles less for a read that overtakes", run, latency, window);
+    else
+      $display("%s: worst return order, read latency %0d to %0d cycles, up to %0d cycles less for a read that overtakes", run, latency, latency + spread, window);
+  endtask
+
+  task automatic run_order();
+    start_run("workload", random_base());
+    set_order_latency("order", ORDER_WINDOW);
     remap_low_stretches = 1;
     completion_ready_mode = READY_RANDOM;
     completion_ready_percent = 70;
@@ -1425,17 +1465,7 @@ module veena_ppe_tb;
     send_all();
     wait_idle();
     popper_enabled = 0;
-    last = accepted_count - 1;
-
-    // Same measure as the workload, held to the same target
-    if (last > 8) begin
-      real per_page = real'(completed_cycle[last] - completed_cycle[8]) / real'(last - 8);
-      $display("FIGURE order_cycles_per_page %0.1f", per_page);
-      if (per_page > THROUGHPUT_TARGET)
-        fail($sformatf("worst return order: %0.1f cycles per page, target %0d", per_page, THROUGHPUT_TARGET));
-    end else begin
-      fail($sformatf("order run completed %0d pages, too few to measure", accepted_count));
-    end
+    check_rate(0, "order_cycles_per_page", "worst return order");
     expect_events(memory_overtakes, "a read return overtaking an older request");
     expect_events(remap_waits, "a remap kept waiting for remap_ready");
     expect_events(page_overlaps, "a page written before the previous page's last write");

@@ -39,6 +39,7 @@ package veena_ppe_tb_pkg;
   int memory_latency = 64;
   int memory_spread = 16;
   bit memory_worst_order = 0;
+  int memory_order_window = 0;
   int memory_request_ready_percent = 100;
   int memory_gap_percent = 0;
   bit memory_error_all = 0;
@@ -48,6 +49,8 @@ package veena_ppe_tb_pkg;
   int memory_error_beats = 0;
   int memory_discarded = 0;
   int memory_overtakes = 0;
+  int memory_latency_max = 0;
+  int memory_late_reads = 0;
 
   // Failure count and cycle stamp for messages
   int error_count = 0;
