@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it by reading and arithmetic, and ran no flow. A second reading of the
-plan added cases S1 to S3, and a review of the changes made during the first implementation added C1 to C4. Each row gives the failing case, its severity, the
+plan added cases S1 to S3, a review of the changes made during the first implementation added C1 to C4, and a review of the one-beat read pacing, given the interface and the change, added C5 to C9. Each row gives the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. A cover
 marked *open* has not passed yet, and the test plan (Veena-PPE verification)
 lists its state.
@@ -86,18 +86,18 @@ lists its state.
    * - S3
      - Three beats of staging cannot keep the read channel moving when the controller returns all of one lane's requests first.
      - high
-     - The return order is bounded in the interface: a request is never overtaken by more than two later ones. The fetch unit paces each lane's requests against that bound.
-     - ``test=order`` with the worst order allowed, measuring cycles per page: 172.8 against 160, so the bound is not enough in every order (*open*, see C1).
+     - The return order is bounded in the interface: a request is never overtaken by more than two later ones. Reads are one beat, so any three of one lane fit in the staging, and a lane is granted at most one request in four cycles.
+     - ``test=order`` with the worst order the bound allows at the interface's latency bound.
    * - C1
      - With staging raised to four beats, the order L0a L0b L0c L1a L2a L3a is still within the bound and hands lane 0 six beats in six cycles. Repeated, it holds the read channel at about two thirds of its rate.
      - medium
-     - None in this revision. The interface states the rate under that order. Seven beats of staging, or a tighter bound agreed with the controller, would cure it.
-     - ``test=order``: 172.8 cycles per page (*open*).
+     - Reads are one beat with two more credits a lane, and a lane is granted one request in four cycles at most (three pacing changes were measured, Veena-PPE fetch and write units, "Decisions"). The interface bounds the read latency at 74 cycles, since at 64 to 112 cycles the credit loop of raw chunks, not the order, limits the rate.
+     - ``test=order`` at the bound. At 64 to 112 cycles (``+order_spread=48``) the worst order still gives 162.2 cycles per page, so the rate is not met beyond the bound (*open* for that latency).
    * - C2
      - A core reset whose ports clear between a page's 128th accepted write and its remap leaves the page with no remap, while the translation block stalls host access to it.
      - medium
      - The interface states the exception, and the translation block must end its stall on an engine reset.
-     - ``test=reset_core`` (reset in mid-traffic); the exact cycles around a final write are not swept (*open*).
+     - ``test=reset_core``: reset in mid-traffic, and a sweep that clears the ports 0 to 7 cycles after a page's last write and checks the outcome of each case.
    * - C3
      - A registered ``free_ready`` that counts only occupancy and held frames lets one or more pushes through after the cache reaches 256.
      - high
@@ -108,3 +108,28 @@ lists its state.
      - low
      - The interface now says the fifth edge.
      - ``test=reset_core`` sweeps the reset's start over a transfer.
+   * - C5
+     - The first latency derivation counted 8 cycles inside the engine and 32 beats a chunk. The credit loop measures latency plus 10 cycles, and an unaligned raw chunk takes 33 beats, so 80 cycles of latency leave raw pages at 160.5 to 165.2 cycles a chunk.
+     - medium
+     - The interface bound is 74 cycles, derived from 33 beats and the engine's own 10 to 12 cycles. Raw pages in request order at a fixed latency give 158.4 cycles a page at 74, 159.5 at 75 and 160.7 at 76.
+     - ``test=raw`` sustained phase on raw pages at the bound.
+   * - C6
+     - With fewer than four lanes fetching, one lane can be granted consecutive requests, which the controller may return in a run without overtaking anything. The lane's staging fills and the shared ``rd_rsp_ready`` holds the other lanes' beats (a lane alone with 18 requests: ready low three cycles in four for about 55 cycles).
+     - medium
+     - A lane is granted at most one request in four cycles, its drain rate (a two-bit counter a lane).
+     - ``test=raw`` sustained phase. Fetch unit bench at 4, 3 and 6 lanes.
+   * - C7
+     - In the worst order the ready rule counts an arriving beat before it drains (8 staged words and a beat arriving), so ``rd_rsp_ready`` falls for one cycle in up to ten.
+     - low
+     - None. The channel still carries 0.9 beats a cycle, above the 0.83 that raw pages need. The documents state the loss.
+     - ``test=order`` at the bound.
+   * - C8
+     - One-beat reads need up to 72 reads outstanding and a controller that serves 32-byte reads at full rate. A controller that tracks fewer reads, or spends a 64-byte burst on each read, cuts the bandwidth for raw pages by up to half.
+     - medium
+     - The interface states both needs. They stand for the controller's owner to confirm.
+     - Integration notes. Not testable in this block.
+   * - C9
+     - The review records, the test plan and the README still gave the old 172.8 and the old cause after the change.
+     - low
+     - Updated with the new figures.
+     - This table and the test plan.

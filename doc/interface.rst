@@ -148,19 +148,22 @@ a burst, which arrive four or more requests apart.
 
 The engine sustains one page per 160 cycles in any return order within this
 bound, for any mix of compressed and raw chunks, as long as the controller
-returns every read within 76 cycles after it takes the request. The latency
-bound follows from the lanes' credits. A lane has 18 beats of credit (16 in
-its input buffer and 2 in its staging), so at most 576 bytes of one lane are
-in flight. At one page per 160 cycles each lane decodes one chunk per 160
-cycles, and a raw chunk that does not start on a 32-byte boundary takes 33
-beats, 6.6 bytes a cycle. A credit therefore has to come back within 87
-cycles of the request that used it. The engine's own registers, staging and
-input buffer take 10 of them, which leaves 77 cycles for the controller, and
-76 keeps one cycle in hand. In the worst order the bound allows,
-``rd_rsp_ready`` can still be low in up to one cycle in ten, which leaves the
-channel at 0.9 beats a cycle, above what raw pages need. With a longer
-latency the rate falls: at 64 to 112 cycles the worst order gives about 162
-cycles a page on the workload mix (design review C1).
+presents the beat of every read within 74 cycles after the edge at which it
+takes the request. The latency bound follows from the lanes' credits. A lane
+has 18 beats of credit (16 in its input buffer and 2 in its staging), so at
+most 576 bytes of one lane are in flight. At one page per 160 cycles each
+lane decodes one chunk per 160 cycles, and a raw chunk that does not start
+on a 32-byte boundary takes 33 beats, 6.6 bytes a cycle. A credit therefore
+has to come back within 87 cycles of the request that used it. The engine's
+own registers, staging and input buffer take 10 of them when the lane reads
+each beat at once, and on raw pages the lane's window and the four-cycle
+grant spacing add about 2 more, so the rate holds up to 75 cycles (159.5
+cycles a page on raw pages, 160.7 at 76). The bound of 74 keeps one cycle in
+hand. In the worst order the bound allows, ``rd_rsp_ready`` can still be low
+in up to one cycle in ten, which leaves the channel at 0.9 beats a cycle,
+above what raw pages need. With a longer latency the rate falls: at 64 to
+112 cycles the worst order gives about 162 cycles a page on the workload mix
+(design review C1).
 
 While ``rst_n`` is low the controller discards every read that the engine has
 outstanding and returns none of its beats after ``rst_n`` rises. A write is

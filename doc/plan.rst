@@ -171,8 +171,8 @@ ready rule always admits.
 The credits set the latency that the rate allows. A raw chunk that does not
 start on a 32-byte boundary takes 33 beats in 160 cycles, 6.6 bytes a cycle,
 so the 576 bytes of 18 credits must come back within 87 cycles. The
-engine's registers, staging and input buffer take 10 of them, and the
-interface asks the controller to return every read within 76 cycles. With
+engine's registers, staging and input buffer take 10 to 12 of them, and
+the interface asks the controller to return every read within 74 cycles. With
 64 to 112 cycles of latency the worst order gives about 162 cycles a page
 on the workload mix (Veena-PPE fetch and write units, "Decisions").
 
