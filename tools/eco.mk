@@ -12,9 +12,10 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 # The ECO runs again when the base database, its own scripts and
 # constraints, the pin map or the flow settings change
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def eco/eco.tcl eco/interface_timing.tcl \
-  eco/disturbed.py $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) $(MODE_SDCS) doc/interface.rst \
+  eco/disturbed.py $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) $(MODE_SDCS) $(ECO_PIN_MAP) \
   $(FLOW_FILES) flow/route_prepare.tcl tools/eco.mk
 $(eval $(call stage_inputs,eco,$(STAMPS)/final.done,$(ECO_INPUTS)))
+$(STAMPS)/eco.inputs: $(ECO_PIN_MAP)
 
 # Pins, repair, legalization, incremental routing and fill in the router,
 # then the stock final report and GDS of the eco variant
