@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE)
 
-.PHONY: all floorplan global_place place cts global_route route final clock-report views ci-flow check-place \
+.PHONY: all floorplan global_place place cts global_route route final clock-report views views-base views-eco ci-flow check-place \
   picture picture-placed picture-routed signoff clean-flow FORCE
 .DEFAULT_GOAL := all
 all: place
@@ -54,8 +54,24 @@ endef
 $(STAMPS):
 	@mkdir -p $@
 
+# The layout reads two tables of the interface specification: the pin
+# script the controller's port order, and the ECO its pin map. Each stage
+# depends on its table alone, so edits elsewhere in the document rebuild
+# nothing.
+PORT_ORDER = $(STAMPS)/port_order.rst
+ECO_PIN_MAP = $(STAMPS)/eco_pin_map.rst
+SECTION = $(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+  found = re.search(r"^" + re.escape(sys.argv[2]) + r"\n-+\n.*?(?=^\S[^\n]*\n-{3,}\n|\Z)", text, re.M | re.S); \
+  sys.exit("no section " + sys.argv[2]) if not found else print(found.group(0), end="")'
+$(PORT_ORDER): FORCE | $(STAMPS)
+	@$(SECTION) doc/interface.rst "Controller port order" >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_PIN_MAP): FORCE | $(STAMPS)
+	@$(SECTION) doc/interface.rst "ECO revision pin map" >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 FLOW_FILES = flow/config.mk tools/flow.mk
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_FILES) doc/interface.rst \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_FILES) $(PORT_ORDER) \
   flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl flow/write_views.tcl
 PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_FILES) flow/write_views.tcl
@@ -65,6 +81,7 @@ ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_FILES)
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(FLOW_FILES) flow/clock_report.tcl
 
 $(eval $(call stage_inputs,floorplan,$(SYNTH_NETLIST),$(FLOORPLAN_INPUTS)))
+$(STAMPS)/floorplan.inputs: $(PORT_ORDER)
 $(eval $(call stage_inputs,global_place,$(STAMPS)/floorplan.done,$(GLOBAL_PLACE_INPUTS)))
 $(eval $(call stage_inputs,place,$(STAMPS)/global_place.done,$(PLACE_INPUTS)))
 $(eval $(call stage_inputs,cts,$(STAMPS)/place.done,$(CTS_INPUTS)))
@@ -144,33 +161,49 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_STAGE=6_final
 	@touch $@
 
-# Hand-off views: GDS, abstract, netlist, and Liberty and SPEF for each
-# corner, each corner in a session of its own so that no view takes
-# another corner's delays, and the constraints of each mode
+# Hand-off views of both revisions: GDS, abstract, netlist, and Liberty
+# and SPEF for each corner, each corner in a session of its own so that
+# no view takes another corner's delays, and the constraints of each
+# mode. The ECO's views get its script beside them.
 HANDOFF = $(FLOW_BUILD)/handoff
 VIEW_CORNERS = slow typical fast
-views: $(STAMPS)/final.done
-	@echo "Hand-off views in $(HANDOFF)"
-	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/veena_ppe.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/veena_ppe.v
-	@set -e; first=1; for corner in $(VIEW_CORNERS); do \
-	  echo "Views at the $$corner corner"; \
-	  HANDOFF_DIR=$(HANDOFF) VIEWS_SDC=$(abspath $(filter %_func.sdc,$(MODE_SDCS))) VIEWS_ABSTRACT=$$first \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner >/dev/null; \
+ECO_MODE_SDCS = constraints/veena_ppe_eco_func.sdc constraints/veena_ppe_eco_shift.sdc
+
+# Views of one revision: folder, results, flow command, mode constraints
+define revision_views
+@echo "Hand-off views in $(1)"
+@mkdir -p $(1)
+cp $(2)/6_final.gds $(1)/veena_ppe.gds
+cp $(2)/6_final.v $(1)/veena_ppe.v
+@set -e; first=1; for corner in $(VIEW_CORNERS); do \
+	  echo "Views at the $$$$corner corner"; \
+	  HANDOFF_DIR=$(1) VIEWS_SDC=$(abspath $(filter %_func.sdc,$(4))) VIEWS_ABSTRACT=$$$$first \
+	    $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner >/dev/null; \
 	  first=0; \
 	done
-	@set -e; for sdc in $(abspath $(MODE_SDCS)); do \
-	  mode=$${sdc##*_}; mode=$${mode%.sdc}; \
-	  echo "Constraints of mode $$mode"; \
-	  HANDOFF_DIR=$(HANDOFF) VIEWS_SDC=$$sdc VIEWS_MODE=$$mode \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode CORNERS=slow >/dev/null; \
+@set -e; for sdc in $(abspath $(4)); do \
+	  mode=$$$${sdc##*_}; mode=$$$${mode%.sdc}; \
+	  echo "Constraints of mode $$$$mode"; \
+	  HANDOFF_DIR=$(1) VIEWS_SDC=$$$$sdc VIEWS_MODE=$$$$mode \
+	    $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$$$mode CORNERS=slow >/dev/null; \
 	done
-	@for view in veena_ppe.gds veena_ppe.lef veena_ppe.v $(foreach c,$(VIEW_CORNERS),veena_ppe_$(c).lib veena_ppe_$(c).spef) \
+@for view in veena_ppe.gds veena_ppe.lef veena_ppe.v $(foreach c,$(VIEW_CORNERS),veena_ppe_$(c).lib veena_ppe_$(c).spef) \
 	  $(foreach m,$(MODES),veena_ppe_$(m).sdc); do \
-	  test -s $(HANDOFF)/$$view || { echo "views: $$view is missing"; exit 1; }; \
+	  test -s $(1)/$$$$view || { echo "views: $$$$view is missing"; exit 1; }; \
 	done
-	@ls -l $(HANDOFF)
+endef
+
+views: views-base views-eco
+
+views-base: $(STAMPS)/final.done
+	$(call revision_views,$(HANDOFF)/base,$(RESULTS),$(ORFS),$(MODE_SDCS))
+	@ls -l $(HANDOFF)/base
+
+views-eco: $(STAMPS)/eco.done
+	$(call revision_views,$(HANDOFF)/eco,$(ECO_RESULTS),$(ECO_ORFS),$(ECO_MODE_SDCS))
+	@mkdir -p $(HANDOFF)/eco/eco
+	cp eco/*.tcl eco/*.py $(HANDOFF)/eco/eco/
+	@ls -l $(HANDOFF)/eco $(HANDOFF)/eco/eco
 
 # Checks on the globally placed design, as run in CI
 ci-flow: $(addprefix check-mode-,$(MODES))

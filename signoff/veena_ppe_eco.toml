@@ -29,23 +29,23 @@ start = "$base_results/6_final.def"
 keep = ["clock_tree", "logic", "placement", "ports", "outline"]
 reason = "the ECO revision moves the remap pins and repairs only the paths at the changed ports"
 
-# Each kind of change within the 2% of the base's 92,760 logic cells.
+# Each kind of change within the 2% of the base's 91,316 logic cells.
 # Their sum is held by the ECO's own disturbed-share report.
 [[goal]]
 figure = "cells_added"
-max = 1855
+max = 1826
 
 [[goal]]
 figure = "cells_resized"
-max = 1855
+max = 1826
 
 [[goal]]
 figure = "cells_moved"
-max = 1855
+max = 1826
 
 [[goal]]
 figure = "cells_removed"
-max = 1855
+max = 1826
 
 # SRAM macros of the platform, with the project's own simulation models
 [[macro]]
