@@ -336,18 +336,16 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 counts a mutant as caught when a run fails or hangs. You can repeat a single
-mutant with the ``.cmd`` file beside its log. Sign-off tries no mutant while a
-run fails with no mutant on, so the check stays open as long as ``raw``
-fails. Before the clock gate check, 26 of 30 were caught over all modules and
-18 of 20 in control logic. The clock gate check catches the two lane 3 gate
-mutants of that draw (enable stuck at 1, and test enable inverted), which
-``directed`` and ``order`` now fail on the mutants' netlist. The
+mutant with the ``.cmd`` file beside its log. With the runs above, 28 of 30
+are caught over all modules and 18 of 20 in control logic. The clock gate
+check catches lane 3's gate enable held at 1 and its inverted test enable,
+which ``directed`` and ``order`` fail on the mutants' netlist. The
 ``test_mode`` phase of ``reset_core`` catches a fetch port reset that stays
 asserted in test mode. The short input page of ``errors`` catches a lane 1
 parser that misses its input running out while the window holds a byte that
-reads as a token. Line coverage is 99.5% and branch coverage 98.7%.
+reads as a token. Line coverage is 99.6% and branch coverage 98.9%.
 
-The other survivors cannot change any output that the interface specification
+The survivors cannot change any output that the interface specification
 (Veena-PPE interface) defines, so no run can catch them:
 
 ======================================================  ============================================================
@@ -357,12 +355,13 @@ lane 3 parser, bit 10 of the bytes present in the       The window holds 32 byte
 window stuck at 0                                       bytes loaded and the read position lies between -31 and 32.
                                                         Bit 10 never decides the result there, because the sign bit
                                                         already makes a negative value read as no bytes.
-lane 1 history reader's next word without its reset     The next word of a far match is written in every cycle that
-                                                        marks the match as started, and it is read only while it is
-                                                        started, which its own reset clears.
 lane 3 history read address loaded in every cycle,      The history RAM samples an address only with its read or
 lane 0 history write address loaded in every cycle      write enable, and in those cycles the address equals the one
                                                         the unchanged logic would load.
+lane 1 staging counts a beat into its input buffer      Every beat drains all four words without a pause, so the
+when word 1 drains instead of word 0                    count rises one cycle later by the same amount. It is read
+                                                        only when the next beat's word 0 drains, at least three
+                                                        cycles later, and is then the same.
 ======================================================  ============================================================
 
 Not covered

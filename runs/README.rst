@@ -67,3 +67,25 @@ estimates. Each run has a short record beside this file.
      - 14,137
      - 52.0%
      - ``r04_signed_off.rst``
+   * - 5
+     - 70f4b50
+     - route (sign-off ``slack`` and ``electrical`` only)
+     - +107.0
+     - 0
+     - +3.1
+     - 0
+     - 0 (router)
+     - n/a
+     - 52.0%
+     - ``r05_macro_spacing_and_clocks.rst``
+   * - 6
+     - 5d31d3a
+     - ECO on the base of run 4 (sign-off ``timing``, ``frozen`` and ``goals`` only)
+     - +75.4
+     - 0
+     - +5.2
+     - n/a
+     - 0 on wires
+     - n/a
+     - 52.0%
+     - ``r06_eco_first_pass.rst``

@@ -1,9 +1,9 @@
-ECO revision, first pass on the routed base (draft)
+Run 6: ECO revision, first pass on the base of run 4
 ===================================================
 
-The ECO script ``eco/eco.tcl`` ran through ``make eco`` on the present base
-database (``base/6_final.odb``, 92,760 logic cells without fill, decap and
-taps). It moved the 66 remap pins to the lower half of the east edge,
+The ECO script ``eco/eco.tcl`` of commit 5d31d3a ran through ``make eco`` on
+the base database of run 4 (``base/6_final.odb``, 92,760 logic cells without
+fill, decap and taps). It moved the 66 remap pins to the lower half of the east edge,
 repaired, legalized and routed incrementally, and the stock final report and
 GDS steps wrote the ``eco`` variant. The whole target took 67 seconds.
 
@@ -102,12 +102,13 @@ without the moved nets, whose parasitics are then estimated.
 The incremental route left no violation on a wire. The detailed router
 reports 12 spacing items on M1 to M3 between each history RAM and its input
 buffer, whose obstructions stand 8 nm apart. The base route reports the same
-12 (``5_route_drc.rpt``), and the script counts them apart.
+12 (``5_route_drc.rpt``), and the script counted them apart. Run 5 cleared
+them in the base floorplan, and the script now stops on any violation.
 
 What was not checked
 --------------------
 
 Only the timing group and the frozen table of the sign-off configuration
 were run. Equivalence, routing, antennas, DRC, LVS, IR drop and the rest
-wait for a whole sign-off run of ``signoff/veena_ppe_eco.toml``. The ECO has
-not yet run on the rebuilt base.
+waited for a whole sign-off run of ``signoff/veena_ppe_eco.toml`` on the
+rebuilt base (run 8).
