@@ -39,10 +39,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 all: place
 
 # Each stage runs again only when the content of its inputs or the
-# settings given on the command line change. Synthesis runs by the
+# layout settings given on the command line change. Synthesis runs by the
 # rule in tools/synth.mk, and the floorplan starts again only if the
 # netlist that it writes has changed.
-STAGE_SETTINGS = $(sort $(filter-out NUM_CORES=% CHECK_STAGE=%,$(MAKEOVERRIDES)))
+FLOW_SETTING_NAMES = DIE_HEIGHT CORE_MARGIN WEST_COLUMN_WIDTH LANE_BAND_CENTER RECLAIM_BAND_CENTER \
+  PLACE_DENSITY LANES
+STAGE_SETTINGS = $(foreach name,$(FLOW_SETTING_NAMES),$(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 
 define stage_inputs
 $(STAMPS)/$(1).inputs: FORCE | $(STAMPS) $(2)
@@ -176,20 +178,20 @@ define revision_views
 cp $(2)/6_final.gds $(1)/veena_ppe.gds
 cp $(2)/6_final.v $(1)/veena_ppe.v
 @set -e; first=1; for corner in $(VIEW_CORNERS); do \
-	  echo "Views at the $$$$corner corner"; \
-	  HANDOFF_DIR=$(1) VIEWS_SDC=$(abspath $(filter %_func.sdc,$(4))) VIEWS_ABSTRACT=$$$$first \
-	    $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner >/dev/null; \
+	  echo "Views at the $$corner corner"; \
+	  HANDOFF_DIR=$(1) VIEWS_SDC=$(abspath $(filter %_func.sdc,$(4))) VIEWS_ABSTRACT=$$first \
+	    $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner >/dev/null; \
 	  first=0; \
 	done
 @set -e; for sdc in $(abspath $(4)); do \
-	  mode=$$$${sdc##*_}; mode=$$$${mode%.sdc}; \
-	  echo "Constraints of mode $$$$mode"; \
-	  HANDOFF_DIR=$(1) VIEWS_SDC=$$$$sdc VIEWS_MODE=$$$$mode \
-	    $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$$$mode CORNERS=slow >/dev/null; \
+	  mode=$${sdc##*_}; mode=$${mode%.sdc}; \
+	  echo "Constraints of mode $$mode"; \
+	  HANDOFF_DIR=$(1) VIEWS_SDC=$$sdc VIEWS_MODE=$$mode \
+	    $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode CORNERS=slow >/dev/null; \
 	done
 @for view in veena_ppe.gds veena_ppe.lef veena_ppe.v $(foreach c,$(VIEW_CORNERS),veena_ppe_$(c).lib veena_ppe_$(c).spef) \
 	  $(foreach m,$(MODES),veena_ppe_$(m).sdc); do \
-	  test -s $(1)/$$$$view || { echo "views: $$$$view is missing"; exit 1; }; \
+	  test -s $(1)/$$view || { echo "views: $$view is missing"; exit 1; }; \
 	done
 endef
 
