@@ -42,9 +42,23 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef $spef
 
+# Put the text of a constraint file that it sources from its own folder
+# in place of the source line, since the copy below lives elsewhere
+proc inline_sources {path} {
+  set lines {}
+  foreach line [split [read_text $path] "\n"] {
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+      lappend lines [inline_sources [file join [file dirname $path] $name]]
+    } else {
+      lappend lines $line
+    }
+  }
+  return [join $lines "\n"]
+}
+
 # Read the functional constraints without their driving cells, which
 # the timing model would count into every arc, the clock's included
-set sdc_text [read_text $::env(VIEWS_SDC)]
+set sdc_text [inline_sources $::env(VIEWS_SDC)]
 regsub -all -line {^\s*set_driving_cell\M.*$} $sdc_text {} sdc_text
 set sdc_file $::env(OBJECTS_DIR)/views_$view_corner.sdc
 write_text $sdc_file $sdc_text
