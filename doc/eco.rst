@@ -68,13 +68,19 @@ takes about a minute. Its log is
 #. It reads the ECO constraints of both modes at the slow and the fast
    corner, with the base extraction for every net but the moved ones,
    which are estimated.
+#. It gives every moved output a port buffer of ``PORT_BUFFER``'s strength
+   (``BUFx4``). The remap outputs' wires now run from the tracker in the
+   north band to the east edge, and with the base's ``BUFx2`` one of them
+   was 10 ps over the slew limit at sign-off, which the router's estimate
+   before routing did not show.
 #. It holds every cell and net that is not on a path between a changed
    port (``rd_*``, ``wr_*``, ``remap_*``) and its register, and every
    clock net, flop and macro. Repair can then not spend the allowance on
    paths that the ECO leaves alone.
 #. It removes the fill, repairs slew, capacitance, setup and hold
-   (``repair_design``, then ``repair_timing`` with the base flow's margins
-   of 10 ps setup and 5 ps hold), and releases the held objects.
+   (``repair_design`` with a fifth of each slew and capacitance limit in
+   hand, then ``repair_timing`` with the base flow's margins of 10 ps setup
+   and 5 ps hold), and releases the held objects.
 #. It locks every unchanged cell, legalizes the new and resized ones, and
    sets the locked cells back to placed.
 #. It takes up the wires of every net whose pins changed or moved, routes

@@ -336,8 +336,10 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 counts a mutant as caught when a run fails or hangs. You can repeat a single
-mutant with the ``.cmd`` file beside its log. With the runs above, 28 of 30
-are caught over all modules and 18 of 20 in control logic. The clock gate
+mutant with the ``.cmd`` file beside its log. With the runs above, 27 of 30
+are caught over all modules and 18 of 20 in control logic in run 7. In a
+quieter run the proof that the lane 1 history reader's reset mutant changes
+no output finished within its minute and replaced it, which gave 28 of 30. The clock gate
 check catches lane 3's gate enable held at 1 and its inverted test enable,
 which ``directed`` and ``order`` fail on the mutants' netlist. The
 ``test_mode`` phase of ``reset_core`` catches a fetch port reset that stays
@@ -355,6 +357,9 @@ lane 3 parser, bit 10 of the bytes present in the       The window holds 32 byte
 window stuck at 0                                       bytes loaded and the read position lies between -31 and 32.
                                                         Bit 10 never decides the result there, because the sign bit
                                                         already makes a negative value read as no bytes.
+lane 1 history reader's next word without its reset     The next word of a far match is written in every cycle that
+                                                        marks the match as started, and it is read only while it is
+                                                        started, which its own reset clears.
 lane 3 history read address loaded in every cycle,      The history RAM samples an address only with its read or
 lane 0 history write address loaded in every cycle      write enable, and in those cycles the address equals the one
                                                         the unchanged logic would load.

@@ -176,6 +176,31 @@ foreach scene $scenes {
     [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 
+# Drive each moved output from a port buffer of PORT_BUFFER's strength.
+# Their wires now run from the tracker in the north band to the east
+# edge, longer than the router's estimate before routing shows, and the
+# first ECO layout left a BUFx2 on such a wire over the slew limit.
+set port_buffer $::env(PORT_BUFFER)
+set upsized 0
+foreach name $pin_order {
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set cell [get_property [sta::db_inst_to_sta $inst] liberty_cell]
+  if {![get_property $cell is_buffer] || [[$inst getMaster] getName] eq $port_buffer} {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] [get_lib_cells */$port_buffer]
+  incr upsized
+}
+puts "Gave $upsized moved outputs a $port_buffer port buffer"
+
 # Limit repair to the paths between the changed ports and their
 # registers. Every other cell and net is held, so that repair cannot
 # spend the disturbed-cell allowance on paths that the ECO leaves alone.
@@ -245,7 +270,10 @@ dict for {name _} $open_nets {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design_helper
+# The nets of the moved pins are estimated from placement until they are
+# routed, and the first ECO layout missed the slew limit of a remap output
+# by 10 ps at sign-off, so repair keeps a fifth of each limit in hand
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing_helper
 
 # Release the held cells and nets

@@ -22,11 +22,13 @@ sdc = ["constraints/veena_ppe_eco_func.sdc"]
 name = "shift"
 sdc = ["constraints/veena_ppe_eco_shift.sdc"]
 
-# Clock tree, logic, cell places, ports and outline as in the routed base. The remap
-# pins move, so pin shapes and pin order are not held.
+# Clock tree, logic, ports and outline as in the routed base. The remap
+# pins move, so pin shapes and pin order are not held. Cell places are not
+# held either: upsizing a port buffer may shift a neighbour by a few
+# hundred nanometres, and the goals below count every moved cell.
 [frozen]
 start = "$base_results/6_final.def"
-keep = ["clock_tree", "logic", "placement", "ports", "outline"]
+keep = ["clock_tree", "logic", "ports", "outline"]
 reason = "the ECO revision moves the remap pins and repairs only the paths at the changed ports"
 
 # Each kind of change within the 2% of the base's 91,316 logic cells.
