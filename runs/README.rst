@@ -89,3 +89,25 @@ estimates. Each run has a short record beside this file.
      - n/a
      - 52.0%
      - ``r06_eco_first_pass.rst``
+   * - 7
+     - 2ff18f7
+     - sign-off
+     - +78.7
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 14,100
+     - 52.3% (with taps)
+     - ``r07_base_closure.rst``
+   * - 8
+     - c4b78bc
+     - sign-off of the ECO revision
+     - +76.0
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 14,103
+     - 52.4% (with taps)
+     - ``r08_eco_signed_off.rst``

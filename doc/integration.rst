@@ -1,0 +1,187 @@
+Veena-PPE integration notes
+===========================
+
+Veena-PPE is handed off as a hardened block in two revisions, built from the
+same RTL. This page gives you, as the owner of the top level, what you need to
+place, connect, time and power the block. The port behaviour is specified in
+the interface specification (Veena-PPE interface), and the floorplan in the
+floorplan document (Veena-PPE floorplan and placement).
+
+Revisions
+---------
+
+==========  ==================================================================  ===========================
+revision    use it when                                                         built by
+==========  ==================================================================  ===========================
+base        the original top floorplan, with the translation block north of     ``make final``
+            the engine and the controller's original port budgets
+ECO         the revised top floorplan is approved, with the translation block   ``make eco``, a script on
+            east of the engine and the controller's ECC status check on its     the base's routed database
+            read return
+==========  ==================================================================  ===========================
+
+The ECO revision moves the 66 remap pins to the lower half of the east edge,
+raises the read channel's input delay to 550 ps and the write channel's output
+delay to 500 ps, and repairs only the paths between those ports and their
+registers. Its clock tree, macros, logic, cell places and every other pin are
+those of the base, which its sign-off configuration holds with a frozen
+table. The ECO adds 25 hold buffers, gives the 65 moved outputs stronger port
+buffers and resizes 6 more buffers, and moves 3 cells by under 0.4 um: 99 of
+the base's 91,316 logic cells (0.108%, run 8).
+
+Outline, pins and layers
+------------------------
+
+The die is 259.2 by 129.6 um in both revisions, with the core inset by
+2.16 um on every side. Signals use M1 to M7. The abstract (``veena_ppe.lef``)
+blocks M1 to M7 over the whole block, so route over it on M8 and M9 only.
+North and south pins are on M5, east and west pins on M4, each centred on a
+track.
+
+======  =============================================  =================================================
+edge    base revision                                  ECO revision
+======  =============================================  =================================================
+south   ``rd_*`` and ``wr_*`` in the controller's      unchanged
+        order (interface, "Controller port order")
+north   ``cmd_*`` and ``free_*`` in the west half,     ``cmd_*``, ``free_*``, ``clk``, ``rst_n`` and
+        ``clk`` and ``rst_n`` at the middle,           ``cpl_*`` unchanged, the remap pins removed
+        ``cpl_*`` then ``remap_*`` in the east half
+east    ``scan_en``, ``test_mode``, ``scan_in*``,      scan pins unchanged, and ``remap_valid``,
+        ``scan_out*`` in the upper half                ``remap_ready`` and ``remap_data[0]`` to ``[63]``
+                                                       from north to south between 64.8 and 2.16 um
+                                                       (interface, "ECO revision pin map")
+west    ``hclk``, ``hreset_n``, ``ahb_*``              unchanged
+======  =============================================  =================================================
+
+Supplies
+--------
+
+VDD and VSS are the block's M7 straps, 0.288 um wide, one of each net every
+10.8 um across the whole width of the block. Connect them from M8 with vias on
+every strap. The SRAM macros take their supply from the block's own grid. The
+static IR drop figures below count from the M7 straps, so the top's own drop
+down to M7 adds to them, and the specification's 3% per rail is shared between
+the two levels.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` (1.0 GHz) clocks the core and ``hclk`` (400 MHz) the AHB front end.
+The two are asynchronous. Every port delay counts from the mean clock arrival
+at the block's registers, so that the top sees the block's clock tree as if
+its registers sat at the clock pin with that latency. Give the clock at the
+block's ``clk`` pin the insertion delay below when you balance the top's tree.
+
+=============================================  ======  ==============  ===============  =============  ==============
+ports                                          clock   base, in (max)  base, out (max)  ECO, in (max)  ECO, out (max)
+=============================================  ======  ==============  ===============  =============  ==============
+``rd_*`` (read request and read return)        clk     450             450              550            450
+``wr_*`` (write)                               clk     450             400              450            500
+``cmd_*``, ``cpl_*``, ``remap_*``, ``free_*``  clk     500             500              500            500
+``ahb_*``                                      hclk    1000            1000             1000           1000
+``hreset_n``                                   hclk    500                              500
+``scan_en``, ``test_mode``, ``scan_*[6:0]``    clk     500             500              500            500
+``scan_in[7]``, ``scan_out[7]``                hclk    500             500              500            500
+every port in shift mode                       either  2500            2500             2500           2500
+=============================================  ======  ==============  ===============  =============  ==============
+
+Delays are in picoseconds, and every minimum delay is 0. The constraints of
+each mode, as the timer holds them on the routed block with the reference
+register resolved, are ``veena_ppe_func.sdc`` and ``veena_ppe_shift.sdc`` in
+each revision's hand-off folder.
+
+The clock tree is the same in both revisions. The figures below are from
+the clock report of the routed base (run 7), on extracted wires, one corner
+at a time.
+
+=======  ======  ====================  ===========  =======================================
+clock    corner  insertion delay (ps)  skew (ps)    port flops, furthest from the mean (ps)
+=======  ======  ====================  ===========  =======================================
+clk      SS      129.6 to 166.9        37.3         23.2
+clk      TT      95.8 to 122.5         26.7         16.6
+clk      FF      76.6 to 97.2          20.6         12.8
+hclk     SS      39.3 to 40.5          1.2          0.7
+hclk     TT      28.9 to 29.7          0.8          0.5
+hclk     FF      22.7 to 23.4          0.7          0.4
+=======  ======  ====================  ===========  =======================================
+
+Timing, power and IR drop
+-------------------------
+
+Worst slack in each mode and corner, from sign-off on extracted wires with
+5% OCV, 30 ps of setup and 8 ps of hold uncertainty.
+
+=====  ======  ===============  ==============  ==============  =============
+mode   corner  base setup (ps)  base hold (ps)  ECO setup (ps)  ECO hold (ps)
+=====  ======  ===============  ==============  ==============  =============
+func   SS      +78.7            +18.8           +76.0           +18.8
+func   TT      +239.6           +10.5           +182.1          +11.2
+func   FF      +294.6           +5.3            +239.3          +5.3
+shift  SS      +190.9           +18.8           +190.9          +18.8
+shift  TT      +436.0           +10.5           +436.0          +11.2
+shift  FF      +572.1           +5.3            +572.1          +5.3
+=====  ======  ===============  ==============  ==============  =============
+
+==========================  ===============  ===============
+figure                      base (run 7)     ECO (run 8)
+==========================  ===============  ===============
+power, workload at 1 GHz    128.4 mW         128.5 mW
+of which the SRAM macros    84.0 mW          84.0 mW
+leakage                     1.42 mW          1.42 mW
+static IR drop, worst rail  2.08% (14.6 mV)  2.08% (14.6 mV)
+==========================  ===============  ===============
+
+The SRAM macros have typical-only timing views, so paths through them, the
+block's power and its IR drop are estimates. Power is for the testbench's
+sustained workload at 1 GHz.
+
+Resets
+------
+
+``rst_n`` resets the core and ``hreset_n`` the AHB front end. Each may be
+asserted alone, and each is synchronized inside the block.
+
+=========  ===============================================================
+reset      minimum length
+=========  ===============================================================
+rst_n      16 ``clk`` cycles and 4 ``hclk`` cycles, with both clocks running
+hreset_n   8 ``hclk`` cycles and 16 ``clk`` cycles, with both clocks running
+both       the longer of the two
+=========  ===============================================================
+
+While ``rst_n`` is low the controller must discard every read that the engine
+has outstanding.
+
+Exceptions and conditions
+-------------------------
+
+* The engine issues one-beat reads, at most one a cycle, and keeps up to 72
+  outstanding. It sustains one page per 160 cycles only while the controller
+  presents every read's beat within 74 cycles of taking its request and
+  serves 32-byte reads at full rate (design review C1 and C8). At 64 to 112
+  cycles of latency the worst return order gives about 162 cycles a page.
+* A core reset whose ports clear between a page's last accepted write and
+  its remap leaves that page with no remap. The translation block must end
+  its stall of the page on an engine reset (design review C2).
+
+Rebuilding the views
+--------------------
+
+``make views`` builds both revisions and writes their views into
+``build/flow/handoff/base`` and ``build/flow/handoff/eco``. The ECO's folder
+also holds its script (``eco/``). Each Liberty view is written in a session
+that loads its corner alone, so that no view takes another corner's delays.
+
+==============================  ==================================================
+file                            contents
+==============================  ==================================================
+``veena_ppe.gds``               layout, with the cells and the SRAM abstracts
+``veena_ppe.lef``               abstract: outline, pins and blocked layers
+``veena_ppe.v``                 routed netlist
+``veena_ppe_slow.lib``          timing model at SS, 0.63 V, 100 C
+``veena_ppe_typical.lib``       timing model at TT
+``veena_ppe_fast.lib``          timing model at FF
+``veena_ppe_CORNER.spef``       extracted parasitics (one set of RC rules serves every corner)
+``veena_ppe_func.sdc``          functional constraints on the routed block
+``veena_ppe_shift.sdc``         scan shift constraints on the routed block
+==============================  ==================================================
