@@ -111,3 +111,14 @@ estimates. Each run has a short record beside this file.
      - 14,103
      - 52.4% (with taps)
      - ``r08_eco_signed_off.rst``
+   * - 9
+     - 366df7d
+     - release 1.0, both revisions with ``--release``
+     - +78.7 (base), +76.0 (ECO)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 14,100 (base)
+     - 52.3% (with taps)
+     - ``r09_release.rst``

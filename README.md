@@ -10,8 +10,10 @@ in ASAP7 at 1.0 GHz, with ten SRAM macros, in two revisions: the base, and an
 ECO revision with raised read and write channel budgets and the remap port
 moved to the east edge.
 
-This is release 1.0. Its release run, `signoff run --release` on both
-configurations from a clean checkout, is recorded in `runs/`.
+This is release 1.0, signed off on commit 366df7d: `make signoff` with
+`signoff run --release` on both configurations, from a clean checkout, gave
+SIGNOFF PASS for the base and the ECO revision with nothing open, and the
+project's own checks passed on both layouts (`runs/r09_release.rst`).
 
 ![Routed layout of the base revision, run 7, at 0.25 um a pixel: standard cells in grey, the ten SRAM macros in green, lanes 0 to 3 from west to east](doc/images/veena_ppe_layout.png)
 
@@ -19,7 +21,8 @@ configurations from a clean checkout, is recorded in `runs/`.
 
 Figures are from run 7 (base, clean checkout of commit 2ff18f7) and run 8
 (ECO, clean checkout of commit c4b78bc, whose base layout is identical to
-run 7's), each signed off with `--record` (`runs/`), at SS,
+run 7's), each signed off with `--record` (`runs/`). The release run of
+commit 366df7d rebuilt both layouts with the same checksums. Timing is at SS,
 0.63 V, 100 C with 5% OCV for setup and at FF for hold. Figures that rest on the SRAMs'
 typical-only views (timing through the macros, power, IR drop) are
 estimates.
@@ -55,7 +58,8 @@ Both revisions are signed off. `signoff run signoff/veena_ppe.toml` gave
 SIGNOFF PASS on the base layout (run 7) and `signoff run
 signoff/veena_ppe_eco.toml` SIGNOFF PASS on the ECO layout (run 8), each
 with `--record`, and the project's own checks passed on both layouts
-(`make signoff`). `runs/signoff.csv` holds the recorded figures
+(`make signoff`), and the release run repeated all of it with the release
+bars (run 9). `runs/signoff.csv` holds the recorded figures
 and `runs/signoff_excerpt.txt` the report lines of each run.
 
 Closed since the base was first signed off (run 4):
@@ -95,6 +99,11 @@ Open and known weaknesses:
   runs, which take the cells from Liberty.
 * Assertions inside the RTL fire from a random start state before the reset
   has acted, so `reset_both` cannot run from one.
+* Utilization on the routed base is 51.9% by the project's count (cells
+  without fill and taps, plus macros), a tenth of a point under the 52%
+  target, within the target check's tolerance of one point.
+* For the ECO, sign-off's frozen figures count 7 moved cells and the
+  project's report 3. The difference was not traced.
 
 ## Layout of the repository
 
