@@ -2,11 +2,12 @@ Veena-PPE own sign-off checks
 =============================
 
 The sign-off command judges timing, the layout, the testbench and
-equivalence. Three short scripts of the project cover what it does not: a scan
+equivalence. Four short scripts of the project cover what it does not: a scan
 shift through every chain of the routed netlist, a four-state simulation of
-the resets, and the targets of the specification that the command does not
-measure. You run all three with ``make own-checks`` once the layout is
-finished, and ``make signoff`` runs them after the command.
+the resets, the testbench's ``reset_both`` run from random start states, and
+the targets of the specification that the command does not measure. You run
+all four with ``make own-checks`` once the layout is finished, and ``make
+signoff`` runs them after the command.
 
 Each script prints its progress and ends with a line that says ``PASS`` or
 ``FAIL``. Only exit status 0 passes. A check that cannot run fails, for
@@ -15,17 +16,18 @@ simulator command is given. The simulator and its options are set in
 ``tools/`` (see ``tools/README.rst``), and the scripts take the command from
 there through the environment.
 
-===================  ==============================  ===========================================
-make target          script                          inputs
-===================  ==============================  ===========================================
-``scan-sim``         ``scripts/scan_shift_sim.py``   routed netlist ``6_final.v``, chain file
-``reset-xcheck``     ``scripts/reset_xcheck.py``     RTL of ``design.json``, synthesized netlist
-``check-targets``    ``scripts/check_targets.py``    routed DEF ``6_final.def``, flow settings,
-                                                     chain file
-===================  ==============================  ===========================================
+======================  =================================  ===========================================
+make target             script                             inputs
+======================  =================================  ===========================================
+``scan-sim``            ``scripts/scan_shift_sim.py``      routed netlist ``6_final.v``, chain file
+``reset-xcheck``        ``scripts/reset_xcheck.py``        RTL of ``design.json``, synthesized netlist
+``reset-random-start``  ``scripts/reset_random_start.py``  RTL of ``design.json``, testbench
+``check-targets``       ``scripts/check_targets.py``       routed DEF ``6_final.def``, flow settings,
+                                                           chain file
+======================  =================================  ===========================================
 
 Every script also has a self-test (``--selftest``, or ``make
-own-checks-selftest`` for all three), which first runs the unchanged inputs,
+own-checks-selftest`` for all four), which first runs the unchanged inputs,
 which must pass, and then broken copies, each of which must fail.
 
 Scan shift simulation
@@ -96,6 +98,32 @@ first edge where its ready input is high, and so hides its missing reset
 after the port clear. This covers review finding R9, since a clock gate whose
 enable is unknown in reset leaves its registers unknown.
 
+Random start check
+------------------
+
+``scripts/reset_random_start.py`` runs the testbench's ``reset_both`` run on
+the RTL listed in ``design.json``, with the testbench's macro models, once for
+each seed from 1 to 12. The simulator runs ``veena_ppe`` in two states, from
+a start state drawn at random from the seed, and the bench gets the same seed
+(``+seed=N``), which moves the ``hclk`` phase through all nine of its values.
+As in every bench run, both resets are asserted at time zero, so the engine
+must reach a known state from the reset alone. The script needs no
+synthesis or layout, so you can run ``make reset-random-start`` at any time.
+It takes about a second a seed.
+
+A seed passes when the simulator exits with 0, no line of its output starts
+with ``ERROR`` (the bench's own errors and the RTL's failed assertions), and
+the last line is ``BENCH PASS``. A run that takes more than 600 s fails. The
+script prints one line for each seed as it runs and ends with the number of
+seeds that passed. All 12 pass on the current RTL.
+
+The RTL's assertions are checked only while ``rst_n`` is high and the
+synchronized reset is released. The synchronized reset is a register, so it
+is random at the first ``clk`` edges after power-up, and an assertion gated by
+it alone can fire before the reset has acted. The self-test takes ``rst_n``
+out of that condition in a copy of every RTL file that has it, and expects at
+least one seed to fail.
+
 Targets outside the sign-off command
 ------------------------------------
 
@@ -147,6 +175,8 @@ RTL with the port reset of ``wr_valid`` removed        ``UNKNOWN wr_valid`` from
 (``ppe_write.sv``)                                     for the whole run with the ready inputs low, exit 1
 synthesized netlist whose ``cpl_status`` register      ``UNKNOWN cpl_status`` from the first release on, all four
 had no reset                                           seeds, exit 1
+RTL with the assertions gated by the synchronized      6 of 12 seeds of ``reset_both`` fail at the first ``clk`` edge
+reset alone, as before the change                      (``lane 1 has 30 credits``), exit 1
 half of the LVT cells made SLVT                        ``55.8% of cells are SLVT``
 every second logic cell removed                        ``utilization 37.0% is outside 42 to 52% at this stage`` (run
                                                        at the placed stage)

@@ -313,8 +313,8 @@ cycle in hand. The worst order with reads moved up to 8 cycles early gives
 about 159.3 on the same pages at 76 cycles, so returns in request order at
 the full latency are the harder case for raw chunks. With seed 1 the twelve
 runs take 1.4 s of simulation together in Verilator, and the longest,
-``reclaim_full``, takes 0.26 s. The four-state simulator was not run on this
-version of the bench.
+``reclaim_full``, takes 0.26 s. In the four-state simulator all twelve runs
+pass with seed 1 from the normal start.
 
 ================  =================================================================
 run               note
@@ -328,8 +328,15 @@ run               note
                   so the port clear is swept over 8 cycles
 ================  =================================================================
 
-From a random start state ``reset_both`` passes, but assertions inside the RTL
-fire at the first ``clk`` edges, before the reset has acted, and stop the run.
+``reset_both`` also passes from random start states with all 12 seeds (1 to
+12) of the check that ``make reset-random-start`` runs (Veena-PPE own sign-off
+checks, "Random start check"). The assertions inside the RTL are
+checked only while ``rst_n`` is high and the synchronized reset is released.
+The synchronized reset is a register and holds a random value at the first
+``clk`` edges, so assertions gated by it alone fired there on random state in
+6 of the 12 seeds (for example ``lane 1 has 30 credits`` in the fetch unit).
+The gating reaches no logic, and the synthesized netlist is the same file as
+before the change (MD5 ``520c68e8bd19b5b48a5deebaa1ec65e2``).
 
 Mutants
 -------

@@ -4,6 +4,8 @@ module ppe_fetch #(
   parameter int LANES = 4
 ) (
   input  logic                   clk,
+  // The checks also wait for rst_n, because reset is random after power-up until the synchronizer has filled.
+  input  logic                   rst_n,
   input  logic                   reset,
   input  logic                   port_reset,
 
@@ -317,6 +319,7 @@ module ppe_fetch #(
   for (genvar l = 0; l < LANES; l++) begin : staging
     ppe_fetch_staging lane_staging (
       .clk        (clk),
+      .rst_n      (rst_n),
       .reset      (reset),
       .beat_write (beat_lane[l]),
       .beat_data  (response_data),
@@ -433,7 +436,7 @@ module ppe_fetch #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (rst_n && !reset) begin
       for (int l = 0; l < LANES; l++) begin
         assert (lane_credits[l] <= 5'(CREDITS))
           else $error("lane %0d has %0d credits", l, lane_credits[l]);

@@ -2,6 +2,8 @@
 
 module ppe_fetch_staging (
   input  logic         clk,
+  // The checks also wait for rst_n, because reset is random after power-up until the synchronizer has filled.
+  input  logic         rst_n,
   input  logic         reset,
 
   input  logic         beat_write,
@@ -75,7 +77,7 @@ module ppe_fetch_staging (
 
   // check that the read pacing never overfills the staging
   always_ff @(posedge clk) begin
-    if (!reset && beat_write) begin
+    if (rst_n && !reset && beat_write) begin
       assert (words + 5'd4 - (drain ? 5'd1 : 5'd0) <= 5'd16)
         else $error("staging overflow with %0d words held", words);
     end

@@ -2,6 +2,8 @@
 
 module ppe_lane (
   input  logic        clk,
+  // The checks also wait for rst_n, because reset is random after power-up until the synchronizer has filled.
+  input  logic        rst_n,
   input  logic        reset,
   input  logic        scan_en,
 
@@ -273,7 +275,7 @@ module ppe_lane (
 
   // history reads only words already written in this chunk
   always_ff @(posedge lane_clock) begin
-    if (!reset && history_read) begin
+    if (rst_n && !reset && history_read) begin
       assert ({1'b0, history_read_address} + {7'd0, history_write} < words_written)
         else $error("history read of word %0d before it was written", history_read_address);
     end

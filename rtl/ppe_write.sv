@@ -4,6 +4,8 @@ module ppe_write #(
   parameter int LANES = 4
 ) (
   input  logic                   clk,
+  // The checks also wait for rst_n, because reset is random after power-up until the synchronizer has filled.
+  input  logic                   rst_n,
   input  logic                   reset,
   input  logic                   port_reset,
   input  logic                   scan_en,
@@ -55,6 +57,7 @@ module ppe_write #(
   for (genvar l = 0; l < LANES; l++) begin : lane
     ppe_write_pack pack (
       .clk              (clk),
+      .rst_n            (rst_n),
       .reset            (reset),
       .scan_en          (scan_en),
       .out_valid        (out_valid[l]),
@@ -267,7 +270,7 @@ module ppe_write #(
 
   // checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (rst_n && !reset) begin
       assert (!(loaded && queue_count == 2'd0))
         else $error("write register loaded from an empty queue");
       assert (!(issue && page_count[issue_page] >= 8'(PAGE_WRITES)))

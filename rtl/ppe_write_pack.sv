@@ -2,6 +2,8 @@
 
 module ppe_write_pack (
   input  logic             clk,
+  // The checks also wait for rst_n, because reset is random after power-up until the synchronizer has filled.
+  input  logic             rst_n,
   input  logic             reset,
   input  logic             scan_en,
 
@@ -135,7 +137,7 @@ module ppe_write_pack (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (rst_n && !reset) begin
       assert (!(take_word && {1'b0, out_word} != word_expected))
         else $error("word %0d packed where word %0d was due", out_word, word_expected);
       assert (!(take && out_end && !out_error && (out_has_data ? (word_expected != 8'd127) : (word_expected != 8'd128))))

@@ -261,6 +261,7 @@ module veena_ppe #(
     .LANES (LANES)
   ) u_fetch (
     .clk              (clk),
+    .rst_n            (rst_n),
     .reset            (reset),
     .port_reset       (port_reset),
     .rd_req_valid     (rd_req_valid),
@@ -299,6 +300,7 @@ module veena_ppe #(
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     ppe_lane u_lane (
       .clk          (clk),
+      .rst_n        (rst_n),
       .reset        (reset),
       .scan_en      (scan_en),
       .chunk_valid  (chunk_valid[lane]),
@@ -327,6 +329,7 @@ module veena_ppe #(
     .LANES (LANES)
   ) u_write (
     .clk                 (clk),
+    .rst_n               (rst_n),
     .reset               (reset),
     .port_reset          (port_reset),
     .scan_en             (scan_en),

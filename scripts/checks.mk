@@ -7,9 +7,9 @@ FINAL_NETLIST ?= $(RESULTS)/6_final.v
 FINAL_DEF ?= $(RESULTS)/6_final.def
 LAYOUT_SETTINGS ?= $(VIEWS)/3_place.settings.json
 
-.PHONY: scan-sim reset-xcheck check-targets own-checks own-checks-selftest eco-own-checks eco-scan-sim
+.PHONY: scan-sim reset-xcheck reset-random-start check-targets own-checks own-checks-selftest eco-own-checks eco-scan-sim
 
-own-checks: scan-sim reset-xcheck check-targets
+own-checks: scan-sim reset-xcheck reset-random-start check-targets
 
 # Shift a pattern through every chain of the routed netlist
 scan-sim: $(STAMPS)/final.done
@@ -25,6 +25,12 @@ reset-xcheck: $(SYNTH_NETLIST)
 	  $(PYTHON) scripts/reset_xcheck.py --netlist $(SYNTH_NETLIST) \
 	  --platform-dir $(PLATFORM_DIR) --work $(OWN_CHECKS_DIR)/reset_xcheck
 
+# reset_both on the RTL from random start states
+reset-random-start:
+	@echo "Random start check of reset_both on the RTL"
+	RANDOM_START_SIM_COMMAND='$(RANDOM_START_SIM_COMMAND)' $(PYTHON) scripts/reset_random_start.py \
+	  --work $(OWN_CHECKS_DIR)/reset_random_start
+
 # Utilization, outline, SLVT share, pins, full scan and clock gates of the routed layout
 check-targets: $(STAMPS)/final.done
 	@echo "Target check of $(FINAL_DEF)"
@@ -38,6 +44,8 @@ own-checks-selftest: $(STAMPS)/final.done $(SYNTH_NETLIST)
 	  --platform-dir $(PLATFORM_DIR) --work $(OWN_CHECKS_DIR)/scan_sim
 	RTL_SIM_COMMAND='$(RTL_SIM_COMMAND)' $(PYTHON) scripts/reset_xcheck.py --selftest \
 	  --work $(OWN_CHECKS_DIR)/reset_xcheck
+	RANDOM_START_SIM_COMMAND='$(RANDOM_START_SIM_COMMAND)' $(PYTHON) scripts/reset_random_start.py --selftest \
+	  --work $(OWN_CHECKS_DIR)/reset_random_start
 	$(PYTHON) scripts/check_targets.py --selftest --def $(FINAL_DEF) \
 	  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
 
