@@ -112,6 +112,27 @@ is over the limit (``ECO_SHARE_LIMIT``, 2%) or when a flop or clock gate
 was added, and lists every changed cell in
 ``build/flow/reports/asap7/veena_ppe/eco/eco_disturbed_cells.txt``.
 
+The report counts every changed cell once. A cell whose master changed
+counts as resized even when it also moved, and the report names such cells
+below its table (``Resized cells that also moved``) and adds them to the
+moved ones (``Cells moved, resized or not``). Sign-off's ``frozen`` check
+counts a resized cell that moved under both ``cells_resized`` and
+``cells_moved``, so its ``cells_moved`` equals that last line, not the
+table's ``moved`` row. Neither count includes fill, decap or tap cells, and
+neither counts a change of placement status alone.
+
+Note that the cells moved by the ECO are moved by the router's timing
+repair (``repair_timing``), not by the final legalization. The port buffers
+that the script widens to ``BUFx4`` (from ``BUFx2`` or ``BUFx3``) are left
+where they stood, overlapping their neighbours. ``repair_timing``
+legalizes them, and in doing so moves some of them and a few cells nearby
+by up to 0.4 um, some also to the next row. This happens before the unchanged cells
+are locked, so the lock does not prevent it. In the ECO of release 1.0 four
+widened port buffers (``output1176``, ``output1197``, ``output1211`` and
+``output1216``) and three unchanged cells near them (``input742``,
+``hold9954`` and ``_112831_``, on the ``free_frame[16]`` and ``free_valid``
+input paths) moved. The report gives 3 moved cells and sign-off 7.
+
 To see the report fail, run it with a limit of zero::
 
     python3 eco/disturbed.py --limit 0 \
@@ -129,6 +150,8 @@ limits as the base, the ECO's layout and constraints, and a ``[frozen]``
 table against the base's final DEF. That table holds the clock tree, the
 logic, the ports and the outline. It also bounds each kind of change to
 the 2% allowance, while the sum is held by the disturbed-share report.
+Sign-off's ``cells_moved`` includes resized cells that moved, as described
+under "Disturbed-cell share" above.
 
 ``scripts/check_targets.py --revision eco`` (``make eco-check-targets``)
 runs the base targets on the ECO layout and adds these checks:
@@ -147,8 +170,13 @@ check                  rule
 =====================  ===============================================================
 
 The sign-off limits still hold the base budgets, which bind first, so the
-550 ps and 500 ps of the ECO are held by this script. Its floorplan-check
-item on pin sides is left out for the ECO, because the remap pins have
-moved. ``make eco-check-targets-selftest`` first runs the unchanged layout,
-which must pass, and then broken copies of the layout and the constraints,
-each of which must fail.
+550 ps and 500 ps of the ECO are held by this script. It runs the floorplan
+check with ``--revision eco``, which expects the remap pins in the lower
+half of the east edge in the order of the pin map, and every other port on
+its base edge. A remap pin out of place therefore fails both the floorplan
+check's ``pins`` item and ``remap_pins``, and a passing run prints no
+``FAIL`` line. ``make eco-check-targets-selftest`` first runs the unchanged
+layout, which must pass, and then broken copies of the layout and the
+constraints, each of which must fail. Among them are a remap pin moved back
+to the north edge, one moved to the upper half of the east edge and two
+remap pins swapped.

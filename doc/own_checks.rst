@@ -153,6 +153,13 @@ by about 0.4 points. Failures of the floorplan check's other items (macro
 plan, keep-outs, chains, scan enable) are printed as notes here, because the
 floorplan check holds them itself on the placed design.
 
+For the ECO revision (``make eco-check-targets``) the script passes
+``--revision eco`` to the floorplan check, which then expects the remap pins
+in the lower half of the east edge, from north to south in the order of the
+interface specification's ECO pin map, and every other port on its base
+edge. The pin target is held on the ECO layout as on the base, so a remap
+pin out of place fails it.
+
 Seen to fail
 ------------
 
@@ -184,4 +191,13 @@ one scan flop made a ``DFFHQNx1``                      ``full_scan``: 1 flop is 
 a notch cut into the outline                           ``rectangle``: the outline is a polygon of 6 points
 clock gates replaced by buffers                        ``clock_gates``: 0 clock gates, fewer than the 8 of 4 lanes
 routed layout at 47.6% utilization                     ``utilization 47.6% is outside 51 to 53%``
+ECO layout with ``remap_data[5]`` raised by 64.8 um,   ``port remap_data[5] is in the upper half of the east edge`` and
+into the upper half of the east edge                   ``remap_data[5] is not in the lower half of the east edge``,
+                                                       ``Target check: FAIL (remap_pins, pins)``, exit 1
+ECO layout with ``remap_data[5]`` back on the north    ``port remap_data[5] is on the north edge, not the east``
+edge (self-test)
+ECO layout with ``remap_data[0]`` and ``[1]`` swapped  ``east pins leave the ECO pin map's order at position 3``
+(self-test)
 =====================================================  ==================================================================
+
+The three ECO rows were run on the ECO layout of release 1.0.

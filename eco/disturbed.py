@@ -78,12 +78,20 @@ def main():
     print(f"{'sum':10} {total:7d} {share:7.3f}%")
     print(f"{'limit':10} {int(args.limit * len(base) / 100):7d} {args.limit:7.3f}%")
 
+    # The table counts a resized cell once, as resized, even where it also
+    # moved. Sign-off's cells_moved counts it as moved as well, so it
+    # matches the second line below, not the table's moved row.
+    shifted = sorted(name for name in changes["resized"] if eco[name][1] != base[name][1])
+    examples = ", ".join(shifted[:8]) + (", ..." if len(shifted) > 8 else "")
+    print(f"\nResized cells that also moved: {len(shifted)}" + (f" ({examples})" if shifted else ""))
+    print(f"Cells moved, resized or not: {len(changes['moved']) + len(shifted)}")
+
     if args.list:
         with open(args.list, "w") as listing:
             for kind, names in changes.items():
                 for name in names:
                     master = (eco.get(name) or base.get(name))[0]
-                    listing.write(f"{kind} {name} {master}\n")
+                    listing.write(f"{kind} {name} {master}" + (" moved" if name in shifted else "") + "\n")
         print(f"\nChanged cells listed in {args.list}")
 
     failed = []

@@ -34,6 +34,11 @@ NORTH_EAST_PORTS = ["cpl_*", "remap_*"]
 WEST_PORTS = ["hclk", "hreset_n", "ahb_*"]
 EAST_UPPER_PORTS = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 SOUTH_PORTS = ["rd_*", "wr_*"]
+PORT_ORDER_TABLE = "Controller port order"
+
+# Pin sides of the ECO revision
+ECO_EAST_LOWER_PORTS = ["remap_*"]
+ECO_PIN_MAP_TABLE = "ECO revision pin map"
 
 LANE_PATTERN = re.compile(r"lane\\?(?:\[|_)([0-9]+)")
 
@@ -153,7 +158,7 @@ def read_def(path):
     return design
 
 
-def parse_port_order(path):
+def read_port_table(path, title):
     order = []
     section = None
     previous = ""
@@ -163,7 +168,7 @@ def parse_port_order(path):
             if re.match(r"^[-=~^]{3,}$", line) and re.search(r"[A-Za-z]", previous):
                 section = previous.strip()
             previous = line
-            if section != "Controller port order":
+            if section != title:
                 continue
             row = re.match(r"^\s*(\d+)\s+([a-z_]+)(\[(\d+):(\d+)\])?\s+(in|out)\s*$", line)
             if not row:
@@ -432,7 +437,11 @@ class Checker:
             distances = {"west": pin["x"] - x0, "east": x1 - pin["x"], "south": pin["y"] - y0, "north": y1 - pin["y"]}
             return min(distances, key=distances.get)
 
-        sides = {"south": SOUTH_PORTS, "west": WEST_PORTS, "east": EAST_UPPER_PORTS,
+        # The ECO revision moves the remap port to the lower half of the
+        # east edge and leaves every other port on its base side
+        eco = self.args.revision == "eco"
+        lower_east = ECO_EAST_LOWER_PORTS if eco else []
+        sides = {"south": SOUTH_PORTS, "west": WEST_PORTS, "east": lower_east + EAST_UPPER_PORTS,
                  "north": NORTH_WEST_PORTS + NORTH_MIDDLE_PORTS + NORTH_EAST_PORTS}
         for name, pin in pins.items():
             wanted = [side for side, patterns in sides.items() if matches(name, patterns)]
@@ -445,9 +454,27 @@ class Checker:
             layer = vertical if wanted[0] in ("north", "south") else horizontal
             if pin["layer"] != layer:
                 problems.append(f"port {name} is on {pin['layer']}, not {layer}")
-            if wanted[0] == "east" and pin["y"] is not None and pin["y"] < (y0 + y1) / 2:
-                problems.append(f"port {name} is in the lower half of the east edge")
-        order = parse_port_order(self.settings["INTERFACE_DOC"])
+            if wanted[0] == "east" and side == "east":
+                lower = pin["y"] < (y0 + y1) / 2
+                if matches(name, lower_east) and not lower:
+                    problems.append(f"port {name} is in the upper half of the east edge")
+                elif not matches(name, lower_east) and lower:
+                    problems.append(f"port {name} is in the lower half of the east edge")
+        if eco:
+            pin_map = read_port_table(self.settings["INTERFACE_DOC"], ECO_PIN_MAP_TABLE)
+            moved = sorted(name for name in pins if matches(name, lower_east))
+            east = sorted(((-pin["y"], name) for name, pin in pins.items()
+                           if matches(name, lower_east) and edge(pin) == "east"))
+            placed_map = [name for _, name in east]
+            if not pin_map:
+                problems.append("no ECO pin map in the interface specification")
+            elif sorted(pin_map) != moved:
+                problems.append(f"the ECO pin map names {len(pin_map)} ports, the layout has {len(moved)} remap ports")
+            elif placed_map != pin_map:
+                first = next((i for i, (a, b) in enumerate(zip(placed_map, pin_map)) if a != b),
+                             min(len(pin_map), len(placed_map)))
+                problems.append(f"east pins leave the ECO pin map's order at position {first + 1}")
+        order = read_port_table(self.settings["INTERFACE_DOC"], PORT_ORDER_TABLE)
         south = sorted((pin["x"], name) for name, pin in pins.items()
                        if matches(name, SOUTH_PORTS) and pin["x"] is not None)
         placed_order = [name for _, name in south]
@@ -470,7 +497,10 @@ class Checker:
         cpl = [x for name, x in north.items() if name.startswith("cpl_")]
         if remap and cpl and min(remap) < max(cpl):
             problems.append("remap pins are not at the east end of the north edge")
-        self.report("pins", problems, f"{len(pins)} ports, {len(order)} in the controller's order")
+        figure = f"{len(pins)} ports, {len(order)} in the controller's order"
+        if eco:
+            figure += f", {len(pin_map)} in the ECO pin map"
+        self.report("pins", problems, figure)
 
     def check_layers(self):
         problems = []
@@ -597,7 +627,8 @@ class Checker:
         return None, largest
 
     def run(self):
-        print(f"Checking {self.args.def_file} at the {self.args.stage} stage")
+        revision = " with the ECO revision's pin sides" if self.args.revision == "eco" else ""
+        print(f"Checking {self.args.def_file} at the {self.args.stage} stage{revision}")
         self.check_outline()
         self.check_utilization()
         self.check_macros()
@@ -662,6 +693,40 @@ def shrink_outline(def_text, settings, chains):
                   lambda m: f"DIEAREA ( 0 0 ) ( {int(m.group(1)) * 9 // 10} {m.group(2)} )", def_text), settings, chains
 
 
+def pin_place(def_text, name):
+    escaped = re.escape(name.replace("[", "\\[").replace("]", "\\]"))
+    return re.search(rf"^\s*-\s+(?:{re.escape(name)}|{escaped})\s+\+\s+NET[^;]*?(?:PLACED|FIXED|COVER)\s+"
+                     rf"\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text, re.M)
+
+
+def move_pin(def_text, name, move):
+    found = pin_place(def_text, name)
+    x, y = move(int(found.group(1)), int(found.group(2)))
+    return def_text[:found.start(1)] + f"{x} {y}" + def_text[found.end(2):]
+
+
+def die_size(def_text):
+    found = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", def_text)
+    return int(found.group(1)), int(found.group(2))
+
+
+def remap_pin_north(def_text, settings, chains):
+    width, height = die_size(def_text)
+    return move_pin(def_text, "remap_data[5]", lambda x, y: (width * 3 // 4, height - 42)), settings, chains
+
+
+def remap_pin_upper_east(def_text, settings, chains):
+    _, height = die_size(def_text)
+    return move_pin(def_text, "remap_data[5]", lambda x, y: (x, y + height // 2)), settings, chains
+
+
+def swap_remap_pins(def_text, settings, chains):
+    first = int(pin_place(def_text, "remap_data[0]").group(2))
+    second = int(pin_place(def_text, "remap_data[1]").group(2))
+    def_text = move_pin(def_text, "remap_data[0]", lambda x, y: (x, second))
+    return move_pin(def_text, "remap_data[1]", lambda x, y: (x, first)), settings, chains
+
+
 MUTATIONS = [
     ("a history RAM flipped", flip_macro, "macro_plan"),
     ("a history RAM moved onto its input buffer", overlap_macros, "macro_legality"),
@@ -670,6 +735,12 @@ MUTATIONS = [
     ("a flop left out of the chains", drop_chain_member, "chains"),
     ("signals allowed on M8", raise_top_layer, "layers"),
     ("outline no longer 2:1", shrink_outline, "aspect"),
+]
+
+ECO_MUTATIONS = [
+    ("a remap pin back on the north edge", remap_pin_north, "pins"),
+    ("a remap pin in the upper half of the east edge", remap_pin_upper_east, "pins"),
+    ("two remap pins swapped", swap_remap_pins, "pins"),
 ]
 
 
@@ -682,9 +753,10 @@ def selftest(args):
         settings = json.load(f)
     with open(args.chains) as f:
         chains = f.read()
+    mutations = MUTATIONS + (ECO_MUTATIONS if args.revision == "eco" else [])
     failed = 0
     with tempfile.TemporaryDirectory() as scratch:
-        for title, mutate, guard in MUTATIONS:
+        for title, mutate, guard in mutations:
             print(f"\nSelf-test: {title}, expecting {guard} to fail")
             if guard in baseline:
                 print(f"SELFTEST FAIL {title}: {guard} fails on the unchanged inputs already")
@@ -706,7 +778,7 @@ def selftest(args):
             else:
                 print(f"SELFTEST FAIL {title}: {guard} did not fail")
                 failed += 1
-    print(f"\nSelf-test: {len(MUTATIONS) - failed} of {len(MUTATIONS)} broken copies caught")
+    print(f"\nSelf-test: {len(mutations) - failed} of {len(mutations)} broken copies caught")
     return failed == 0
 
 
@@ -716,6 +788,8 @@ def main():
     parser.add_argument("--settings", required=True, help="flow settings written beside the DEF")
     parser.add_argument("--chains", required=True, help="scan chain order")
     parser.add_argument("--stage", choices=["global", "placed", "final"], default="global")
+    parser.add_argument("--revision", choices=["base", "eco"], default="base",
+                        help="eco expects the remap pins in the lower half of the east edge, in the ECO pin map's order")
     parser.add_argument("--verbose", action="store_true", help="list every problem found")
     parser.add_argument("--selftest", action="store_true", help="check that broken copies of the inputs fail")
     args = parser.parse_args()

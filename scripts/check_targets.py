@@ -28,8 +28,8 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF|ICG)")
 # Floorplan script, run on the same layout
 
 def run_floorplan_check(args, def_path, settings_path, chains_path):
-    command = [sys.executable, FLOORPLAN_CHECK, "--stage", args.stage, "--def", def_path,
-               "--settings", settings_path, "--chains", chains_path]
+    command = [sys.executable, FLOORPLAN_CHECK, "--stage", args.stage, "--revision", args.revision,
+               "--def", def_path, "--settings", settings_path, "--chains", chains_path]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     results = {}
     for line in result.stdout.splitlines():
@@ -284,9 +284,9 @@ def run(args, def_path, settings_path, chains_path, sdc_path=None):
     """Return the names of the failed targets."""
     eco = args.revision == "eco"
     print(f"Targets of {def_path} at the {args.stage} stage" + (" (ECO revision)" if eco else ""))
-    # The ECO revision moves the remap pins, so its own pin checks stand
-    # in for the floorplan check's pin sides
-    target_checks = {check: title for check, title in TARGET_CHECKS.items() if not (eco and check == "pins")}
+    target_checks = dict(TARGET_CHECKS)
+    if eco:
+        target_checks["pins"] = "pin edges with the ECO pin map, and the controller's port order"
     failed = []
     try:
         with open(def_path) as def_file:
@@ -426,6 +426,11 @@ def raise_remap_pin(text):
     return edit_pin(text, "remap_data[5]", lambda x, y: (x, y + top // 2))
 
 
+def north_remap_pin(text):
+    _, _, right, top = read_die(text)
+    return edit_pin(text, "remap_data[5]", lambda x, y: (right * 3 // 4, top - 42))
+
+
 def swap_remap_pins(text):
     pins = read_pins(text)
     first, second = pins["remap_data[0]"]["y"], pins["remap_data[1]"]["y"]
@@ -450,8 +455,9 @@ def flip_macro(text):
 ECO_MUTATIONS = [
     ("a read-channel input delay of 450 ps", "sdc", lower_input_delay, "eco_input_budget"),
     ("a write-channel output delay of 400 ps", "sdc", lower_output_delay, "eco_output_budget"),
-    ("a remap pin in the upper half of the east edge", "def", raise_remap_pin, "remap_pins"),
-    ("two remap pins swapped", "def", swap_remap_pins, "remap_pins"),
+    ("a remap pin in the upper half of the east edge", "def", raise_remap_pin, ("remap_pins", "pins")),
+    ("a remap pin back on the north edge", "def", north_remap_pin, ("remap_pins", "pins")),
+    ("two remap pins swapped", "def", swap_remap_pins, ("remap_pins", "pins")),
     ("a command pin moved along the north edge", "def", move_other_pin, "other_pins"),
     ("a macro moved by 1.08 um", "def", move_macro, "macros"),
     ("a macro flipped", "def", flip_macro, "macros"),
@@ -472,8 +478,9 @@ def selftest(args):
             sdc_text = sdc_file.read()
     failed = 0
     with tempfile.TemporaryDirectory() as scratch:
-        for title, target, mutate, guard in mutations:
-            print(f"\nSelf-test: {title}, expecting {guard} to fail")
+        for title, target, mutate, guards in mutations:
+            guards = guards if isinstance(guards, tuple) else (guards,)
+            print(f"\nSelf-test: {title}, expecting {' and '.join(guards)} to fail")
             def_path = os.path.join(scratch, "mutated.def")
             sdc_path = os.path.join(scratch, "mutated.sdc")
             with open(def_path, "w") as def_file:
@@ -481,11 +488,13 @@ def selftest(args):
             if args.revision == "eco":
                 with open(sdc_path, "w") as sdc_file:
                     sdc_file.write(mutate(sdc_text) if target == "sdc" else sdc_text)
-            if guard in run(args, def_path, args.settings, args.chains, sdc_path):
-                print(f"SELFTEST pass {title}")
-            else:
-                print(f"SELFTEST FAIL {title}: {guard} did not fail")
+            found = run(args, def_path, args.settings, args.chains, sdc_path)
+            missed = [guard for guard in guards if guard not in found]
+            if missed:
+                print(f"SELFTEST FAIL {title}: {' and '.join(missed)} did not fail")
                 failed += 1
+            else:
+                print(f"SELFTEST pass {title}")
     print(f"\nSelf-test: {len(mutations) - failed} of {len(mutations)} broken copies caught")
     return failed == 0
 
