@@ -1,5 +1,9 @@
 include = "signoff/veena_ppe.limits.toml"
-design = "design.json"
+
+# The ECO's own design description differs from the base's only in its
+# flow constraints, which are the ECO's functional SDC. Keep its file
+# lists the same as in design.json.
+design = "design_eco.json"
 
 # ECO results, from the project's root. The RTL is unchanged, so the
 # synthesized netlist of the base stays the reference for equivalence.
