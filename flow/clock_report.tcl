@@ -28,8 +28,14 @@ foreach net [$block getNets] {
     break
   }
 }
+# The routed stages read the SPEF of the final report, since the
+# router's own extraction leaves this session's nets unannotated
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$stage.spef
+  if {![file exists $spef]} {
+    utl::error FLW 871 "The routed stage $stage has no parasitics file $spef."
+  }
+  read_spef $spef
   set wires "extracted"
 } else {
   estimate_parasitics -placement
