@@ -2,7 +2,7 @@
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PICTURE_EXE ?= openroad
@@ -25,13 +25,14 @@ RESULTS = $(FLOW_BUILD)/results/asap7/veena_ppe/base
 LOGS = $(FLOW_BUILD)/logs/asap7/veena_ppe/base
 STAMPS = $(FLOW_BUILD)/stamps
 VIEWS = $(FLOW_BUILD)/views
+SCAN_STITCH_FILE = $(FLOW_BUILD)/scan_stitch.txt
 SCAN_CHAINS_FILE = $(FLOW_BUILD)/scan_chains.txt
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(FLOW_BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(abspath $(FLOW_SDC)) \
-  SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE)
+  SCAN_STITCH_FILE=$(SCAN_STITCH_FILE) SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE)
 
 .PHONY: all floorplan global_place place cts global_route route final clock-report views views-base views-eco ci-flow check-place \
   picture picture-placed picture-routed signoff clean-flow FORCE
@@ -75,11 +76,12 @@ $(ECO_PIN_MAP): FORCE | $(STAMPS)
 FLOW_FILES = flow/config.mk tools/flow.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_FILES) $(PORT_ORDER) \
   flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
-GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl flow/write_views.tcl
+GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl flow/scan_common.tcl flow/write_views.tcl
 PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_FILES) flow/write_views.tcl
-CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_FILES) $(MODE_SDCS) flow/cts_prepare.tcl flow/cts_repair.tcl
+CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_FILES) $(MODE_SDCS) flow/cts_prepare.tcl flow/cts_repair.tcl \
+  flow/scan_common.tcl flow/port_clocks.tcl flow/scan_reorder.tcl
 GLOBAL_ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_FILES) flow/route_prepare.tcl
-ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_FILES)
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_FILES) flow/hold_fix.tcl
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(FLOW_FILES) flow/clock_report.tcl
 
 $(eval $(call stage_inputs,floorplan,$(SYNTH_NETLIST),$(FLOORPLAN_INPUTS)))
@@ -148,11 +150,13 @@ $(STAMPS)/global_route.done: $(STAMPS)/global_route.inputs
 	$(ORFS) do-5_1_grt
 	@touch $@
 
-# Detailed routing and fill cells
+# Detailed routing, hold repair on the extracted wires, and fill cells
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	@echo "Detailed routing"
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_fix.tcl RUN_LOG_NAME_STEM=5_2_hold_fix
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 # Extraction, final report, GDS and the clock report of the routed block
@@ -210,9 +214,9 @@ views-eco: $(STAMPS)/eco.done
 # Checks on the globally placed design, as run in CI
 ci-flow: $(addprefix check-mode-,$(MODES))
 	$(PYTHON) scripts/check_floorplan.py --def $(VIEWS)/3_3_place_gp.def \
-	  --settings $(VIEWS)/3_3_place_gp.settings.json --chains $(SCAN_CHAINS_FILE)
+	  --settings $(VIEWS)/3_3_place_gp.settings.json --chains $(SCAN_STITCH_FILE)
 	$(PYTHON) scripts/check_floorplan.py --def $(VIEWS)/3_3_place_gp.def \
-	  --settings $(VIEWS)/3_3_place_gp.settings.json --chains $(SCAN_CHAINS_FILE) --selftest
+	  --settings $(VIEWS)/3_3_place_gp.settings.json --chains $(SCAN_STITCH_FILE) --selftest
 
 # The same checks run on the legal placement with CHECK_STAGE=3_place
 CHECK_STAGE ?= 3_3_place_gp
@@ -225,7 +229,7 @@ check-mode-%: $(STAMPS)/global_place.done
 # Floorplan and scan check on the legal placement
 check-place: $(STAMPS)/place.done
 	$(PYTHON) scripts/check_floorplan.py --stage placed --def $(VIEWS)/3_place.def \
-	  --settings $(VIEWS)/3_place.settings.json --chains $(SCAN_CHAINS_FILE)
+	  --settings $(VIEWS)/3_place.settings.json --chains $(SCAN_STITCH_FILE)
 
 # Pictures of the placed and the routed layout
 picture: picture-placed picture-routed

@@ -10,9 +10,10 @@ are in ``flow/config.mk``, grouped by stage.
 ======================  ===========================================================================
 target                  result
 ======================  ===========================================================================
-``make cts``            clock tree, SRAM clock buffers, timing repair at both corners (``4_cts``)
-``make global_route``   global routes and repair on their parasitics (``5_1_grt``)
-``make route``          detailed routes and fill cells (``5_route``)
+``make cts``            clock tree, SRAM clock buffers, early input capture flops, scan chains ordered
+                        by leaf, timing repair at both corners (``4_cts``)
+``make global_route``   global routes and setup repair on their parasitics (``5_1_grt``)
+``make route``          detailed routes, hold repair on the extracted wires, fill cells (``5_route``)
 ``make final``          extraction, final report, ``6_final.def``, ``6_final.gds``, clock report
 ``make views``          hand-off views in ``build/flow/handoff``
 ``make picture``        pictures of the placed and the routed layout in ``build/flow/views``
@@ -72,13 +73,41 @@ timed at the fast corner. It passes a net whose driver stands more than
 ``MACRO_CLOCK_REACH`` (50 um) from the macro only while the lead is still
 under ``MACRO_CLOCK_MIN_LEAD`` (15 ps), because the long wire blunts the
 edge at the buffer input, but a macro clocked after its flops costs a hold
-buffer on every input. It never takes the clock gate's own output, whose
-``ICGx1`` would slow the whole lane. Each net tried and the lead that it
-gives are printed for each macro, and the rest is left to hold repair.
+buffer on every input. Of the nets it tries it keeps the one that gives the
+largest lead. It never takes the clock gate's own output, whose ``ICGx1``
+would slow the whole lane: hung there with the buffer at the macro pins, the
+long wire on the gate output slowed every flop of the lane by up to 30 ps
+at the fast corner, and with the buffer beside the gate the macros were
+clocked 7 to 42 ps later than from the branch's first buffer. Each net tried
+and the lead that it gives are printed for each macro, and the rest is left
+to hold repair.
 In run 5 only lane 0's macros passed the reach: every net of their branch
-within 50 um clocked them 11 to 35 ps after their flops. Note that the placement estimates put the tree's latency about 70%
-above what extraction finds on the routed block, so the lead measured by
-``make clock-report`` on ``6_final`` is smaller than the one chosen here.
+within 50 um clocked them 11 to 35 ps after their flops. On the routed block the
+lanes' macros lead their launching flops by about 10 to 14 ps at the fast
+corner, a little less than the estimates at this step.
+
+Input capture flops
+~~~~~~~~~~~~~~~~~~~
+
+Every input has a minimum delay of 0 from the mean clock arrival, and hold
+is checked against the early arrival of the reference flop and the late
+arrival of the capture flop, so a capture flop clocked at the mean already
+needs about 30 ps of data delay at the fast corner. After the macro clocks,
+``flow/port_clocks.tcl`` finds the flops that each input reaches through
+buffers alone (461 flops on 63 leaves), and moves the capture flops of each
+leaf to a buffer of their own on a net higher in the same branch. The
+buffer and the net are stepped from the latest candidate to earlier ones
+(``PORT_CLOCK_BUFFERS`` from the weakest to the strongest on each net) until
+the flops arrive ``PORT_CLOCK_LEAD`` (10 ps) ahead of the mean at the fast
+corner, but never more than ``PORT_CLOCK_WINDOW`` (18 ps) ahead at the slow
+corner. A group that leaves that window even on the latest candidate goes
+back to its leaf. The slow corner binds: a level of the tree moves the slow
+corner about 2.3 times as far as the fast one, and the routed layout puts
+these flops about half as far again from the mean as the placement
+estimates do, so the limit of 18 ps keeps them within 30 ps of the mean at
+every corner. The constraints are read again afterwards, so that the port
+delays count from the mean of the changed tree. The ``AHB`` inputs are left
+as they are, since ``hclk`` has a single level of buffers.
 
 Timing repair
 -------------
@@ -90,8 +119,18 @@ path in ``CONSTRAINTS_SDC``, before it repairs setup and hold at the slow
 and the fast corner together. The scan shift constraints are read as a
 second mode with scenes of their own at both corners, so the same repair
 also mends hold on paths that only shift mode checks, such as ``rst_n``
-into its synchronizer, which the tester drives in step with ``clk``. Global routing repairs once more on its own
-parasitics.
+into its synchronizer, which the tester drives in step with ``clk``.
+
+Global routing repairs setup once more on its own parasitics, but not hold
+(``flow/route_prepare.tcl``). Its parasitics put many hold paths 15 to 40
+ps below what extraction gives on the routed block, and its hold repair
+added 445 to 1,030 buffers that the routed layout did not need. After
+detailed routing, ``flow/hold_fix.tcl`` extracts the routed wires and puts
+one buffer (``HOLD_FIX_BUFFER``) in front of each endpoint that is still
+below the hold margin in any mode and corner, repeating until none is left.
+It then legalizes the new buffers around the locked cells, routes their nets
+and fails on any router violation. The resizer's own hold repair, tried at
+this point first, inserted 679 buffers for 24 such endpoints.
 
 ==========================  ========  ======================================================
 setting                     value     reason
@@ -107,13 +146,15 @@ buffer at each switching port, and repair at placement can take the port
 buffer out of a critical path, as it did on ``wr_ready``, whose net drives
 the load enables of the write channel's output register.
 
-Most hold buffers sit on the scan path. Each ``QN`` drives the next ``SI``
-directly, and a link whose capturing flop is clocked more than about 10 ps
-after its launching flop misses hold at the fast corner. The inputs of the
-read return channel have a minimum delay of 0 against the mean clock
-arrival and need a buffer or two each as well. Check the SLVT share after
-each run, since repair swaps cells to SLVT freely. It must stay at or below
-28% of the standard cells.
+Each ``QN`` drives the next ``SI`` directly, and a scan link between two
+flops of different leaves misses hold at the fast corner by the skew
+between the leaves and the derates on their separate branches. The chains
+are therefore ordered by leaf after the tree is built (floorplan guide,
+"Scan"), which leaves about 800 links between leaves. Most hold buffers now
+sit on the inputs, which need two to four each against the early arrival
+of the reference flop. Check the SLVT share after each run, since repair
+swaps cells to SLVT freely. It must stay at or below 28% of the standard
+cells.
 
 Routing
 -------
@@ -172,6 +213,9 @@ lead of each SRAM clock over its launching flops, the number of hold
 buffers and the SLVT share. It sorts the hold buffers by the path that
 each one delays: a chain that ends on a scan input is a scan link, one
 that ends on a macro pin serves a macro input, one that starts at an input
-port serves that port, and the rest are other functional paths. It uses extracted parasitics on a routed stage
-and estimates before that. The reports go to
+port serves that port, and the rest are other functional paths. On a routed
+stage it reads the SPEF of the final report and fails without it, and
+before that it uses placement estimates. Up to release 1.0 it extracted the
+routed stage in its own session, which left every net unannotated, so its
+leads and latencies were computed without wire delay. The reports go to
 ``build/flow/reports/asap7/veena_ppe/base/clock_STAGE_CORNER.rpt``.

@@ -56,7 +56,10 @@ files source ``/opt/signoff/sdc.tcl`` and take the ``-clock`` and
 built that gives the ideal clock. After the tree it names the register whose
 clock arrives nearest the mean, so the layout flow must read the SDC again
 after clock tree synthesis with ``::clock_tree_built`` set to 1. Every
-minimum delay is 0.
+minimum delay is 0. The flops that capture the ``clk`` inputs are clocked
+ahead of the mean, within 30 ps of it at every corner, so that hold needs
+fewer buffers behind the port buffers (backend guide, "Input capture
+flops"). The minimum delays are not relaxed for it.
 
 The time left inside the block is the period less the outside delay and
 the setup uncertainty.

@@ -33,9 +33,16 @@ to a multiple of 2.16 um. The plan's first estimate of A, 8,900 um2, gave a
 units gave 10,300 um2 of standard cells, about 11,900 um2 once scan flops and
 port buffers are placed, and with 15% more for the clock tree, repair and hold
 buffers the routed layout is expected to hold 13,700 um2. That sets H to
-129.6 um, a 259.2 by 129.6 um die and a 254.88 by 125.28 um core (31,931 um2).
+129.6 um, a 259.2 by 129.6 um die and a 254.88 by 125.28 um core (31,931 um2),
+on which releases up to 1.0 were built.
+
 Once a full pass has been routed, take A from it and set ``DIE_HEIGHT`` again,
-for example ``make floorplan DIE_HEIGHT=127.44`` while you try it out.
+for example ``make floorplan DIE_HEIGHT=127.44`` while you try it out. Release
+1.1 removed about 3,700 hold buffers, and its routed layout held A = 13,750
+um2 on the old die, 50.9%, outside the target check's tolerance of one point
+around 52%. The formula then gives H = 128.3 um. Of the two steps around it,
+127.44 um gave 52.6% on the routed layout against 50.9% for 129.6 um, so the
+die is now 254.88 by 127.44 um, with a 250.56 by 123.12 um core (30,849 um2).
 
 ========================  ==================  ==============  ======  ==========
 macro                     role                size (um)       count   area (um2)
@@ -65,8 +72,8 @@ reclaim queue             MY           east        west end of the tracker band
 
 The lane columns share the core width east of a west column of
 ``WEST_COLUMN_WIDTH`` (20.16 um), which holds the AHB logic and the free-frame
-cache. With four lanes each column is 58.68 um wide. A lane's two macros take
-16.73 um in its middle, so about 21 um of rows remain on either side. The copy
+cache. With four lanes each column is 57.6 um wide. A lane's two macros take
+16.73 um in its middle, so about 20 um of rows remain on either side. The copy
 and pack logic sits west of the pair and the window and parser east of it, each
 next to the pins of its own macro. The lane number of a macro is the first
 index after ``lane`` in its instance name (``gen_lane[2].u_lane...`` or
@@ -192,9 +199,35 @@ synchronizer, which is a flop whose data comes only from ``rst_n``,
 ``hreset_n`` or flops of the other clock. Every ``SE`` pin is on ``scan_en``,
 whose buffer tree is built by placement repair.
 
-The chain order is written to ``build/flow/scan_chains.txt`` for the scan
-shift simulation. Each line after the header holds the chain, the position
-counted from ``scan_in``, the clock and the instance name as in the netlist,
+This first order is written to ``build/flow/scan_stitch.txt``, which the
+floorplan and scan check reads on the placed design. It only serves until
+the clock tree exists. Stitched by location, 8,140 of the 18,757 links join
+flops on different clock leaves, and in shift mode such a link misses hold
+at the fast corner by the skew between the two leaves and the derates on
+their separate branches. Release 1.0 carried 3,534 hold buffers on scan
+links for that reason. Once the tree is built, ``flow/scan_reorder.tcl``
+(sourced by ``flow/cts_repair.tcl``, before timing repair) orders each
+clock's flops again by leaf:
+
+* the leaves of ``clk`` are sorted by the x of their centre and cut into
+  seven pieces of the stitched chain lengths, a leaf on a cut being split
+  by x, and ``hclk`` keeps its one chain;
+* each chain starts at its northernmost piece and goes on to the piece
+  that costs least, counted as the distance in um plus
+  ``SCAN_ORDER_PENALTY`` (2 um) for each ps by which the next leaf is
+  clocked later than the current one at the fast corner, so that a link
+  between leaves runs towards an earlier leaf where the wire allows it;
+* within a piece the flops follow each other by nearest neighbour from
+  the one nearest the previous flop.
+
+The scan ports and the chain lengths stay as stitched, a chain still never
+ends on a synchronizer's first stage, and the end of each chain is hung on
+the cells that lead to its ``scan_out`` alone. Cells that fed nothing but
+scan inputs are removed. The reorder prints the links between leaves and
+the summed link length before and after, and writes the final order to
+``build/flow/scan_chains.txt`` for the scan shift simulation and the target
+check. Each line after the header holds the chain, the position counted
+from ``scan_in``, the clock and the instance name as in the netlist,
 without escapes::
 
    # chain position clock instance

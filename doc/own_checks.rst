@@ -36,7 +36,8 @@ Scan shift simulation
 The bench ``tests/scan/scan_shift_tb.sv`` instantiates the routed netlist in
 shift mode: ``scan_en`` and ``test_mode`` are 1, ``clk`` and ``hclk`` run in
 phase at the 10 ns shift period, both resets are inactive and every other
-input is low. The script reads the chain file that the stitching step writes
+input is low. The script reads the chain file written by the clock tree
+stage, which orders the chains for the last time (``build/flow/scan_chains.txt``),
 and generates ``scan_chains.svh`` beside the run, with the length of each
 chain and a reference to every flop that it names.
 

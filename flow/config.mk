@@ -31,7 +31,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* DFFHQN*_ASAP7_75t_SL
 
 # Outline
-export DIE_HEIGHT ?= 129.6
+export DIE_HEIGHT ?= 127.44
 export CORE_MARGIN ?= 2.16
 DIE_WIDTH = $(shell awk 'BEGIN { print 2 * $(DIE_HEIGHT) }')
 CORE_TOP = $(shell awk 'BEGIN { print $(DIE_HEIGHT) - $(CORE_MARGIN) }')
@@ -63,7 +63,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY ?= 0.60
 export SCAN_CHAIN_COUNT = 8
-export SCAN_CHAINS_FILE ?= $(WORK_HOME)/scan_chains.txt
+export SCAN_STITCH_FILE ?= $(WORK_HOME)/scan_stitch.txt
 export ASYNC_INPUTS = rst_n hreset_n
 export TEST_INPUTS = scan_en test_mode
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
@@ -80,16 +80,30 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export MACRO_CLOCK_LEAD = 30
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_REACH = 50
-export MACRO_CLOCK_MIN_LEAD = 15
+export MACRO_CLOCK_MIN_LEAD = 25
+
+# Input capture flops ahead of the mean clock arrival: the lead sought
+# at the fast corner, and the most allowed at the slow one
+export PORT_CLOCK_LEAD = 10
+export PORT_CLOCK_WINDOW = 18
+export PORT_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # Timing repair after the tree, at both corners
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CONSTRAINTS_SDC = $(FLOW_SDC)
 export SHIFT_CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/veena_ppe_shift.sdc
+export SCAN_CHAINS_FILE ?= $(WORK_HOME)/scan_chains.txt
+export SCAN_ORDER_PENALTY = 2
 export SETUP_SLACK_MARGIN = 10
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
+
+# Hold repair after detailed routing aims this far above the hold margin,
+# since sign-off's extraction read up to 1.6 ps less hold slack than the
+# flow's on the same layout
+export HOLD_FIX_BUFFER = BUFx2_ASAP7_75t_L
+export HOLD_FIX_GUARD = 2
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl

@@ -188,9 +188,13 @@ dict for {inst_name pins} $by_macro {
     }
   }
 
-  # Go up from that leaf until the macro pins are early enough. The
-  # pins' own net is driven by a clock gate or the clock port, which is
-  # kept light, so it is taken only where no buffer stands below it.
+  # Go up from that leaf until the macro pins are early enough, and keep
+  # the net that gave the largest lead. The pins' own net is driven by a
+  # clock gate or the clock port and is taken only where no buffer stands
+  # below it. On a lane's gate output, a buffer at the macro pins hangs a
+  # long wire on the gate and slows the whole lane's tree, and a buffer
+  # beside the gate drives that wire itself and clocked the macros 7 to 42
+  # ps later than the branch's first buffer does.
   set macro_pin [sta::db_to_sta_pin $first]
   set chain {}
   for {set net $nearest} {$net ne "" && $net ne $root} {set net [dict get $parent $net]} {
@@ -216,10 +220,13 @@ dict for {inst_name pins} $by_macro {
     if {$arrival eq ""} {
       continue
     }
-    set chosen $net
-    set chosen_lead [expr {$launch - $arrival}]
-    puts [format "  %s from %s: %.1f ps ahead%s" $inst_name [$net getName] $chosen_lead \
+    set net_lead [expr {$launch - $arrival}]
+    puts [format "  %s from %s: %.1f ps ahead%s" $inst_name [$net getName] $net_lead \
       [expr {$far ? ", beyond the reach" : ""}]]
+    if {$chosen eq "" || $net_lead > $chosen_lead} {
+      set chosen $net
+      set chosen_lead $net_lead
+    }
     if {$chosen_lead >= $lead} {
       break
     }
@@ -233,6 +240,22 @@ dict for {inst_name pins} $by_macro {
     $inst_name [[[$buffer findITerm A] getNet] getName] [$buffer getName] \
     [expr {$launch - [rise_arrival $macro_pin $hold_scene]}]]
 }
+global_connect
+estimate_parasitics -placement
+
+# Clock the input capture flops early, then read the constraints again,
+# so that port delays count from the mean of the changed tree
+source [file join [file dirname [info script]] scan_common.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
+set_mode func
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+read_sdc -mode shift $::env(SHIFT_CONSTRAINTS_SDC)
+set_mode func
+estimate_parasitics -placement
+
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
 global_connect
 estimate_parasitics -placement
 

@@ -8,47 +8,7 @@ global_placement -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
-# Follow a net back through buffers, inverters and clock gates to the
-# port or register that drives it
-proc net_source {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        break
-      }
-    }
-    if {$driver eq ""} {
-      return [list none ""]
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      return [list register $inst]
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs $iterm
-      }
-    }
-    if {[string match ICG* [$master getName]]} {
-      set next [$inst findITerm CLK]
-    } elseif {[llength $inputs] == 1} {
-      set next [lindex $inputs 0]
-    } else {
-      return [list logic $inst]
-    }
-    set net [$next getNet]
-  }
-  return [list none ""]
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # Sort the scan flops by the clock port behind them
 set clock_of {}
@@ -66,53 +26,6 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops by clock: [join [lmap {clock flops} $flops_of {list $clock [llength $flops]}] {, }]"
 
-# A synchronizer's first stage is a flop whose data comes only from an
-# asynchronous input or from flops of another clock. Test inputs are
-# constant in function and are passed over, and a macro output counts
-# as a register of the same clock.
-proc first_stage {inst clock_of} {
-  set pending [list [[$inst findITerm D] getNet]]
-  set seen {}
-  set crossing 0
-  set visited 0
-  while {[llength $pending] > 0 && $visited < 64} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    incr visited
-    lassign [net_source $net] kind source
-    switch $kind {
-      port {
-        if {$source in $::env(TEST_INPUTS)} {
-          continue
-        }
-        if {$source ni $::env(ASYNC_INPUTS)} {
-          return 0
-        }
-        set crossing 1
-      }
-      register {
-        if {![dict exists $clock_of $source] ||
-            [dict get $clock_of $source] eq [dict get $clock_of $inst]} {
-          return 0
-        }
-        set crossing 1
-      }
-      logic {
-        foreach iterm [$source getITerms] {
-          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend pending [$iterm getNet]
-          }
-        }
-      }
-    }
-  }
-  return $crossing
-}
-
 # Split the flops of the main clock into chains by location, and give
 # every other clock a chain of its own
 set clocks [lsort [dict keys $flops_of]]
@@ -128,11 +41,6 @@ set other_clocks [lsearch -all -inline -not -exact $clocks $main_clock]
 set main_chains [expr {$::env(SCAN_CHAIN_COUNT) - [llength $other_clocks]}]
 if {$main_chains < 1} {
   utl::error FLW 832 "$::env(SCAN_CHAIN_COUNT) chains are too few for the clocks $clocks."
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Order flops in a snake of horizontal bands, from north to south
@@ -206,7 +114,7 @@ proc output_net {inst} {
 # QN through a new buffer to scan_out, whose constant driver is removed
 set scan_enable [port_net scan_en]
 set buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
-set chain_file [open $::env(SCAN_CHAINS_FILE) w]
+set chain_file [open $::env(SCAN_STITCH_FILE) w]
 puts $chain_file "# chain position clock instance"
 set index 0
 foreach chain $ordered {
