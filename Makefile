@@ -246,22 +246,25 @@ picture-routed: $(STAMPS)/final.done
 	@test -s $(VIEWS)/veena_ppe_routed.png && echo "Picture: $(VIEWS)/veena_ppe_routed.png"
 
 # Sign-off of both revisions: the command's checks on each routed
-# layout, then the project's own. Every step runs, and the target fails
-# if any of them failed.
+# layout, the two side by side, then the project's own. Every step runs,
+# and the target fails if any of them failed.
 SIGNOFF_CONFIG = signoff/veena_ppe.toml
 SIGNOFF_ECO_CONFIG = signoff/veena_ppe_eco.toml
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/veena_ppe
 SIGNOFF_ECO_OUT ?= $(BUILD_DIR)/signoff/veena_ppe_eco
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 signoff: final eco
-	@status=0; \
-	echo "Sign-off run of $(SIGNOFF_CONFIG), reports in $(SIGNOFF_OUT)"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	@status=0; mkdir -p $(dir $(SIGNOFF_OUT)); \
+	echo "Sign-off runs of $(SIGNOFF_CONFIG) and $(SIGNOFF_ECO_CONFIG), side by side"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_OUT).log 2>&1 & base=$$!; \
+	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_ECO_OUT).log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	echo "Sign-off run of $(SIGNOFF_CONFIG), reports in $(SIGNOFF_OUT)"; cat $(SIGNOFF_OUT).log; \
+	wait $$eco || status=1; \
+	echo "Sign-off run of $(SIGNOFF_ECO_CONFIG), reports in $(SIGNOFF_ECO_OUT)"; cat $(SIGNOFF_ECO_OUT).log; \
 	echo "Own checks of the base revision"; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	echo "Sign-off run of $(SIGNOFF_ECO_CONFIG), reports in $(SIGNOFF_ECO_OUT)"; \
-	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	echo "Own checks of the ECO revision"; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \

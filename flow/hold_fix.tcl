@@ -1,8 +1,8 @@
 # Hold repair on the routed layout
 
 # Global routing repairs setup only (flow/route_prepare.tcl), since its
-# parasitics put many hold paths 15 to 40 ps below what extraction gives
-# on the routed block. Hold misses that remain after detailed routing are
+# hold repair added hundreds of buffers on its own parasitics that
+# extraction did not call for. Hold misses that remain after detailed routing are
 # mended here, on extracted wires, with the margin of the clock tree
 # stage and a guard for the difference to sign-off's extraction, and only
 # the changed nets are routed again.

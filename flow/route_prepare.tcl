@@ -44,9 +44,10 @@ foreach inst [$block getInsts] {
 }
 puts "Blocked $::env(MACRO_PIN_COVER_LAYER) over the pins of $covered macros"
 
-# Repair setup alone at global routing. Its parasitics put many hold
-# paths 15 to 40 ps below what extraction gives on the routed block, so
-# hold is repaired after detailed routing instead (flow/hold_fix.tcl).
+# Repair setup alone at global routing. Its hold repair added 445 to 1,030
+# buffers on its own parasitics, where extraction after detailed routing
+# left 24 endpoints below the margin, so hold is mended after detailed
+# routing instead (flow/hold_fix.tcl).
 proc ::repair_timing_helper {args} {
   log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -verbose {*}$args
