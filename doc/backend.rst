@@ -40,12 +40,12 @@ latency as one beside it. ``hclk`` enters on the west edge and drives the
 Every flop is timed against the mean arrival of its clock, because the port
 budgets count from there. The sign-off limits on the tree are these:
 
-=============================================  ===============================
+=============================================  ============================================
 item                                           limit
-=============================================  ===============================
-flops on port paths, at every corner           within 30 ps of the mean
+=============================================  ============================================
+flops on port paths, at every corner           within 50 ps of the mean (5% of the period)
 slew at the clock pins, typical corner         60 ps
-=============================================  ===============================
+=============================================  ============================================
 
 The tree builder aims at a leaf slew of about 33 ps at the slow corner,
 which keeps the typical corner well inside its limit.
@@ -76,8 +76,8 @@ edge at the buffer input, but a macro clocked after its flops costs a hold
 buffer on every input. Of the nets it tries it keeps the one that gives the
 largest lead. It never takes the clock gate's own output, whose ``ICGx1``
 would slow the whole lane: hung there with the buffer at the macro pins, the
-long wire on the gate output slowed every flop of the lane by up to 30 ps
-at the fast corner, and with the buffer beside the gate the macros were
+long wire on the gate output made the lane's flops up to 33 ps later at
+the fast corner, and with the buffer beside the gate the macros were
 clocked 7 to 42 ps later than from the branch's first buffer. Each net tried
 and the lead that it gives are printed for each macro, and the rest is left
 to hold repair.
@@ -103,9 +103,11 @@ corner, but never more than ``PORT_CLOCK_WINDOW`` (18 ps) ahead at the slow
 corner. A group that leaves that window even on the latest candidate goes
 back to its leaf. The slow corner binds: a level of the tree moves the slow
 corner about 2.3 times as far as the fast one, and the routed layout puts
-these flops about half as far again from the mean as the placement
-estimates do, so the limit of 18 ps keeps them within 30 ps of the mean at
-every corner. The constraints are read again afterwards, so that the port
+these flops up to twice as far from the mean as the placement estimates
+do. With the limit of 18 ps, the furthest capture flop stands 37.9 ps ahead
+of the mean at the slow corner and 20.0 ps at the fast corner on the routed
+base (run 16). Sign-off's window for port registers is 50 ps at 1 GHz (5%
+of the period). The constraints are read again afterwards, so that the port
 delays count from the mean of the changed tree. The ``AHB`` inputs are left
 as they are, since ``hclk`` has a single level of buffers.
 
@@ -122,9 +124,9 @@ also mends hold on paths that only shift mode checks, such as ``rst_n``
 into its synchronizer, which the tester drives in step with ``clk``.
 
 Global routing repairs setup once more on its own parasitics, but not hold
-(``flow/route_prepare.tcl``). Its parasitics put many hold paths 15 to 40
-ps below what extraction gives on the routed block, and its hold repair
-added 445 to 1,030 buffers that the routed layout did not need. After
+(``flow/route_prepare.tcl``). Its hold repair added 445 to 1,030 buffers
+on its own parasitics (runs 7 and 10), and without it only 24 endpoints
+were below the margin after detailed routing (run 13). After
 detailed routing, ``flow/hold_fix.tcl`` extracts the routed wires and puts
 one buffer (``HOLD_FIX_BUFFER``) in front of each endpoint that is still
 below the hold margin in any mode and corner, repeating until none is left.

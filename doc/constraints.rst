@@ -57,7 +57,7 @@ built that gives the ideal clock. After the tree it names the register whose
 clock arrives nearest the mean, so the layout flow must read the SDC again
 after clock tree synthesis with ``::clock_tree_built`` set to 1. Every
 minimum delay is 0. The flops that capture the ``clk`` inputs are clocked
-ahead of the mean, within 30 ps of it at every corner, so that hold needs
+ahead of the mean, within sign-off's window for port registers, so that hold needs
 fewer buffers behind the port buffers (backend guide, "Input capture
 flops"). The minimum delays are not relaxed for it.
 

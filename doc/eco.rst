@@ -133,6 +133,15 @@ widened port buffers (``output1176``, ``output1197``, ``output1211`` and
 ``hold9954`` and ``_112831_``, on the ``free_frame[16]`` and ``free_valid``
 input paths) moved. The report gives 3 moved cells and sign-off 7.
 
+On the base of release 1.1 the same script, unchanged, added 233 cells,
+resized 287 and moved 3, with 5 more of the resized cells also moved: 523
+cells, 0.595% of the base's logic cells. Most of the additions are not on
+the raised budgets. The base of 1.1 mends its last hold misses after
+detailed routing to 2 ps above the margin, and the resizer pads endpoints
+that meet hold by only a few picoseconds, so the ECO's repair padded 623
+such endpoints within the open part of the design. The raised budgets
+themselves left no setup miss before repair.
+
 To see the report fail, run it with a limit of zero::
 
     python3 eco/disturbed.py --limit 0 \

@@ -356,7 +356,7 @@ ECO revision pin map
 In the ECO revision the remap port moves from the north edge to the lower half
 of the east edge, next to the translation block's new place. Its 66 pins are
 on M4 and spread evenly, on tracks, between the south edge of the core
-(2.16 um) and half the die height (64.8 um), about 0.95 um apart. They are
+(2.16 um) and half the die height (63.72 um), about 0.93 um apart. They are
 placed from north to south in the order below, and the bits of a bus in
 ascending order, from bit 0 at the north. Every other pin keeps its place in
 the base revision. The ECO script reads this table.

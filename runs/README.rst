@@ -7,7 +7,10 @@ and is not edited by hand.
 One row per run that decided something. Figures are at the slow corner
 (SS, 0.63 V, 100 C) in mode ``func``. Before the clock tree, clocks are
 ideal. Figures that rest on the SRAMs' typical-only timing views are
-estimates. Each run has a short record beside this file.
+estimates. Each run has a short record beside this file. Runs 10 to 15
+were read from the flow's own reports, and from sign-off's ``slack`` check
+where marked; "n/r" marks a figure that was not read in that run, and
+their utilization is the project's count, without taps.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +125,69 @@ estimates. Each run has a short record beside this file.
      - 14,100 (base)
      - 52.3% (with taps)
      - ``r09_release.rst``
+   * - 10
+     - working tree before 8cf4e60
+     - routed, flow report; sign-off slack and clocks
+     - +37.2 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - n/r
+     - n/r
+     - n/r
+     - 51.1%
+     - ``r10_hold_recovery_attempts.rst``
+   * - 11
+     - working tree before 8cf4e60
+     - routed, flow report
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r10_hold_recovery_attempts.rst``
+   * - 12
+     - working tree before 8cf4e60
+     - routed, flow report
+     - +27.0 (flow)
+     - n/r
+     - +9.3 (flow)
+     - n/r
+     - 0
+     - n/r
+     - n/r
+     - ``r10_hold_recovery_attempts.rst``
+   * - 13
+     - working tree before 8cf4e60
+     - routed, flow report; sign-off slack
+     - +34.9 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - n/r
+     - 0
+     - n/r
+     - 50.9%
+     - ``r10_hold_recovery_attempts.rst``
+   * - 14
+     - working tree before 8cf4e60
+     - routed, flow report
+     - +38.2 (flow)
+     - n/r
+     - +5.0 (flow)
+     - 1 track, 0 edges short
+     - 0
+     - n/r
+     - 52.6%
+     - ``r10_hold_recovery_attempts.rst``
+   * - 15
+     - 8cf4e60 (same layout)
+     - routed, flow report; sign-off slack
+     - +48.7 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 1 track, 0 edges short
+     - 0
+     - n/r
+     - 52.6%
+     - ``r10_hold_recovery_attempts.rst``
