@@ -3,33 +3,33 @@ veena_ppe,bench_cycles,9982
 veena_ppe,bench_cycles_per_page,155.2
 veena_ppe,bench_order_cycles_per_page,157.7
 veena_ppe,bench_raw_cycles_per_page,158.4
-veena_ppe,cell_area_um2,14099.6
-veena_ppe,core_area_um2,31931.4
-veena_ppe,die_area_um2,33592.3
+veena_ppe,cell_area_um2,13763.1
+veena_ppe,core_area_um2,30848.9
+veena_ppe,die_area_um2,32481.9
 veena_ppe,excepted_endpoints,719
 veena_ppe,exceptions,17
-veena_ppe,hold_slack_ns,0.005317
+veena_ppe,hold_slack_ns,0.006448
 veena_ppe,max_delays_ns,1
 veena_ppe,period_ns,1
-veena_ppe,power_mw,128.44
-veena_ppe,setup_slack_ns,0.078724
+veena_ppe,power_mw,128.373
+veena_ppe,setup_slack_ns,0.048677
 veena_ppe,synth_cells,80727
 veena_ppe,timed_endpoints,77475
-veena_ppe,wire_length_um,590145
+veena_ppe,wire_length_um,591646
 veena_ppe_eco,bench_cycles,9982
 veena_ppe_eco,bench_cycles_per_page,155.2
 veena_ppe_eco,bench_order_cycles_per_page,157.7
 veena_ppe_eco,bench_raw_cycles_per_page,158.4
-veena_ppe_eco,cell_area_um2,14102.8
-veena_ppe_eco,core_area_um2,31931.4
-veena_ppe_eco,die_area_um2,33592.3
+veena_ppe_eco,cell_area_um2,13788
+veena_ppe_eco,core_area_um2,30848.9
+veena_ppe_eco,die_area_um2,32481.9
 veena_ppe_eco,excepted_endpoints,719
 veena_ppe_eco,exceptions,17
-veena_ppe_eco,hold_slack_ns,0.005317
+veena_ppe_eco,hold_slack_ns,0.00647
 veena_ppe_eco,max_delays_ns,1
 veena_ppe_eco,period_ns,1
-veena_ppe_eco,power_mw,128.461
-veena_ppe_eco,setup_slack_ns,0.075952
+veena_ppe_eco,power_mw,128.525
+veena_ppe_eco,setup_slack_ns,0.048642
 veena_ppe_eco,synth_cells,80727
 veena_ppe_eco,timed_endpoints,77475
-veena_ppe_eco,wire_length_um,598884
+veena_ppe_eco,wire_length_um,600489
