@@ -38,7 +38,7 @@ on which releases up to 1.0 were built.
 
 Once a full pass has been routed, take A from it and set ``DIE_HEIGHT`` again,
 for example ``make floorplan DIE_HEIGHT=127.44`` while you try it out. Release
-1.1 removed about 3,700 hold buffers, and its routed layout held A = 13,750
+1.1 removed about 3,450 hold buffers, and its routed layout held A = 13,750
 um2 on the old die, 50.9%, outside the target check's tolerance of one point
 around 52%. The formula then gives H = 128.3 um. Of the two steps around it,
 127.44 um gave 52.6% on the routed layout against 50.9% for 129.6 um, so the

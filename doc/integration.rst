@@ -25,15 +25,16 @@ raises the read channel's input delay to 550 ps and the write channel's output
 delay to 500 ps, and repairs only the paths between those ports and their
 registers. Its clock tree, macros, logic, cell places and every other pin are
 those of the base, which its sign-off configuration holds with a frozen
-table. The ECO adds 25 hold buffers, gives the 65 moved outputs stronger port
-buffers and resizes 6 more buffers, and moves 3 cells by under 0.4 um: 99 of
-the base's 91,316 logic cells (0.108%, run 8).
+table. On the base of release 1.1 the ECO adds 233 cells, most of them hold
+padding that its repair gives endpoints meeting hold by only a few
+picoseconds, resizes 287 (the 65 moved outputs get stronger port buffers)
+and moves 3: 523 of the base's 87,852 logic cells (0.595%, run 16).
 
 Outline, pins and layers
 ------------------------
 
-The die is 259.2 by 129.6 um in both revisions, with the core inset by
-2.16 um on every side. Signals use M1 to M7. The abstract (``veena_ppe.lef``)
+The die is 254.88 by 127.44 um in both revisions, with the core inset by
+2.16 um on every side. Release 1.0 had a 259.2 by 129.6 um die. Signals use M1 to M7. The abstract (``veena_ppe.lef``)
 blocks M1 to M7 over the whole block, so route over it on M8 and M9 only.
 North and south pins are on M5, east and west pins on M4, each centred on a
 track.
@@ -48,7 +49,7 @@ north   ``cmd_*`` and ``free_*`` in the west half,     ``cmd_*``, ``free_*``, ``
         ``cpl_*`` then ``remap_*`` in the east half
 east    ``scan_en``, ``test_mode``, ``scan_in*``,      scan pins unchanged, and ``remap_valid``,
         ``scan_out*`` in the upper half                ``remap_ready`` and ``remap_data[0]`` to ``[63]``
-                                                       from north to south between 64.8 and 2.16 um
+                                                       from north to south between 63.28 and 2.60 um
                                                        (interface, "ECO revision pin map")
 west    ``hclk``, ``hreset_n``, ``ahb_*``              unchanged
 ======  =============================================  =================================================
@@ -91,19 +92,22 @@ register resolved, are ``veena_ppe_func.sdc`` and ``veena_ppe_shift.sdc`` in
 each revision's hand-off folder.
 
 The clock tree is the same in both revisions. The figures below are from
-the clock report of the routed base (run 7), on extracted wires, one corner
-at a time.
+the clock report of the routed base (run 16), on the extracted wires of the
+final SPEF, one corner at a time. The skew is mostly the flops that capture
+the ``clk`` inputs, which are clocked ahead of the mean on purpose, so that
+the inputs need fewer hold buffers. Sign-off measures the furthest port
+register 38.2 ps from the mean at SS, against its limit of 50 ps.
 
-=======  ======  ====================  ===========  =======================================
-clock    corner  insertion delay (ps)  skew (ps)    port flops, furthest from the mean (ps)
-=======  ======  ====================  ===========  =======================================
-clk      SS      129.6 to 166.9        37.3         23.2
-clk      TT      95.8 to 122.5         26.7         16.6
-clk      FF      76.6 to 97.2          20.6         12.8
-hclk     SS      39.3 to 40.5          1.2          0.7
-hclk     TT      28.9 to 29.7          0.8          0.5
-hclk     FF      22.7 to 23.4          0.7          0.4
-=======  ======  ====================  ===========  =======================================
+=======  ======  ====================  ===========  ===========================
+clock    corner  insertion delay (ps)  skew (ps)    furthest flop from the mean
+=======  ======  ====================  ===========  ===========================
+clk      SS      207.2 to 255.5        48.3         37.9
+clk      TT      152.8 to 188.4        35.6         26.3
+clk      FF      121.7 to 150.7        29.0         20.0
+hclk     SS      66.8 to 68.4          1.5          0.8
+hclk     TT      49.3 to 50.7          1.4          0.8
+hclk     FF      39.2 to 40.6          1.4          0.9
+=======  ======  ====================  ===========  ===========================
 
 Timing, power and IR drop
 -------------------------
@@ -114,21 +118,21 @@ Worst slack in each mode and corner, from sign-off on extracted wires with
 =====  ======  ===============  ==============  ==============  =============
 mode   corner  base setup (ps)  base hold (ps)  ECO setup (ps)  ECO hold (ps)
 =====  ======  ===============  ==============  ==============  =============
-func   SS      +78.7            +18.8           +76.0           +18.8
-func   TT      +239.6           +10.5           +182.1          +11.2
-func   FF      +294.6           +5.3            +239.3          +5.3
-shift  SS      +190.9           +18.8           +190.9          +18.8
-shift  TT      +436.0           +10.5           +436.0          +11.2
-shift  FF      +572.1           +5.3            +572.1          +5.3
+func   SS      +48.7            +23.9           +48.6           +24.0
+func   TT      +236.3           +13.2           +201.4          +13.3
+func   FF      +292.3           +6.4            +248.4          +6.5
+shift  SS      +181.9           +23.9           +181.9          +24.0
+shift  TT      +428.6           +13.2           +428.6          +13.3
+shift  FF      +566.3           +6.4            +566.3          +6.5
 =====  ======  ===============  ==============  ==============  =============
 
 ==========================  ===============  ===============
-figure                      base (run 7)     ECO (run 8)
+figure                      base (run 16)    ECO (run 16)
 ==========================  ===============  ===============
 power, workload at 1 GHz    128.4 mW         128.5 mW
 of which the SRAM macros    84.0 mW          84.0 mW
-leakage                     1.42 mW          1.42 mW
-static IR drop, worst rail  2.08% (14.6 mV)  2.08% (14.6 mV)
+leakage                     1.41 mW          1.41 mW
+static IR drop, worst rail  2.23% (15.6 mV)  2.23% (15.6 mV)
 ==========================  ===============  ===============
 
 The SRAM macros have typical-only timing views, so paths through them, the

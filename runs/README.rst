@@ -191,3 +191,14 @@ their utilization is the project's count, without taps.
      - n/r
      - 52.6%
      - ``r10_hold_recovery_attempts.rst``
+   * - 16
+     - 8cf4e60
+     - sign-off of both revisions with ``--record``
+     - +48.7 (base), +48.6 (ECO)
+     - 0
+     - +6.4 (base), +6.5 (ECO)
+     - 1 track, 0 edges short
+     - 0
+     - 13,763 (base), 13,788 (ECO)
+     - 53.1% (with taps)
+     - ``r11_recovery_signed_off.rst``
