@@ -74,6 +74,20 @@ clocked up to 38 ps ahead of the mean at the slow corner on purpose. The
 furthest port register stands 38.2 ps from the mean at the slow corner in
 sign-off's ``clocks`` check, whose limit at 1 GHz is 50 ps.
 
+Worst input setup slack at SS in mode ``func``, from a timing session on
+each revision's ``6_final.odb`` with its final SPEF and SDC (the flow's
+extraction, read by hand for this table with no committed script; run 7
+and 8 read again on a rebuild of their layouts):
+
+=================  ==============  ===============  ==============  ===============
+inputs             run 7 (base)    run 16 (base)    run 8 (ECO)     run 16 (ECO)
+=================  ==============  ===============  ==============  ===============
+``rd_rsp_*``       +320.6 ps       +337.1 ps        +231.6 ps       +209.7 ps
+``rd_req_ready``   +168.0 ps       +208.6 ps        +78.8 ps        +107.6 ps
+``wr_ready``       +175.7 ps       +161.1 ps        +185.9 ps       +160.4 ps
+``cmd_*``          +283.5 ps       +283.6 ps        +294.3 ps       +282.6 ps
+=================  ==============  ===============  ==============  ===============
+
 Worst paths
 -----------
 
