@@ -202,3 +202,14 @@ their utilization is the project's count, without taps.
      - 13,763 (base), 13,788 (ECO)
      - 53.1% (with taps)
      - ``r11_recovery_signed_off.rst``
+   * - 17
+     - 123dc96
+     - release 1.1, both revisions with ``--release``
+     - +48.7 (base), +48.6 (ECO)
+     - 0
+     - +6.4 (base), +6.5 (ECO)
+     - 1 track, 0 edges short
+     - 0
+     - 13,763 (base), 13,788 (ECO)
+     - 53.1% (with taps)
+     - ``r12_release_1_1.rst``

@@ -10,73 +10,83 @@ in ASAP7 at 1.0 GHz, with ten SRAM macros, in two revisions: the base, and an
 ECO revision with raised read and write channel budgets and the remap port
 moved to the east edge.
 
-This is release 1.0, signed off on commit 366df7d: `make signoff` with
+This is release 1.1, signed off on commit 123dc96: `make signoff` with
 `signoff run --release` on both configurations, from a clean checkout, gave
 SIGNOFF PASS for the base and the ECO revision with nothing open, and the
-project's own checks passed on both layouts (`runs/r09_release.rst`).
+project's own checks passed on both layouts (`runs/r12_release_1_1.rst`).
+Release 1.0 (commit 366df7d) stays buildable from its commit.
 
-![Routed layout of the base revision, run 7, at 0.25 um a pixel: standard cells in grey, the ten SRAM macros in green, lanes 0 to 3 from west to east](doc/images/veena_ppe_layout.png)
+![Routed layout of the base revision, run 16, at 0.25 um a pixel: standard cells in grey, the ten SRAM macros in green, lanes 0 to 3 from west to east](doc/images/veena_ppe_layout.png)
+
+## Changes since release 1.0
+
+* Scan chains are ordered by clock leaf once the tree is built, which left
+  802 links between leaves instead of 8,140: hold buffers on scan links
+  fell from 3,534 to 192 (`doc/floorplan.rst`, "Scan").
+* The flops that capture the `clk` inputs are clocked ahead of the mean
+  within sign-off's window, each SRAM clock buffer keeps the net with the
+  largest lead, global routing repairs setup only, and the hold misses left
+  after detailed routing get one buffer each on the extracted wires
+  (`doc/backend.rst`). Hold buffers on the base fell from 5,359 to 1,907 in
+  all (`runs/r10_hold_recovery_attempts.rst`).
+* The removed buffers left the routed utilization at 50.9%, so the die is
+  one 2.16 um step smaller, 254.88 by 127.44 um (52.6% routed).
+* The clock report reads the final SPEF. Up to 1.0 it read the routed
+  block without wire delay, so its SRAM leads in run 7's record were low.
+* The RTL's assertions also wait for `rst_n`, so `reset_both` runs from
+  random start states (12 seeds, `make reset-random-start`). The
+  synthesized netlist is the same file as before.
+* The ECO's floorplan check takes the ECO's pin sides, so a passing ECO log
+  holds no `FAIL` line, and the ECO has a design description of its own
+  with its constraints. The difference between sign-off's moved-cell count
+  and the ECO report's is traced (`doc/eco.rst`).
+* `make` runs the flow on 8 threads by default, and `make signoff` runs the
+  two configurations side by side.
 
 ## Targets and results
 
-Figures are from run 7 (base, clean checkout of commit 2ff18f7) and run 8
-(ECO, clean checkout of commit c4b78bc, whose base layout is identical to
-run 7's), each signed off with `--record` (`runs/`). The release run of
-commit 366df7d rebuilt both layouts with the same checksums. Timing is at SS,
-0.63 V, 100 C with 5% OCV for setup and at FF for hold. Figures that rest on the SRAMs'
-typical-only views (timing through the macros, power, IR drop) are
-estimates.
+Figures are from run 16, which built commit 8cf4e60 from a clean checkout
+and signed both revisions off with `--record` (`runs/r11_recovery_signed_off.rst`),
+against run 7 (base) and run 8 (ECO) of release 1.0. The release run of
+commit 123dc96 rebuilt both layouts with the same checksums. Timing is at
+SS, 0.63 V, 100 C with 5% OCV for setup and at FF for hold. Figures that rest
+on the SRAMs' typical-only views (timing through the macros, power, IR drop)
+are estimates.
 
-| target | specification | base, run 7 | ECO, run 8 | checked by |
-| --- | --- | --- | --- | --- |
-| core clock | 1.0 GHz | setup +78.7 ps (func), +190.9 ps (shift) | setup +76.0 ps (func), +190.9 ps (shift) | sign-off `slack` |
-| hold, every mode and corner | met with 8 ps uncertainty | +5.3 ps (FF) | +5.3 ps (FF) | sign-off `slack` |
-| setup uncertainty | 30 ps | 30 ps in every SDC | 30 ps | sign-off `sdc` |
-| sustained throughput | one page per 160 cycles | 155.2 cycles per page (`test=workload`) | same RTL | sign-off `goals` |
-| throughput at the read latency bound | one page per 160 cycles | 157.7 (worst order), 158.4 (raw pages) | same RTL | sign-off `bench` |
-| SLVT share | at most 28% of cells | 2.6% | 2.6% | `make check-targets` |
-| outline | rectangle, 2:1 | 259.2 x 129.6 um die | the same die | `make check-targets`, sign-off `goals` |
-| utilization on the routed layout | 52% | 51.9% (52.3% with taps, as sign-off counts) | 51.9% (52.4% with taps) | `make check-targets` |
-| pin sides and controller port order | as in `doc/interface.rst` | 972 ports, 605 in the controller's order | remap pins in the lower half of the east edge, 906 pins in their base places | `make check-targets`, `make eco-check-targets` |
-| port budgets | read 450 ps, write 400/450 ps, north 500 ps, AHB 1.0 ns | as specified, from the mean clock arrival | read inputs 550 ps, write outputs 500 ps | sign-off `sdc`, `clocks`; `make eco-check-targets` |
-| signal layers | M1 to M7 | M1 to M7 | M1 to M7 | sign-off `routing` |
-| static IR drop | within 3% per rail | 2.08% (14.6 mV) | 2.08% (14.6 mV) | sign-off `ir` |
-| size | about 50,000 cells (estimate) | 80,727 after synthesis, 91,316 placed | 91,341 placed | sign-off `size` (ceiling 100,000) |
-| DRC, LVS, routing | clean | 0 router and 0 DRC violations, LVS clean | 0 router and 0 DRC violations, LVS clean | sign-off `drc`, `lvs`, `routing` |
-| ECO: equivalence with the RTL | proved | n/a | proved by sign-off and by the equivalence job | sign-off `equiv`, `rtl`; `make equivalence` |
-| ECO: clock buffers and macros | unchanged | n/a | clock tree, logic, ports and outline as in the base; every macro in its base place and orientation | sign-off `frozen`; `make eco-check-targets` |
-| ECO: disturbed cells | at most 2% | n/a | 99 cells, 0.108% (25 added, 71 resized, 3 moved) | `make eco-report` |
-| full scan | eight chains, `hclk` flops apart | 18,765 scan flops in 8 chains, shift simulated | shift simulated | `make scan-sim`, `make eco-scan-sim` |
-| control outputs after reset | never unknown | none unknown, RTL and netlist | same RTL and netlist | `make reset-xcheck` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same RTL | sign-off `mutants` |
-| coverage | 90% lines and branches | 99.6% lines, 98.9% branches | same RTL | sign-off `coverage` |
-| power, workload at 1 GHz | no target | 128.4 mW | 128.5 mW | sign-off `power` |
+| target | specification | base, run 16 | ECO, run 16 | 1.0 (runs 7 and 8) | checked by |
+| --- | --- | --- | --- | --- | --- |
+| core clock | 1.0 GHz | setup +48.7 ps (func), +181.9 ps (shift) | +48.6 ps (func), +181.9 ps (shift) | +78.7 ps, +76.0 ps (func) | sign-off `slack` |
+| hold, every mode and corner | met with 8 ps uncertainty | +6.4 ps (FF) | +6.5 ps (FF) | +5.3 ps | sign-off `slack` |
+| setup uncertainty | 30 ps | 30 ps in every SDC | 30 ps | 30 ps | sign-off `sdc` |
+| sustained throughput | one page per 160 cycles | 155.2 cycles per page (`test=workload`) | same RTL | 155.2 | sign-off `goals` |
+| throughput at the read latency bound | one page per 160 cycles | 157.7 (worst order), 158.4 (raw pages) | same RTL | the same | sign-off `bench` |
+| SLVT share | at most 28% of cells | 2.0% | 2.0% | 2.6% | `make check-targets` |
+| outline | rectangle, 2:1 | 254.88 x 127.44 um die | the same die | 259.2 x 129.6 um | `make check-targets`, sign-off `goals` |
+| utilization on the routed layout | 52% | 52.6% (53.1% with taps, as sign-off counts) | 52.7% (53.2% with taps) | 51.9% | `make check-targets` |
+| pin sides and controller port order | as in `doc/interface.rst` | 972 ports, 605 in the controller's order | remap pins in the lower half of the east edge, 906 pins in their base places | the same | `make check-targets`, `make eco-check-targets` |
+| port budgets | read 450 ps, write 400/450 ps, north 500 ps, AHB 1.0 ns | as specified, from the mean clock arrival | read inputs 550 ps, write outputs 500 ps | the same | sign-off `sdc`, `clocks`; `make eco-check-targets` |
+| signal layers | M1 to M7 | M1 to M7 | M1 to M7 | M1 to M7 | sign-off `routing` |
+| static IR drop | within 3% per rail | 2.23% (15.6 mV) | 2.23% (15.6 mV) | 2.08% | sign-off `ir` |
+| size | about 50,000 cells (estimate) | 80,727 after synthesis, 87,852 placed | 88,085 placed | 91,316 and 91,341 placed | sign-off `size` (ceiling 100,000) |
+| hold buffers | no target | 1,907 (scan links 192, inputs 1,296, macro inputs 78, other 341) | 2,140 | 5,359 and 5,384 | `make clock-report` |
+| DRC, LVS, routing | clean | 0 router and 0 DRC violations, LVS clean | 0 router and 0 DRC violations, LVS clean | clean | sign-off `drc`, `lvs`, `routing` |
+| ECO: equivalence with the RTL | proved | n/a | proved by sign-off and by the equivalence job | proved | sign-off `equiv`, `rtl`; `make equivalence` |
+| ECO: clock buffers and macros | unchanged | n/a | clock tree, logic, ports and outline as in the base; every macro in its base place and orientation | the same | sign-off `frozen`; `make eco-check-targets` |
+| ECO: disturbed cells | at most 2% | n/a | 523 cells, 0.595% (233 added, 287 resized, 3 moved) | 99 cells, 0.108% | `make eco-report` |
+| full scan | eight chains, `hclk` flops apart | 18,765 scan flops in 8 chains, shift simulated | shift simulated | the same | `make scan-sim`, `make eco-scan-sim` |
+| control outputs after reset | never unknown | none unknown, RTL and netlist; `reset_both` from 12 random start states | same RTL and netlist | RTL and netlist | `make reset-xcheck`, `make reset-random-start` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same RTL | the same | sign-off `mutants` |
+| coverage | 90% lines and branches | 99.6% lines, 98.9% branches | same RTL | the same | sign-off `coverage` |
+| power, workload at 1 GHz | no target | 128.4 mW (clock network 10.2, hold buffers 0.56) | 128.5 mW | 128.4 mW (clock 9.7, hold buffers 1.00) | sign-off `power` |
 
 ## Status
 
-Both revisions are signed off. `signoff run signoff/veena_ppe.toml` gave
-SIGNOFF PASS on the base layout (run 7) and `signoff run
-signoff/veena_ppe_eco.toml` SIGNOFF PASS on the ECO layout (run 8), each
-with `--record`, and the project's own checks passed on both layouts
-(`make signoff`), and the release run repeated all of it with the release
-bars (run 9). `runs/signoff.csv` holds the recorded figures
-and `runs/signoff_excerpt.txt` the report lines of each run.
-
-Closed since the base was first signed off (run 4):
-
-* The read pacing: one-beat reads, two more credits a lane and at most one
-  grant in four cycles a lane keep one page per 160 cycles in every return
-  order that the interface allows, within its latency bound of 74 cycles
-  (`doc/design_review.rst`, S3, C1, C5 to C9).
-* Each lane's input buffer stands a legal 56 nm from its history RAM, so
-  the router reports no violation at all.
-* All ten SRAM clocks arrive ahead of their launching flops at the fast
-  corner, and the clock report counts hold buffers by class.
-* A core reset swept over every cycle from a page's last write to its remap
-  (C2), a check that every clock gate is closed while the engine is idle,
-  and the tracker's Murphi models rerun on its current rules.
-* The ECO revision and the hand-off views of both revisions
-  (`doc/integration.rst`).
+Both revisions are signed off. `signoff run signoff/veena_ppe.toml` and
+`signoff run signoff/veena_ppe_eco.toml` gave SIGNOFF PASS on the layouts of
+run 16 with `--record`, the project's own checks passed on both, and the
+release run repeated all of it with the release bars (run 17).
+`runs/signoff.csv` holds the recorded figures and `runs/signoff_excerpt.txt`
+the report lines of each run.
 
 Open and known weaknesses:
 
@@ -85,9 +95,20 @@ Open and known weaknesses:
   162.2 cycles a page (C1). One-beat reads also need a controller that keeps
   up to 72 reads outstanding and serves 32-byte reads at full rate, which the
   controller's owner has to confirm (C8).
-* The margins are thin: raw pages at the latency bound take 158.4 cycles a
-  page, hold is +5.3 ps at the fast corner, and the input buffers' clocks
-  lead their flops by only 1.5 to 4.5 ps.
+* The SRAM clocks of the lanes lead their launching flops by only 10.9 to
+  15.7 ps at the fast corner, which does not cover their inputs: 78 hold
+  buffers remain at macro inputs. A larger lead would need the macros on a
+  clock gate of their own, a change of the netlist that was not made.
+* 1,296 hold buffers remain at the input ports. The early capture flops
+  stand up to 38.2 ps ahead of the mean at the slow corner, inside
+  sign-off's window of 50 ps (5% of the period) but more than 30 ps, and
+  that window, not the setup slack, bounds how early they can be clocked.
+* Setup margin fell from +78.7 to +48.7 ps on the same lane parser loop,
+  whose logic repair now builds differently. Raw pages at the latency bound
+  take 158.4 cycles a page.
+* The ECO's share rose to 0.595% (523 cells), because its repair pads
+  endpoints that meet hold by only a few picoseconds, which the base now
+  has after its hold repair on the routed wires.
 * A core reset can still cut a page between its last accepted write and its
   remap (C2). The interface states the exception, and the sweep checks it.
 * The synthesized block is 80,727 cells against the plan's estimate of about
@@ -97,13 +118,10 @@ Open and known weaknesses:
   change an output that the interface defines (`doc/verification.rst`,
   "Mutants"). The clock-gate check does not run in sign-off's gate-level
   runs, which take the cells from Liberty.
-* Assertions inside the RTL fire from a random start state before the reset
-  has acted, so `reset_both` cannot run from one.
-* Utilization on the routed base is 51.9% by the project's count (cells
-  without fill and taps, plus macros), a tenth of a point under the 52%
-  target, within the target check's tolerance of one point.
-* For the ECO, sign-off's frozen figures count 7 moved cells and the
-  project's report 3. The difference was not traced.
+* `design_eco.json` must be kept in step with `design.json` by hand; they
+  differ only in the flow constraints.
+* The clock report's "furthest port flop" counts every flop of a clock;
+  sign-off's `clocks` check is the measure of the port register window.
 
 ## Layout of the repository
 
@@ -116,7 +134,7 @@ Open and known weaknesses:
 | `constraints/` | SDC by mode (`func`, `shift`), for the base and the ECO revision |
 | `flow/` | floorplan, macro and pin placement, power grid, scan, clock tree, routing and view scripts |
 | `eco/` | the ECO revision's script on the base's routed database, and its disturbed-cell report |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset) |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, random-start reset) |
 | `signoff/` | sign-off configurations of both revisions and the locked limits |
 | `doc/` | specification (`interface.rst`, `plan.rst`), integration notes, unit documents, review table, test plan |
 | `runs/` | table of runs, a record of each run that decided something, and sign-off excerpts |
