@@ -1,4 +1,4 @@
-# Scan chain helpers
+# Scan chain procedures
 
 # Follow a net back through buffers, inverters and clock gates to the
 # port or register that drives it
