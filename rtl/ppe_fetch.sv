@@ -1,7 +1,8 @@
 // Read fetch unit
 
 module ppe_fetch #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int INPUT_WORDS = 64
 ) (
   input  logic                   clk,
   // The checks also wait for rst_n, because reset is random after power-up until the synchronizer has filled.
@@ -56,8 +57,10 @@ module ppe_fetch #(
   // Two credits beyond the input buffer let two beats wait in the staging
   // while the buffer is full. Any more would let a stalled staging hold
   // enough words to lower rd_rsp_ready for every lane.
-  localparam int BUFFER_BEATS = 16;
+  localparam int BUFFER_BEATS = INPUT_WORDS / 4;
   localparam int CREDITS = BUFFER_BEATS + 2;
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+  localparam int BEAT_BITS = $clog2(BUFFER_BEATS + 1);
 
   // chunk dispatch
   logic [LANES-1:0]      dispatch_take;
@@ -87,7 +90,7 @@ module ppe_fetch #(
   // where three two-beat requests do not.
   logic [LANES-1:0][43:5] lane_block;
   logic [LANES-1:0][8:0]  lane_beats;
-  logic [LANES-1:0][4:0]  lane_credits;
+  logic [LANES-1:0][CREDIT_BITS-1:0] lane_credits;
   logic [LANES-1:0]       lane_eligible;
   logic [LANES-1:0]       priority_mask;
   logic [LANES-1:0]       masked;
@@ -103,7 +106,7 @@ module ppe_fetch #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_active[l] = lane_beats[l] != 9'd0;
-      lane_eligible[l] = lane_active[l] && (lane_credits[l] != 5'd0) && (lane_spacing[l] == 2'd0);
+      lane_eligible[l] = lane_active[l] && (lane_credits[l] != CREDIT_BITS'(0)) && (lane_spacing[l] == 2'd0);
     end
   end
 
@@ -162,7 +165,7 @@ module ppe_fetch #(
     if (reset) begin
       for (int l = 0; l < LANES; l++) begin
         lane_beats[l] <= 9'd0;
-        lane_credits[l] <= 5'(CREDITS);
+        lane_credits[l] <= CREDIT_BITS'(CREDITS);
       end
     end else begin
       for (int l = 0; l < LANES; l++) begin
@@ -171,7 +174,8 @@ module ppe_fetch #(
         end else if (grant[l]) begin
           lane_beats[l] <= lane_beats[l] - 9'd1;
         end
-        lane_credits[l] <= lane_credits[l] - (grant[l] ? 5'd1 : 5'd0) + (in_release[l] ? 5'd1 : 5'd0);
+        lane_credits[l] <= lane_credits[l] - (grant[l] ? CREDIT_BITS'(1) : CREDIT_BITS'(0))
+          + (in_release[l] ? CREDIT_BITS'(1) : CREDIT_BITS'(0));
       end
     end
   end
@@ -289,14 +293,14 @@ module ppe_fetch #(
   logic [LANES-1:0]      beat_lane;
   logic [LANES-1:0][4:0] staged_words;
   logic [LANES-1:0]      lane_room;
-  logic [LANES-1:0][4:0] buffer_beats;
+  logic [LANES-1:0][BEAT_BITS-1:0] buffer_beats;
   logic [LANES-1:0]      buffer_room;
   logic [LANES-1:0]      beat_start;
 
   // count beats started into each input buffer and not yet released
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      buffer_room[l] = buffer_beats[l] != 5'(BUFFER_BEATS);
+      buffer_room[l] = buffer_beats[l] != BEAT_BITS'(BUFFER_BEATS);
     end
   end
 
@@ -305,7 +309,8 @@ module ppe_fetch #(
       buffer_beats <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        buffer_beats[l] <= buffer_beats[l] + (beat_start[l] ? 5'd1 : 5'd0) - (in_release[l] ? 5'd1 : 5'd0);
+        buffer_beats[l] <= buffer_beats[l] + (beat_start[l] ? BEAT_BITS'(1) : BEAT_BITS'(0))
+          - (in_release[l] ? BEAT_BITS'(1) : BEAT_BITS'(0));
       end
     end
   end
@@ -438,15 +443,15 @@ module ppe_fetch #(
   always_ff @(posedge clk) begin
     if (rst_n && !reset) begin
       for (int l = 0; l < LANES; l++) begin
-        assert (lane_credits[l] <= 5'(CREDITS))
+        assert (lane_credits[l] <= CREDIT_BITS'(CREDITS))
           else $error("lane %0d has %0d credits", l, lane_credits[l]);
-        assert (!(in_release[l] && lane_credits[l] == 5'(CREDITS)))
+        assert (!(in_release[l] && lane_credits[l] == CREDIT_BITS'(CREDITS)))
           else $error("lane %0d released a beat it was never given", l);
-        assert (buffer_beats[l] <= 5'(BUFFER_BEATS))
+        assert (buffer_beats[l] <= BEAT_BITS'(BUFFER_BEATS))
           else $error("lane %0d input buffer holds %0d beats", l, buffer_beats[l]);
-        assert (!(in_release[l] && buffer_beats[l] == 5'd0))
+        assert (!(in_release[l] && buffer_beats[l] == BEAT_BITS'(0)))
           else $error("lane %0d released a beat not in its input buffer", l);
-        assert (buffer_beats[l] + lane_credits[l] <= 5'(CREDITS))
+        assert (32'(buffer_beats[l]) + 32'(lane_credits[l]) <= CREDITS)
           else $error("lane %0d input buffer holds a beat that was never requested", l);
         assert (!(beat_lane[l] && flight_count[l] == 2'd0))
           else $error("beat for lane %0d with no chunk in flight", l);

@@ -1,6 +1,8 @@
 // Decode lane
 
-module ppe_lane (
+module ppe_lane #(
+  parameter int INPUT_WORDS = 64
+) (
   input  logic        clk,
   // The checks also wait for rst_n, because reset is random after power-up until the synchronizer has filled.
   input  logic        rst_n,
@@ -111,29 +113,47 @@ module ppe_lane (
     end
   end
 
-  // input buffer
-  logic [6:0]  buffer_written;
-  logic        buffer_read;
-  logic [5:0]  buffer_address;
-  logic [63:0] buffer_data;
+  // input buffer, its write count one bit wider than its address
+  localparam int ADDRESS_BITS = $clog2(INPUT_WORDS);
+  logic [ADDRESS_BITS:0]   buffer_written;
+  logic                    buffer_read;
+  logic [ADDRESS_BITS-1:0] buffer_address;
+  logic [63:0]             buffer_data;
 
   always_ff @(posedge lane_clock) begin
     if (reset) begin
-      buffer_written <= 7'd0;
+      buffer_written <= '0;
     end else if (in_write) begin
-      buffer_written <= buffer_written + 7'd1;
+      buffer_written <= buffer_written + (ADDRESS_BITS + 1)'(1);
     end
   end
 
+  // The define that sets the top's depth picks the wrapper, so that the
+  // instance keeps its name in both, and the 1.0 GHz parts' netlist stays
+  // as it was without a generate block's name.
+`ifdef PPE_INPUT_BUFFER_1K
+  localparam int RAM_WORDS = 128;
+  ppe_ram_2p_128x64 input_buffer (
+`else
+  localparam int RAM_WORDS = 64;
   ppe_ram_2p_64x64 input_buffer (
+`endif
     .clk           (lane_clock),
     .write_enable  (in_write),
-    .write_address (buffer_written[5:0]),
+    .write_address (buffer_written[ADDRESS_BITS-1:0]),
     .write_data    (in_data),
     .read_enable   (buffer_read),
     .read_address  (buffer_address),
     .read_data     (buffer_data)
   );
+
+  // the depth that the top passes is the wrapper's
+  always_ff @(posedge lane_clock) begin
+    if (rst_n && !reset) begin
+      assert (INPUT_WORDS == RAM_WORDS)
+        else $error("input buffer depth of %0d words on a %0d-word wrapper", INPUT_WORDS, RAM_WORDS);
+    end
+  end
 
   // parser
   logic        op_room;
@@ -156,7 +176,9 @@ module ppe_lane (
 
   assign parse_chunk_ready = entry_valid[parse_select] && !input_done[parse_select];
 
-  ppe_lane_parse parse (
+  ppe_lane_parse #(
+    .INPUT_WORDS (INPUT_WORDS)
+  ) parse (
     .clk               (lane_clock),
     .reset             (reset),
     .chunk_ready       (parse_chunk_ready),

@@ -1,6 +1,9 @@
 // Lane input window and token parser
 
-module ppe_lane_parse (
+module ppe_lane_parse #(
+  parameter int INPUT_WORDS = 64,
+  localparam int ADDRESS_BITS = $clog2(INPUT_WORDS)
+) (
   input  logic        clk,
   input  logic        reset,
 
@@ -12,9 +15,9 @@ module ppe_lane_parse (
   output logic        chunk_finish,
 
   // input buffer
-  input  logic [6:0]  buffer_written,
-  output logic        buffer_read,
-  output logic [5:0]  buffer_address,
+  input  logic [ADDRESS_BITS:0]   buffer_written,
+  output logic                    buffer_read,
+  output logic [ADDRESS_BITS-1:0] buffer_address,
   input  logic [63:0] buffer_data,
   output logic        in_release,
 
@@ -56,7 +59,7 @@ module ppe_lane_parse (
   logic [13:0] chunk_end;
   logic [10:0] chunk_words;
   logic [10:0] words_taken;
-  logic [6:0]  buffer_taken;
+  logic [ADDRESS_BITS:0] buffer_taken;
   logic        load_pending;
   logic [1:0]  load_slot;
   logic [10:0] literal_count;
@@ -81,7 +84,7 @@ module ppe_lane_parse (
   assign buffer_read = active && !parsed && more_words && buffer_has_word && window_space;
   assign word_skip = active && parsed && more_words && buffer_has_word;
   assign word_take = buffer_read || word_skip;
-  assign buffer_address = buffer_taken[5:0];
+  assign buffer_address = buffer_taken[ADDRESS_BITS-1:0];
 
   // window view at the read position
   logic [18:0][7:0] rotated;
@@ -359,7 +362,7 @@ module ppe_lane_parse (
       chunk_end <= 14'd0;
       chunk_words <= 11'd0;
       words_taken <= 11'd0;
-      buffer_taken <= 7'd0;
+      buffer_taken <= '0;
       load_pending <= 1'b0;
       load_slot <= 2'd0;
       literal_count <= 11'd0;
@@ -373,7 +376,7 @@ module ppe_lane_parse (
       load_pending <= buffer_read;
       load_slot <= words_taken[1:0];
       if (word_take) begin
-        buffer_taken <= buffer_taken + 7'd1;
+        buffer_taken <= buffer_taken + (ADDRESS_BITS + 1)'(1);
         words_taken <= words_taken + 11'd1;
       end
       if (load_pending) begin

@@ -1,7 +1,15 @@
 // Veena-PPE page promotion engine
 
+// INPUT_WORDS follows PPE_INPUT_BUFFER_1K, which also picks each lane's
+// input buffer macro, so set the depth by the define and not by the
+// parameter alone.
 module veena_ppe #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+`ifdef PPE_INPUT_BUFFER_1K
+  parameter int INPUT_WORDS = 128
+`else
+  parameter int INPUT_WORDS = 64
+`endif
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -258,7 +266,8 @@ module veena_ppe #(
   );
 
   ppe_fetch #(
-    .LANES (LANES)
+    .LANES       (LANES),
+    .INPUT_WORDS (INPUT_WORDS)
   ) u_fetch (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -298,7 +307,9 @@ module veena_ppe #(
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    ppe_lane u_lane (
+    ppe_lane #(
+      .INPUT_WORDS (INPUT_WORDS)
+    ) u_lane (
       .clk          (clk),
       .rst_n        (rst_n),
       .reset        (reset),
