@@ -8,7 +8,9 @@ SYNTH_DIR ?= $(abspath build)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/veena_ppe.v
 SYNTH_SDC ?= $(SYNTH_DIR)/veena_ppe.sdc
 MODE_SDCS ?= constraints/veena_ppe_func.sdc constraints/veena_ppe_shift.sdc
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(DESIGN_JSON)")).get("defines") or {}).items()))')
 
 # The placed netlist may hold SLVT repair cells, RVT taps and fill, and the SRAM macros
 LIBERTY_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -31,15 +33,15 @@ synth: $(SYNTH_NETLIST)
 # Note the settings, so that a change of LANES alone builds the netlist again
 $(SYNTH_DIR)/settings.txt: synth-settings
 	@mkdir -p $(SYNTH_DIR)
-	@echo "LANES=$(LANES)" > $@.new
+	@echo "LANES=$(LANES)$(if $(RTL_DEFINES), DEFINES=$(RTL_DEFINES))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_NETLIST): tools/synth.tcl $(MODE_SDCS) design.json $(RTL_FILES) $(SYNTH_DIR)/settings.txt
+$(SYNTH_NETLIST): tools/synth.tcl $(MODE_SDCS) $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_DIR)/settings.txt
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $@ $(SYNTH_SDC) $(SYNTH_DIR)/stages
 	@echo "synth: veena_ppe, log in $(SYNTH_DIR)/synth.log"
 	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_SDC=$(SYNTH_SDC) \
-	  RTL_FILES="$(RTL_FILES)" MODE_SDCS="$(MODE_SDCS)" LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
+	  RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" MODE_SDCS="$(MODE_SDCS)" LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
 	  gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; echo "synth: failed"; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log || true
@@ -53,7 +55,7 @@ equivalence: $(NETLIST) $(SYNTH_NETLIST)
 	rm -rf $$work; mkdir -p $$work/in; \
 	echo "eqcheck: reference from the RTL"; \
 	gatesyn ref --top veena_ppe $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
-	  $(if $(LANES),-G LANES=$(LANES)) --findings $$work/in/reference.findings -o $$work/in/reference.v $(RTL_FILES) \
+	  $(if $(LANES),-G LANES=$(LANES)) $(addprefix -D ,$(RTL_DEFINES)) --findings $$work/in/reference.findings -o $$work/in/reference.v $(RTL_FILES) \
 	  > $$work/reference.log 2>&1 || { tail -n 20 $$work/reference.log; exit 1; }; \
 	python3 tools/eqcheck/remove_port.py veena_ppe scan_out $(NETLIST) $$work/in/netlist.v; \
 	cp -r $(SYNTH_DIR)/stages $$work/in/stages; \

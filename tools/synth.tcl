@@ -36,13 +36,19 @@ foreach macro $macros {
 }
 flow_source $platform/setRC.tcl
 
-# Read the RTL
+# Read the RTL with the part's defines
+set options {}
 if {[info exists env(LANES)] && $env(LANES) ne ""} {
   puts "synth: LANES=$env(LANES)"
-  read_rtl -top veena_ppe -parameter LANES=$env(LANES) {*}$env(RTL_FILES)
-} else {
-  read_rtl -top veena_ppe {*}$env(RTL_FILES)
+  lappend options -parameter LANES=$env(LANES)
 }
+if {[info exists env(RTL_DEFINES)]} {
+  foreach define $env(RTL_DEFINES) {
+    puts "synth: define $define"
+    lappend options -define $define
+  }
+}
+read_rtl -top veena_ppe {*}$options {*}$env(RTL_FILES)
 set_reset_inputs {rst_n hreset_n}
 
 # Keep every register of the RTL under its own name and polarity.
