@@ -7,6 +7,17 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PICTURE_EXE ?= openroad
 
+# Part: the 1.0 GHz base revision, or the DDR5-4800 speed grade, which
+# has its own design description, constraints and build folder
+PART ?= base
+ifeq ($(PART),ddr4800)
+BUILD_DIR ?= build/ddr4800
+DESIGN_JSON = design_ddr4800.json
+MODE_SDCS = constraints/veena_ppe_ddr4800_func.sdc constraints/veena_ppe_ddr4800_shift.sdc
+else ifneq ($(PART),base)
+$(error PART is base or ddr4800, not $(PART))
+endif
+
 # Inputs and results
 BUILD_DIR ?= build
 MODE_SDCS ?= constraints/veena_ppe_func.sdc constraints/veena_ppe_shift.sdc
@@ -30,8 +41,9 @@ SCAN_CHAINS_FILE = $(FLOW_BUILD)/scan_chains.txt
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
-  WORK_HOME=$(FLOW_BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(FLOW_BUILD) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) PART=$(PART) \
   SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  SHIFT_CONSTRAINTS_SDC=$(abspath $(filter %_shift.sdc,$(MODE_SDCS))) \
   SCAN_STITCH_FILE=$(SCAN_STITCH_FILE) SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE)
 
 .PHONY: all floorplan global_place place cts global_route route final clock-report views views-base views-eco ci-flow check-place \
@@ -73,7 +85,7 @@ $(ECO_PIN_MAP): FORCE | $(STAMPS)
 	@$(SECTION) doc/interface.rst "ECO revision pin map" >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_FILES = flow/config.mk tools/flow.mk
+FLOW_FILES = flow/config.mk flow/part_$(PART).mk tools/flow.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_FILES) $(PORT_ORDER) \
   flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl flow/scan_common.tcl flow/write_views.tcl
@@ -141,6 +153,30 @@ clock-report:
 	    RUN_LOG_NAME_STEM=clock_$(CLOCK_REPORT_STAGE)_$$corner CORNERS=$$corner >/dev/null || exit 1; \
 	  cat $(FLOW_BUILD)/reports/asap7/veena_ppe/base/clock_$(CLOCK_REPORT_STAGE)_$$corner.rpt; \
 	done
+
+# Worst input setup slack of each input interface of a stage at the slow
+# corner, one session for each revision of the part
+INPUT_SETUP_STAGE ?= 6_final
+INPUT_SETUP_REVISIONS ?= $(if $(filter base,$(PART)),base eco,base)
+.PHONY: input-setup-report
+input-setup-report:
+	@for revision in $(INPUT_SETUP_REVISIONS); do \
+	  echo "Input setup report of $(INPUT_SETUP_STAGE), $$revision revision, at the slow corner"; \
+	  INPUT_SETUP_STAGE=$(INPUT_SETUP_STAGE) $(ORFS) FLOW_VARIANT=$$revision run \
+	    RUN_SCRIPT=$(CURDIR)/flow/input_setup_report.tcl RUN_LOG_NAME_STEM=input_setup_$(INPUT_SETUP_STAGE)_slow \
+	    CORNERS=slow >/dev/null || { grep -h ERROR $(FLOW_BUILD)/logs/asap7/veena_ppe/$$revision/input_setup_$(INPUT_SETUP_STAGE)_slow.log; exit 1; }; \
+	  cat $(FLOW_BUILD)/reports/asap7/veena_ppe/$$revision/input_setup_$(INPUT_SETUP_STAGE)_slow.rpt; \
+	done
+
+# Setup slack, failing endpoints by unit and the worst paths of a stage
+TIMING_SUMMARY_STAGE ?= 3_place
+.PHONY: timing-summary
+timing-summary:
+	@echo "Timing summary of $(TIMING_SUMMARY_STAGE) at the slow corner"
+	@TIMING_SUMMARY_STAGE=$(TIMING_SUMMARY_STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_summary.tcl \
+	  RUN_LOG_NAME_STEM=timing_summary_$(TIMING_SUMMARY_STAGE)_slow CORNERS=slow >/dev/null \
+	  || { grep -h ERROR $(LOGS)/timing_summary_$(TIMING_SUMMARY_STAGE)_slow.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/asap7/veena_ppe/base/timing_summary_$(TIMING_SUMMARY_STAGE)_slow.rpt
 
 # Global routing with repair on its parasitics, judged before the
 # detailed router starts

@@ -7,6 +7,10 @@ export DESIGN_NICKNAME = veena_ppe
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
+# Settings of the part, ahead of the defaults below
+PART ?= base
+include $(FLOW_DIR)/part_$(PART).mk
+
 # Synthesis results
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
@@ -92,7 +96,7 @@ export PORT_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CONSTRAINTS_SDC = $(FLOW_SDC)
-export SHIFT_CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/veena_ppe_shift.sdc
+export SHIFT_CONSTRAINTS_SDC ?= $(PROJECT_DIR)/constraints/veena_ppe_shift.sdc
 export SCAN_CHAINS_FILE ?= $(WORK_HOME)/scan_chains.txt
 export SCAN_ORDER_PENALTY = 2
 export SETUP_SLACK_MARGIN = 10

@@ -62,7 +62,9 @@ proc put_macro {inst orient x y} {
   return [expr {$x + [[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Find the macros by master, and lanes by the first lane index in the name
+# Find the macros by master and instance name, and lanes by the first
+# lane index in the name. Both lane macros are 128x64 in the DDR5-4800
+# speed grade, so the instance name tells them apart.
 set history {}
 set input {}
 set free_frames {}
@@ -78,16 +80,18 @@ foreach inst [$block getInsts] {
       if {![regexp {lane\\?(?:\[|_)([0-9]+)} $name -> lane]} {
         utl::error FLW 802 "Lane macro $name has no lane index in its name."
       }
-      if {$master eq "fakeregfile_128x64"} {
+      if {[string match *history_buffer* $name]} {
         if {[dict exists $history $lane]} {
           utl::error FLW 803 "Lane $lane has two history RAMs."
         }
         dict set history $lane $inst
-      } else {
+      } elseif {[string match *input_buffer* $name]} {
         if {[dict exists $input $lane]} {
           utl::error FLW 804 "Lane $lane has two input buffers."
         }
         dict set input $lane $inst
+      } else {
+        utl::error FLW 809 "Lane macro $name is neither a history RAM nor an input buffer."
       }
     }
     fakeram7_256x32 { lappend free_frames $inst }
