@@ -10,3 +10,8 @@ GATE_SIM_COMMAND ?= $(SIMULATOR) sim -nospecify -f {files} --top {top} --seed {s
 
 # Runs from a random start state of the design's top module {dut}, which two-state mode draws from the seed
 RANDOM_START_SIM_COMMAND ?= $(SIMULATOR) sim -f {files} --top {top} --seed {seed} --two-state=random:{seed} --two-state-module {dut}
+
+# Reset sweep of the DDR5-4800 speed grade on four threads; each define of the
+# design description is passed as one option with {name} and {value} filled in
+RESET_SWEEP_SIM_COMMAND ?= $(SIMULATOR) sim --threads 4 --build-threads 4 -f {files} --top {top} --seed {seed}
+RESET_SWEEP_DEFINE ?= -D{name}={value}
