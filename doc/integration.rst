@@ -30,6 +30,59 @@ padding that its repair gives endpoints meeting hold by only a few
 picoseconds, resizes 287 (the 65 moved outputs get stronger port buffers)
 and moves 3: 523 of the base's 87,852 logic cells (0.595%, run 16).
 
+Speed grades
+------------
+
+The block comes in two speed grades from the same RTL. The 1.0 GHz parts are
+the two revisions above. The 1.2 GHz part serves a DDR5-4800 channel, with
+1 KiB input buffers on the 128x64 macro so that each lane holds 34 beats of
+credit. Its ports, pin places and order, die, macro places and orientations,
+M7 straps and scan ports are those of the base revision, so you can place
+either part in the slot of the base revision's top floorplan.
+
+=====================  ============================  ===================================
+figure                 1.0 GHz parts                 1.2 GHz part
+=====================  ============================  ===================================
+channel                DDR5-4000                     DDR5-4800
+``clk``                1.0 GHz (1.000 ns)            1.2 GHz (833 ps)
+revisions              base and ECO                  base only
+top floorplan served   original or revised           original only
+read latency bound     74 cycles = 74 ns             89 cycles = 74 ns
+reads outstanding      up to 72                      up to 136
+sign-off level         ``veena_ppe``,                ``veena_ppe_ddr4800``
+                       ``veena_ppe_eco``
+=====================  ============================  ===================================
+
+The 1.2 GHz part serves the base revision's top floorplan only. Its ECO
+revision, the ECO script on its own routed database with read inputs at 55%
+and write outputs at 50% of the period and the remap pins on the east edge,
+is a later release (design review D4). If the revised top floorplan is
+approved before then, only the 1.0 GHz ECO revision fits it.
+
+The 1.2 GHz part's port budgets are the 1.0 GHz shares of its 833 ps period
+(read channel 374.85 ps, write outputs 333.2 ps, north ports 416.5 ps), and
+its reset minimums are stated in nanoseconds. Both are given in the
+interface specification (Veena-PPE interface, "Clocks, resets and test
+ports" and "Resets").
+
+The specification's 3% per rail is shared between the block and your grid
+down to the M7 straps, and the table gives each part's supply current and
+share. In the same slot the 1.2 GHz part is expected to draw about 1.2 times
+the base part's current, which sets your share at 0.9% and the block's limit
+at 2.1%. Its measured figures are not known yet. The cells marked "see run
+record" will be filled in from that part's signed-off run.
+
+============================================  ==================  ==================
+supply current and IR share                   1.0 GHz base        1.2 GHz part
+                                              (run 16)
+============================================  ==================  ==================
+power, workload                               128.4 mW            see run record
+supply current at 0.70 V                      183 mA              see run record
+block's static IR drop, worst rail            2.23% (15.6 mV)     see run record
+block's IR drop limit per rail                3%                  2.1%
+share left to the top's grid                  0.77%               0.9%
+============================================  ==================  ==================
+
 Outline, pins and layers
 ------------------------
 

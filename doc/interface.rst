@@ -38,6 +38,9 @@ chunks over the memory controller's 256-bit read channel, decodes them in
 parallel lanes, writes the 4 KiB page into a free frame over the 256-bit write
 channel, publishes the new mapping (host page to frame) to the translation
 block, returns a completion and queues the old compressed slot for reclaim.
+A second part, built from the same RTL, serves one DDR5-4800 channel at
+1.2 GHz with the same ports and behaviour. Where a figure differs by part,
+this document gives it for both.
 
 Every data port is registered next to its pin. No logic stands before an
 input flop or after an output flop. Each ready input (``rd_req_ready``,
@@ -65,6 +68,27 @@ test_mode      in     test mode, bypasses the reset synchronizers, 0 in function
 scan_in[7:0]   in     scan chain inputs
 scan_out[7:0]  out    scan chain outputs (driven low until the chains are stitched)
 =============  =====  ===========================================================
+
+The clock periods and port budgets of each part are below. Port delays count
+from the mean clock arrival at the block's registers, and every minimum
+delay is 0. The 1.2 GHz part keeps each share of the period, and its
+constraints compute each core port budget from the period, so that no
+budget is rounded.
+
+=========================================================  =============  =======================
+figure                                                     1.0 GHz parts  1.2 GHz part
+=========================================================  =============  =======================
+``clk`` period                                             1.000 ns       833 ps
+``hclk`` period                                            2.5 ns         2.5 ns
+``clk`` and ``hclk`` in scan shift                         10 ns          10 ns
+``rd_*`` input and output delay (45%)                      450 ps         374.85 ps
+``wr_*`` input delay (45%)                                 450 ps         374.85 ps
+``wr_*`` output delay (40%)                                400 ps         333.2 ps
+``cmd_*``, ``cpl_*``, ``remap_*``, ``free_*`` delay (50%)  500 ps         416.5 ps
+``ahb_*`` delay, on ``hclk``                               1.0 ns         1.0 ns
+every other port's delay                                   0.5 ns         0.5 ns
+port register window about the mean clock arrival (5%)     50 ps          41.6 ps
+=========================================================  =============  =======================
 
 Data interfaces
 ---------------
@@ -164,6 +188,32 @@ in up to one cycle in ten, which leaves the channel at 0.9 beats a cycle,
 above what raw pages need. With a longer latency the rate falls: at 64 to
 112 cycles the worst order gives about 162 cycles a page on the workload mix
 (design review C1).
+
+The 1.2 GHz part's input buffers hold 1 KiB, so a lane has 34 beats of
+credit (32 in its input buffer and 2 in its staging), 1,088 bytes. A credit
+then has to come back within 164 cycles for the 33 beats of an unaligned raw
+chunk in 160 cycles, and the credits alone would carry the rate up to about
+152 cycles of latency after the engine's own 12. The DRAM's read timing is
+fixed in nanoseconds, so the part keeps the 1.0 GHz parts' bound in time.
+It sustains one page per 160 cycles in any return order within the order
+bound above as long as the controller presents the beat of every read within
+89 cycles (74 ns at 833 ps) after the edge at which it takes the request.
+The engine keeps up to 34 one-beat reads of each lane outstanding, 136 in
+all, and the controller must take that many without holding
+``rd_req_ready`` low. On raw pages at the bound about 83 of them are in
+flight, 0.83 reads a cycle over a round trip of about 101 cycles, and a
+controller that tracks fewer lowers the read bandwidth below what raw pages
+need.
+
+=================================================  =======================  =======================
+figure                                             1.0 GHz parts            1.2 GHz part
+=================================================  =======================  =======================
+credits a lane (input buffer and staging)          18 (16 and 2)            34 (32 and 2)
+reads outstanding at most                          18 a lane, 72 in all     34 a lane, 136 in all
+credit loop at one page per 160 cycles             87 cycles                164 cycles
+read latency bound                                 74 cycles (74 ns)        89 cycles (74 ns)
+reads in flight on raw pages at the bound          about 71                 about 83
+=================================================  =======================  =======================
 
 While ``rst_n`` is low the controller discards every read that the engine has
 outstanding and returns none of its beats after ``rst_n`` rises. A write is
@@ -313,13 +363,17 @@ the reclaim queue counts as taking effect.
 In test mode (``test_mode`` = 1) the reset synchronizers are bypassed and
 ``rst_n`` acts on the next ``clk`` edge.
 
-=========  ===============================================================
-reset      minimum length
-=========  ===============================================================
-rst_n      16 ``clk`` cycles and 4 ``hclk`` cycles, with both clocks running
-hreset_n   8 ``hclk`` cycles and 16 ``clk`` cycles, with both clocks running
-both       the longer of the two
-=========  ===============================================================
+=========  ====================================  ==================================================
+reset      1.0 GHz parts                         1.2 GHz part
+=========  ====================================  ==================================================
+rst_n      16 ``clk`` cycles and 4 ``hclk``      16 ns and 4 ``hclk`` cycles (19.2 ``clk`` cycles)
+           cycles
+hreset_n   8 ``hclk`` cycles and 16 ``clk``      8 ``hclk`` cycles (20 ns) and 16 ns
+           cycles
+both       the longer of the two                 the longer of the two (20 ns)
+=========  ====================================  ==================================================
+
+Each minimum holds with both clocks running.
 
 The core's 16 cycles cover the synchronizer (3 edges), the port and logic
 stages (2), the clock-gate latches (1), and the controller's discard of
@@ -329,6 +383,11 @@ with an effect. The four ``hclk`` cycles let a request that was in flight at
 the reset's start be answered. ``hreset_n`` must last long enough for the
 core side of the bridge to see it through its synchronizer and drop a
 request in progress.
+
+The 1.2 GHz part states its minimums in nanoseconds, so that a testbench
+whose reset lengths are fixed in nanoseconds tests them exactly. 16 ns is
+19.2 ``clk`` cycles at 833 ps, which covers the core's 16 cycles, and the
+4 ``hclk`` cycles (10 ns) are inside it.
 
 Requests that meet
 ------------------

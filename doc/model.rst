@@ -25,30 +25,36 @@ Running the model
 
 Run these from the repository root.
 
-==================================================  ==============================================================
-command                                             result
-==================================================  ==============================================================
-``python3 model/test_model.py``                     self-tests, ending with a line ``N passed, N failed``
-``python3 -m pytest model``                         the same tests under pytest, where it is installed
-``python3 model/gen_cases.py``                      rewrites every set in ``tests/cases``
-``python3 model/gen_cases.py --report``             workload figures by page kind
-``python3 model/ppe_lane_cycles.py DIR``            cycles per page of a case set, with per-lane stall counts
-==================================================  ==============================================================
+===================================================  ==============================================================
+command                                              result
+===================================================  ==============================================================
+``python3 model/test_model.py``                      self-tests, ending with a line ``N passed, N failed``
+``python3 -m pytest model``                          the same tests under pytest, where it is installed
+``python3 model/gen_cases.py``                       rewrites every set in ``tests/cases``
+``python3 model/gen_cases.py --report``              workload figures by page kind
+``python3 model/ppe_lane_cycles.py DIR``             cycles per page of a case set, with per-lane stall counts
+``python3 model/ppe_lane_cycles.py --speed-grades``  credit loop and rates of both input buffer depths at 89 cycles
+===================================================  ==============================================================
 
 ``ppe_lane_cycles.py`` also takes these options.
 
-=================  =============================================================
-option             effect
-=================  =============================================================
-``--chunks``       prints the decode cycles of every chunk
-``--latency N``    memory latency in cycles (64)
-``--jitter N``     random variation of the latency, up to ``N`` cycles either way
-``--seed N``       seed of that variation
-``--lanes N``      number of lanes (4)
-``--staging N``    beats of return staging per lane (3)
-``--one-match``    at most one match segment in a copy cycle
-``--first N``      measure from the remap of page ``N``
-=================  =============================================================
+========================  =================================================================
+option                    effect
+========================  =================================================================
+``--chunks``              prints the decode cycles of every chunk
+``--latency N``           memory latency in cycles (64, or 89 with ``--speed-grades``)
+``--jitter N``            random variation of the latency, up to ``N`` cycles either way
+``--seed N``              seed of that variation
+``--lanes N``             number of lanes (4)
+``--staging N``           beats of return staging per lane (3, or 4 with ``--one-beat``)
+``--one-match``           at most one match segment in a copy cycle
+``--first N``             measure from the remap of page ``N``
+``--input-words N``       input buffer depth of a lane, 64 or 128 words (64)
+``--one-beat``            one-beat reads, as the fetch unit issues them
+``--order-window N``      the testbench's worst return order, reads up to ``N`` cycles early
+``--speed-grades [DIR]``  credit loop and rates of both depths, from the sets in ``DIR``
+                          (``tests/cases``)
+========================  =================================================================
 
 The sets are generated from fixed seeds, and a self-test regenerates them
 and compares them byte for byte with the committed files. After you change a
@@ -254,6 +260,72 @@ most one match a cycle loses about 8 cycles a page, less whatever a read-ahead
 of far-match words wins back, which the model does not include. Each text
 page of the mix that a structured page replaces lowers the figure by about 3
 cycles.
+
+Input buffer depth and speed grades
+-----------------------------------
+
+The rules above issue the two-beat reads of the first plan, and the figures
+above use them. With ``--one-beat`` the model issues reads as the fetch unit
+does (Veena-PPE design plan, "Read channel pacing"), and ``--input-words``
+sets the input buffer depth, 64 words in the 1.0 GHz parts and 128 in the
+1.2 GHz part. Without these options every figure above is unchanged. The
+one-beat rules replace those above as follows.
+
+==============================  ==============================================================================
+item                            rule with ``--one-beat``
+==============================  ==============================================================================
+read requests                   One beat a request, one request a cycle, in lane rotation among lanes with a
+                                chunk to fetch and a credit. A lane has one credit for each beat of its input
+                                buffer and two more for staging.
+pacing                          After a request a lane's next request waits 4 cycles.
+memory                          The request handshake is three cycles after the grant (the request queue and
+                                the output register), and the beat comes the latency after the handshake.
+staging                         Four beats a lane. A beat starts into the input buffer only while the buffer
+                                holds fewer unreleased beats than its depth.
+``rd_rsp_ready``                High in the next cycle when in every lane the words held, less 3, plus 4 if
+                                ready is high now, come to at most 12.
+worst order                     A due read starts first, oldest first. Otherwise a read due within the
+                                window starts early and overtakes, keeping the last lane while it can. No
+                                read passes an older one of its own lane or one overtaken twice.
+==============================  ==============================================================================
+
+At one page per 160 cycles a lane must take the 33 beats of an unaligned
+raw chunk in 160 cycles, so a credit has to come back within
+``160 * credits / 33`` cycles, rounded down. The engine's own 10 cycles, and
+about 2 more on raw pages for the window and the grant spacing, come off
+that loop, and the rest is the longest read latency that keeps the rate
+(Veena-PPE interface, "The controller's side of the read channel").
+``--speed-grades`` prints this credit loop for both depths, and the rates of
+each at 89 cycles of latency, which is 74 ns at 833 ps. Raw pages are the
+raw set sent three times with every read at the latency in request order,
+and the worst order is the workload set with an order window of 8 cycles.
+Both are measured from the ninth page, as the testbench measures them.
+
+===========  =======  ============  ===========  ==================  ============  ====================
+input words  credits  credit loop   latency      bound at the        raw pages at  worst order at
+                                    bound        part's clock        89 cycles     89 cycles
+===========  =======  ============  ===========  ==================  ============  ====================
+64           18       87 cycles     75 cycles    75 ns (1.0 GHz)     172.6         149.1
+128          34       164 cycles    152 cycles   126.6 ns (1.2 GHz)  137.0         144.4
+===========  =======  ============  ===========  ==================  ============  ====================
+
+The self-test ``test_speed_grades_hold_the_rate_at_89_cycles`` computes the same
+figures. It holds the 1.2 GHz part to 128 words and 34 credits, both rates
+at 89 cycles to 160, and the 64-word buffer above 160 on raw pages, so that
+a wrong depth fails it. It was seen to fail with the 1.2 GHz part given 64
+words, and with lanes that ignore the depth (raw pages at 172.6 cycles a
+page).
+
+The model's figures are a cross-check of the testbench's, not a substitute.
+With 64 words at 74 cycles it gives 153.8 cycles a page on raw pages,
+against the testbench's 158.4 on the RTL, and it holds 160 up to 79 cycles
+against 75 in the RTL, so its credit loop is about four cycles shorter than
+the RTL's. With 128 words it holds 160 on raw pages up to 150 cycles. At
+89 cycles the 128-word lanes are held by the lanes and the write port
+rather than by the credits (136.9 to 137.6 cycles a page at 64 to 100
+cycles). The worst order leaves out the completion and remap backpressure
+of the testbench's ``order`` run, so its figure is lower than the
+testbench's (146.2 against 157.7 with 64 words at 74 cycles).
 
 Case sets
 ---------

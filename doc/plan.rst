@@ -5,7 +5,8 @@ Veena-PPE decodes compressed pages for one DDR5-4000 channel of a CXL Type 3
 memory expander. It is implemented flat in ASAP7 at 1.0 GHz. The ports,
 register map and compressed format are specified in the interface document
 (Veena-PPE interface). This document covers the units, their connections,
-the lane pipeline, clocking and resets.
+the lane pipeline, clocking and resets. A faster part at 1.2 GHz, built from
+the same RTL for DDR5-4800 channels, is described under "Speed grades".
 
 Units
 -----
@@ -168,6 +169,11 @@ while its input buffer holds 16 unreleased beats, and then at most two beats
 of the lane are in the staging or still to come, 8 words in all, which the
 ready rule always admits.
 
+In the 1.2 GHz part a lane has 34 credits, 32 for the beats of its 128-word
+input buffer and 2 for staging. The staging, the grant spacing and the ready
+rule are those of the 1.0 GHz parts, so the two extra credits still cannot
+hold ``rd_rsp_ready`` low.
+
 The credits set the latency that the rate allows. A raw chunk that does not
 start on a 32-byte boundary takes 33 beats in 160 cycles, 6.6 bytes a cycle,
 so the 576 bytes of 18 credits must come back within 87 cycles. The
@@ -229,3 +235,77 @@ the core reset. While the core is in reset, the core side of the bridge
 answers each request with an error itself, so the only signals that cross
 between the clocks are the bridge's request, acknowledge and their held
 fields, and the AHB reset.
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL and testbench. The
+1.0 GHz parts serve DDR5-4000 channels in two revisions, the base and the ECO
+revision. The 1.2 GHz part serves DDR5-4800 channels, whose 38.4 GB/s the
+256-bit port matches at that clock. It is signed off as a level of its own
+(``veena_ppe_ddr4800``), with its own constraints, synthesis and layout, on
+the base revision's die, pin places and order, macro places and
+orientations, M7 supply straps and scan ports, so the top level can place
+either part in the slot of the base revision's top floorplan. Modes, clock
+names and port prefixes are the same in every part.
+
+==============================  ======================================  ========================================
+figure                          1.0 GHz parts                           1.2 GHz part
+==============================  ======================================  ========================================
+sign-off level                  ``veena_ppe``, ``veena_ppe_eco``        ``veena_ppe_ddr4800``
+``clk`` period                  1.000 ns                                833 ps (the exact period rounded down)
+``hclk`` period                 2.5 ns                                  2.5 ns
+both clocks in scan shift       10 ns                                   10 ns
+input buffer                    ``fakeregfile_64x64``, 64 words         ``fakeregfile_128x64``, 128 words (1 KiB)
+``INPUT_WORDS``                 64                                      128
+credits a lane                  18 (16 beats in the buffer, 2 staged)   34 (32 beats in the buffer, 2 staged)
+port register window            50 ps                                   41.6 ps
+read latency bound              74 cycles (74 ns)                       89 cycles (74 ns)
+reads outstanding at most       72 (18 a lane)                          136 (34 a lane)
+``rst_n`` minimum               16 ``clk`` and 4 ``hclk`` cycles        16 ns and 4 ``hclk`` cycles
+``hreset_n`` minimum            8 ``hclk`` and 16 ``clk`` cycles        8 ``hclk`` cycles and 16 ns
+==============================  ======================================  ========================================
+
+``INPUT_WORDS`` is a parameter of ``veena_ppe`` that follows the define
+``PPE_INPUT_BUFFER_1K``, which the 1.2 GHz part's design description sets.
+The define also selects each lane's input buffer wrapper
+(``ppe_ram_2p_128x64`` in place of ``ppe_ram_2p_64x64``) under the same
+instance name, so set the depth by the define and not by the parameter
+alone. Each lane asserts that the depth it is given is its wrapper's. The
+1.0 GHz parts keep the 64x64 macro, and their synthesized netlist does not
+change. The 128x64 macro is 5.6 um taller than the 64x64 one and stands in
+the same place and orientation.
+
+The DRAM's read timing is fixed in nanoseconds, so the 1.2 GHz part keeps
+the 1.0 GHz parts' latency bound in time. 74 ns is 88.8 cycles at 833 ps,
+so the bound is 89 cycles. Note that 74 cycles at 833 ps would be only
+61.64 ns. The reset minimums of the 1.2 GHz part are stated in nanoseconds,
+so that the testbench's fixed lengths of 16 and 20 ns test them exactly, and
+16 ns is 19.2 ``clk`` cycles at 833 ps. The interface specification derives
+the bound and the reads outstanding from the credits and gives the reset
+rules (Veena-PPE interface, "The controller's side of the read channel" and
+"Resets").
+
+Port budgets keep their share of the period in every part. The 1.2 GHz
+part's functional SDC computes each core port budget from the period, so
+that 40% of 833 ps stays 333.2 ps and is not rounded. Delays are in
+picoseconds from the mean clock arrival at the block's registers, and every
+minimum delay is 0.
+
+=============================================  ==========  ======  =========  =======  =======
+ports                                          direction   clock   share      1.0 GHz  1.2 GHz
+=============================================  ==========  ======  =========  =======  =======
+``rd_*`` (read request and read return)        in and out  clk     45%        450      374.85
+``wr_*`` (write)                               in          clk     45%        450      374.85
+``wr_*`` (write)                               out         clk     40%        400      333.2
+``cmd_*``, ``cpl_*``, ``remap_*``, ``free_*``  in and out  clk     50%        500      416.5
+``ahb_*``                                      in and out  hclk    1.0 ns     1000     1000
+every other port                               in and out  either  0.5 ns     500      500
+every port in scan shift                       in and out  either  2.5 ns     2500     2500
+=============================================  ==========  ======  =========  =======  =======
+
+Setup uncertainty stays 30 ps and hold uncertainty 8 ps. The registers on
+port paths must stand within 5% of the period of the mean clock arrival,
+which is 50 ps at 1.0 GHz and 41.6 ps at 833 ps. The early input capture
+flops of release 1.1 stand up to 38.2 ps ahead of the mean at the slow
+corner, inside both windows, so the faster part leaves them little room.

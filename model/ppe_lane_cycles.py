@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import os
 import random
 import sys
 from dataclasses import dataclass, field
@@ -11,12 +12,14 @@ from ppe_format import CHUNK_BYTES, parse_chunk
 LANES = 4
 MEMORY_LATENCY = 64
 OVERTAKE_LIMIT = 2
+REQUEST_CYCLES = 1
 RETURN_LATENCY = 2
-INPUT_BUFFER_BEATS = 16
 STAGING_BEATS = 3
 BEAT_BYTES = 32
 WORD_BYTES = 8
 WORDS_PER_BEAT = BEAT_BYTES // WORD_BYTES
+INPUT_WORDS = 64
+INPUT_BUFFER_BEATS = INPUT_WORDS // WORDS_PER_BEAT
 WINDOW_BYTES = 24
 LITERALS_PER_STEP = 8
 OPERATION_QUEUE = 4
@@ -25,6 +28,24 @@ PACK_WORDS = 8
 WRITES_PER_PAGE = 128
 PAGES_IN_FLIGHT = 8
 LANE_CHUNKS = 2
+
+# One-beat reads as the fetch unit issues them
+STAGING_CREDITS = 2
+BUILT_STAGING_BEATS = 4
+
+# The request queue and the output register put the handshake three cycles after the grant.
+BUILT_REQUEST_CYCLES = 3
+
+# Speed grades and the rate that the credit loop must carry
+PAGE_RATE_CYCLES = 160
+UNALIGNED_RAW_BEATS = CHUNK_BYTES // BEAT_BYTES + 1
+ENGINE_LOOP_CYCLES = 10
+RAW_WINDOW_CYCLES = 2
+ORDER_WINDOW = 8
+RAMP_PAGES = 8
+RAW_REPEATS = 3
+SPEED_GRADES = (("1.0 GHz", 64, 1.0), ("1.2 GHz", 128, 0.833))
+SPEED_GRADE_LATENCY = 89
 
 
 # Parser steps
@@ -117,9 +138,11 @@ class Operation:
 
 
 class Lane:
-    def __init__(self, number, one_match=False):
+    def __init__(self, number, one_match=False, buffer_beats=INPUT_BUFFER_BEATS, extra_credits=0):
         self.number = number
         self.one_match = one_match
+        self.buffer_beats = buffer_beats
+        self.extra_credits = extra_credits
 
         # Chunk queue and fetch state
         self.chunks = collections.deque()
@@ -131,6 +154,8 @@ class Lane:
 
         # Input side
         self.staging = collections.deque()
+        self.buffer_held = 0
+        self.buffer_releases = collections.deque()
         self.buffer_words = collections.deque()
         self.window_bytes = 0
         self.parse_chunks = collections.deque()
@@ -157,7 +182,7 @@ class Lane:
         while self.releases and self.releases[0] < cycle:
             self.releases.popleft()
             self.beats_outstanding -= 1
-        return INPUT_BUFFER_BEATS - self.beats_outstanding
+        return self.buffer_beats + self.extra_credits - self.beats_outstanding
 
     def chunk_room(self, cycle):
         while self.chunk_frees and self.chunk_frees[0] < cycle:
@@ -340,6 +365,7 @@ class Lane:
         self.window_bytes += useful
         if last_of_beat:
             self.releases.append(cycle)
+            self.buffer_releases.append(cycle)
 
     # Staging into the input buffer, one word a cycle
     def write_buffer(self, cycle):
@@ -348,6 +374,16 @@ class Lane:
         beat = self.staging[0]
         if beat["ready"] > cycle:
             return
+
+        # Start a beat only while the input buffer has a free beat
+        if beat["left"] == WORDS_PER_BEAT:
+            while self.buffer_releases and self.buffer_releases[0] < cycle:
+                self.buffer_releases.popleft()
+                self.buffer_held -= 1
+            if self.buffer_held >= self.buffer_beats:
+                self.stalls["buffer_full"] += 1
+                return
+            self.buffer_held += 1
         word = beat["chunk"].words.get(beat["beat"] * WORDS_PER_BEAT + WORDS_PER_BEAT - beat["left"])
         if word is not None:
             self.buffer_words.append((cycle, *word))
@@ -358,14 +394,22 @@ class Lane:
 
 class Engine:
     def __init__(self, pages, lanes=LANES, memory_latency=MEMORY_LATENCY, jitter=0, seed=1,
-                 one_match=False, staging=STAGING_BEATS):
+                 one_match=False, staging=STAGING_BEATS, input_words=INPUT_WORDS, one_beat=False,
+                 order_window=0):
         self.pages = pages
         self.staging_beats = staging
         self.lane_count = lanes
         self.memory_latency = memory_latency
         self.jitter = jitter
         self.random = random.Random(seed)
-        self.lanes = [Lane(number, one_match) for number in range(lanes)]
+        self.one_beat = one_beat
+        self.request_beats = 1 if one_beat else 2
+        self.request_cycles = BUILT_REQUEST_CYCLES if one_beat else REQUEST_CYCLES
+        self.order_window = order_window
+        self.last_lane = None
+        extra_credits = STAGING_CREDITS if one_beat else 0
+        self.lanes = [Lane(number, one_match, input_words // WORDS_PER_BEAT, extra_credits)
+                      for number in range(lanes)]
         self.cycle = 0
 
         # Tracker
@@ -442,7 +486,7 @@ class Engine:
             if not lane.fetch_queue or lane.fetch_queue[0].dispatch_cycle >= cycle:
                 continue
             chunk = lane.fetch_queue[0]
-            beats = min(2, chunk.beats - chunk.beats_requested)
+            beats = min(self.request_beats, chunk.beats - chunk.beats_requested)
             if lane.credits(cycle) < beats or cycle < lane.next_request:
                 continue
 
@@ -453,7 +497,7 @@ class Engine:
             chunk.beats_requested += beats
             if chunk.beats_requested == chunk.beats:
                 chunk.last_request_cycle = cycle
-            due = cycle + 1 + self.memory_latency + self.random.randint(-self.jitter, self.jitter)
+            due = cycle + self.request_cycles + self.memory_latency + self.random.randint(-self.jitter, self.jitter)
             self.requests.append({"due": due, "lane": lane, "chunk": chunk, "overtaken": 0,
                                   "beats": list(range(first, first + beats))})
             self.fetch_pointer = (number + 1) % self.lane_count
@@ -469,16 +513,32 @@ class Engine:
             beat = request["beats"].pop(0)
             lane.staging.append({"ready": cycle + RETURN_LATENCY, "chunk": request["chunk"],
                                  "beat": beat, "left": WORDS_PER_BEAT})
-            if len(lane.staging) > self.staging_beats:
+            if self.one_beat:
+                overflow = sum(entry["left"] for entry in lane.staging) > self.staging_beats * WORDS_PER_BEAT
+            else:
+                overflow = len(lane.staging) > self.staging_beats
+            if overflow:
                 raise AssertionError(f"lane {lane.number} staging overflows")
             if not request["beats"]:
                 self.returning = None
 
+        if self.one_beat:
+            self.response_ready = all(self.lane_room(lane) for lane in self.lanes)
+            return
+
         # Ready for the next cycle while every lane holds at most two beats
         self.response_ready = all(len(lane.staging) < self.staging_beats for lane in self.lanes)
 
+    def lane_room(self, lane):
+        """Room for the beat that the present ready admits and the next, less three words drained."""
+        held = sum(beat["left"] for beat in lane.staging)
+        admitted = WORDS_PER_BEAT if self.response_ready else 0
+        return max(held - 3, 0) + admitted <= (self.staging_beats - 1) * WORDS_PER_BEAT
+
     def pick_request(self, cycle):
         """Earliest due request that overtakes no request more than twice."""
+        if self.order_window:
+            return self.pick_worst_request(cycle)
         best = None
         for index, request in enumerate(self.requests[:OVERTAKE_LIMIT + 1]):
             if request["due"] > cycle:
@@ -492,6 +552,40 @@ class Engine:
         for earlier in self.requests[:best]:
             earlier["overtaken"] += 1
         return self.requests.pop(best)
+
+    def pick_worst_request(self, cycle):
+        """The testbench's worst order: a due request first, oldest first, else an early one that overtakes.
+
+        A later request may start up to the order window before it is due, keeping the last lane while it
+        can, so that one lane's beats come in runs. It never passes an older request of its own lane or
+        one that has been overtaken twice.
+        """
+        due = []
+        early = []
+        blocked = set()
+        saturated = False
+        for index, request in enumerate(self.requests):
+            lane = request["lane"].number
+            if not saturated and lane not in blocked:
+                if request["due"] <= cycle:
+                    due.append(index)
+                elif index > 0 and request["due"] - self.order_window <= cycle:
+                    early.append(index)
+            blocked.add(lane)
+            if request["overtaken"] >= OVERTAKE_LIMIT:
+                saturated = True
+        if due:
+            chosen = due[0]
+        elif early:
+            same_lane = [index for index in early if self.requests[index]["lane"].number == self.last_lane]
+            chosen = same_lane[0] if same_lane else early[-1]
+        else:
+            return None
+        for earlier in self.requests[:chosen]:
+            earlier["overtaken"] += 1
+        request = self.requests.pop(chosen)
+        self.last_lane = request["lane"].number
+        return request
 
     # Write arbiter and port
     def write_port(self, cycle):
@@ -571,30 +665,117 @@ def cycles_per_page(engine, first=0):
 
 
 def simulate(commands, region, lanes=LANES, memory_latency=MEMORY_LATENCY, jitter=0, seed=1,
-             one_match=False, staging=STAGING_BEATS):
+             one_match=False, staging=STAGING_BEATS, input_words=INPUT_WORDS, one_beat=False,
+             order_window=0):
     pages = chunk_work(commands, region)
-    return Engine(pages, lanes, memory_latency, jitter, seed, one_match, staging).run()
+    return Engine(pages, lanes, memory_latency, jitter, seed, one_match, staging, input_words, one_beat,
+                  order_window).run()
+
+
+# Credit loop and rate of each speed grade
+
+def credit_loop(input_words=INPUT_WORDS):
+    """Credits of a lane, the longest credit loop that carries one page per 160 cycles, and its latency bound.
+
+    An unaligned raw chunk is the most input a lane must take in one chunk time. The engine's own cycles
+    (registers, staging and input buffer, and on raw pages the window and the grant spacing) come off the
+    loop, and what is left is the read latency that the controller may take.
+    """
+    credits = input_words // WORDS_PER_BEAT + STAGING_CREDITS
+    loop = PAGE_RATE_CYCLES * credits // UNALIGNED_RAW_BEATS
+    return {"credits": credits, "credit_bytes": credits * BEAT_BYTES, "loop_cycles": loop,
+            "latency_bound": loop - ENGINE_LOOP_CYCLES - RAW_WINDOW_CYCLES}
+
+
+def raw_rate(commands, region, input_words=INPUT_WORDS, latency=SPEED_GRADE_LATENCY):
+    """Cycles a page of the raw set sent three times at a fixed latency in request order, from the ninth page."""
+    pages = chunk_work(commands * RAW_REPEATS, region)
+    engine = Engine(pages, memory_latency=latency, staging=BUILT_STAGING_BEATS, input_words=input_words,
+                    one_beat=True).run()
+    return cycles_per_page(engine, RAMP_PAGES)
+
+
+def order_rate(commands, region, input_words=INPUT_WORDS, latency=SPEED_GRADE_LATENCY):
+    """Cycles a page of a set in the worst return order at a latency, from the ninth page."""
+    pages = chunk_work(commands, region)
+    engine = Engine(pages, memory_latency=latency, staging=BUILT_STAGING_BEATS, input_words=input_words,
+                    one_beat=True, order_window=ORDER_WINDOW).run()
+    return cycles_per_page(engine, RAMP_PAGES)
+
+
+def speed_grade_figures(cases, latency=SPEED_GRADE_LATENCY):
+    """Credit loop of each input buffer depth, and its rates at one read latency in cycles."""
+    from ppe_model import load_set
+    raw_commands, raw_region, _ = load_set(os.path.join(cases, "raw"))
+    workload_commands, workload_region, _ = load_set(os.path.join(cases, "workload"))
+    figures = {}
+    for name, input_words, period_ns in SPEED_GRADES:
+        row = {"part": name, "input_words": input_words, "period_ns": period_ns}
+        row.update(credit_loop(input_words))
+        print(f"  {input_words} words: raw pages at {latency} cycles", flush=True)
+        row["raw_cycles_per_page"] = raw_rate(raw_commands, raw_region, input_words, latency)
+        print(f"  {input_words} words: worst order on the workload at {latency} cycles", flush=True)
+        row["order_cycles_per_page"] = order_rate(workload_commands, workload_region, input_words, latency)
+        figures[name] = row
+    return figures
+
+
+def print_speed_grades(cases, latency):
+    fast_period = min(period for _, _, period in SPEED_GRADES)
+    print(f"credit loop, and rates at {latency} cycles of read latency ({latency * fast_period:.2f} ns at "
+          f"{fast_period * 1000:.0f} ps), with one-beat reads and {BUILT_STAGING_BEATS} beats of staging")
+    figures = speed_grade_figures(cases, latency)
+    print("input words  part     credits  loop  latency bound  at its period  raw a page  worst order a page")
+    for name, row in figures.items():
+        bound = row["latency_bound"]
+        print(f"{row['input_words']:11d}  {name:7s}  {row['credits']:7d}  {row['loop_cycles']:4d}  {bound:13d}  "
+              f"{bound * row['period_ns']:10.2f} ns  {row['raw_cycles_per_page']:10.1f}  "
+              f"{row['order_cycles_per_page']:18.1f}")
+    return figures
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Count the cycles of a case set in the lane model.")
-    parser.add_argument("directory", help="case set, such as tests/cases/workload")
+    parser.add_argument("directory", nargs="?", help="case set, such as tests/cases/workload")
     parser.add_argument("--lanes", type=int, default=LANES)
-    parser.add_argument("--latency", type=int, default=MEMORY_LATENCY)
+    parser.add_argument("--latency", type=int, help=f"memory latency in cycles ({MEMORY_LATENCY}, "
+                        f"or {SPEED_GRADE_LATENCY} with --speed-grades)")
     parser.add_argument("--jitter", type=int, default=0, help="latency varies by up to N cycles either way")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--staging", type=int, default=STAGING_BEATS, help="beats of staging per lane")
+    parser.add_argument("--staging", type=int, help=f"beats of staging per lane ({STAGING_BEATS}, "
+                        f"or {BUILT_STAGING_BEATS} with --one-beat)")
     parser.add_argument("--one-match", action="store_true", help="allow one match segment a cycle")
     parser.add_argument("--first", type=int, default=0, help="measure from the remap of this page")
     parser.add_argument("--chunks", action="store_true", help="print every chunk")
+    parser.add_argument("--input-words", type=int, default=INPUT_WORDS, choices=(64, 128),
+                        help="input buffer words a lane")
+    parser.add_argument("--one-beat", action="store_true",
+                        help="one-beat reads with two credits beyond the input buffer, as the fetch unit issues them")
+    parser.add_argument("--order-window", type=int, default=0,
+                        help="worst return order, a read starting up to N cycles early")
+    parser.add_argument("--speed-grades", metavar="CASES", nargs="?", const="tests/cases",
+                        help="print the credit loop and rates of both speed grades from the raw and workload sets")
     arguments = parser.parse_args(argv)
+
+    if arguments.speed_grades:
+        latency = SPEED_GRADE_LATENCY if arguments.latency is None else arguments.latency
+        print_speed_grades(arguments.speed_grades, latency)
+        return 0
+    if arguments.directory is None:
+        parser.error("a case set or --speed-grades is needed")
+    if arguments.latency is None:
+        arguments.latency = MEMORY_LATENCY
+    if arguments.staging is None:
+        arguments.staging = BUILT_STAGING_BEATS if arguments.one_beat else STAGING_BEATS
 
     from ppe_model import load_set
     commands, region, _ = load_set(arguments.directory)
     print(f"running {arguments.directory}: {len(commands)} commands, {arguments.lanes} lanes, "
-          f"latency {arguments.latency} +- {arguments.jitter}, staging {arguments.staging}")
+          f"latency {arguments.latency} +- {arguments.jitter}, staging {arguments.staging}, "
+          f"input buffer {arguments.input_words} words")
     engine = simulate(commands, region, arguments.lanes, arguments.latency, arguments.jitter, arguments.seed,
-                      arguments.one_match, arguments.staging)
+                      arguments.one_match, arguments.staging, arguments.input_words, arguments.one_beat,
+                      arguments.order_window)
     if arguments.chunks:
         print("page chunk raw bytes decode_cycles")
         for page in engine.pages:

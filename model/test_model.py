@@ -1,6 +1,7 @@
 """Self-tests of the reference model and the case sets"""
 
 import filecmp
+import math
 import os
 import random
 import sys
@@ -179,6 +180,30 @@ def test_workload_meets_the_page_rate():
     print(f"    workload: {figure:.1f} cycles per page")
     assert len(engine.pages) >= 40
     assert 128 <= figure <= 160
+
+
+def test_speed_grades_hold_the_rate_at_89_cycles():
+    figures = ppe_lane_cycles.speed_grade_figures(gen_cases.CASES)
+    base = figures["1.0 GHz"]
+    fast = figures["1.2 GHz"]
+    for row in (base, fast):
+        print(f"    {row['part']}: {row['input_words']} words, {row['credits']} credits, loop {row['loop_cycles']}, "
+              f"bound {row['latency_bound']}, raw {row['raw_cycles_per_page']:.1f}, "
+              f"worst order {row['order_cycles_per_page']:.1f}")
+
+    # 16 or 32 beats in the buffer and 2 in staging, for 33 beats in 160 cycles less 12 of the engine's own
+    assert (base["input_words"], base["credits"]) == (64, 18), "1.0 GHz parts keep the 64-word buffer"
+    assert (fast["input_words"], fast["credits"]) == (128, 34), "the 1.2 GHz part has the 128-word buffer"
+    assert (base["loop_cycles"], base["latency_bound"]) == (87, 75)
+    assert (fast["loop_cycles"], fast["latency_bound"]) == (164, 152)
+
+    # 74 ns at 833 ps, which the 64-word buffer cannot carry
+    latency = ppe_lane_cycles.SPEED_GRADE_LATENCY
+    assert latency == math.ceil(74 / fast["period_ns"]) == 89
+    assert base["latency_bound"] < latency <= fast["latency_bound"]
+    assert fast["raw_cycles_per_page"] <= 160, f"raw pages at {fast['raw_cycles_per_page']:.1f} cycles a page"
+    assert fast["order_cycles_per_page"] <= 160, f"worst order at {fast['order_cycles_per_page']:.1f} cycles a page"
+    assert base["raw_cycles_per_page"] > 160, "64 words hold the rate at 89 cycles, so the loop is not measured"
 
 
 # Case sets
