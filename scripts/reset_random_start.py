@@ -11,7 +11,7 @@ import subprocess
 import sys
 import time
 
-from scan_shift_sim import ROOT, design_files
+from scan_shift_sim import DESIGN_JSON, ROOT, design_defines, design_files
 
 TEST = "reset_both"
 SEEDS = list(range(1, 13))
@@ -20,7 +20,7 @@ RUN_TIMEOUT_S = 600
 
 def bench_files(replace=None):
     """Return the RTL, the macro models and the bench, in compile order."""
-    with open(os.path.join(ROOT, "design.json")) as design_file:
+    with open(DESIGN_JSON) as design_file:
         design = json.load(design_file)
     rtl, models = design_files()
     if replace:
@@ -29,11 +29,17 @@ def bench_files(replace=None):
     return rtl + models + bench, design["top"], design["bench"]["top"]
 
 
+def core_period_ns():
+    """Return the period of the first clock, which the bench takes as clk's."""
+    with open(DESIGN_JSON) as design_file:
+        return json.load(design_file)["clocks"][0]["period_ns"]
+
+
 def run_seed(template, list_path, dut, top, seed, work):
     """Run one seed and return a problem, or None when it passed."""
     words = shlex.split(template)
     command = [word.format(files=list_path, top=top, seed=seed, dut=dut) for word in words]
-    command += [f"+test={TEST}", f"+seed={seed}"]
+    command += [f"+test={TEST}", f"+seed={seed}", f"+period_ns={core_period_ns()}"]
     log_path = os.path.join(work, f"seed_{seed}.log")
     with open(os.path.join(work, f"seed_{seed}.cmd"), "w") as record:
         record.write(f"cd {shlex.quote(ROOT)} && {shlex.join(command)}\n")
@@ -75,7 +81,7 @@ def check(template, work, replace=None):
         return len(SEEDS)
     list_path = os.path.join(work, "files.f")
     with open(list_path, "w") as listing:
-        listing.write("\n".join(files) + "\n")
+        listing.write("\n".join(design_defines() + files) + "\n")
 
     failed = 0
     for seed in SEEDS:

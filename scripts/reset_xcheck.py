@@ -7,7 +7,7 @@ import re
 import shutil
 import sys
 
-from scan_shift_sim import ROOT, design_files, gate_models, simulate, write_cell_models
+from scan_shift_sim import ROOT, design_defines, design_files, gate_models, simulate, write_cell_models
 
 BENCH = os.path.join(ROOT, "tests", "xcheck", "reset_xcheck_tb.sv")
 BENCH_TOP = "reset_xcheck_tb"
@@ -49,7 +49,7 @@ def rtl_check(args, replace=None):
     rtl, models = design_files()
     if replace:
         rtl = [replace.get(os.path.basename(path), path) for path in rtl]
-    files = rtl + [os.path.abspath(path) for path in args.extra] + models + [BENCH]
+    files = design_defines() + rtl + [os.path.abspath(path) for path in args.extra] + models + [BENCH]
     work = os.path.join(args.work, "selftest" if replace else "rtl")
     shutil.rmtree(work, ignore_errors=True)
     return run_bench(args.simulator, files, work, "RTL")

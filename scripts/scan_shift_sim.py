@@ -12,6 +12,9 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+# The part's design description and sign-off configuration, the base's by default
+DESIGN_JSON = os.path.join(ROOT, os.environ.get("DESIGN_JSON") or "design.json")
+SIGNOFF_CONFIG = os.path.join(ROOT, os.environ.get("PART_CONFIG") or os.path.join("signoff", "veena_ppe.toml"))
 BENCH = os.path.join(ROOT, "tests", "scan", "scan_shift_tb.sv")
 BENCH_TOP = "scan_shift_tb"
 SCAN_PORTS = 8
@@ -62,15 +65,22 @@ def write_cell_models(platform_dir, path):
     return path
 
 
+def design_defines():
+    """Return the design description's defines as file-list options."""
+    with open(DESIGN_JSON) as design_file:
+        design = json.load(design_file)
+    return [f"+define+{name}={value}" for name, value in (design.get("defines") or {}).items()]
+
+
 def design_files():
     """Return the RTL files and the macro models that the bench uses."""
-    with open(os.path.join(ROOT, "design.json")) as design_file:
+    with open(DESIGN_JSON) as design_file:
         design = json.load(design_file)
     rtl = [os.path.join(ROOT, path) for path in design["files"]]
     models = [os.path.join(ROOT, path) for path in design["bench"]["files"] if path.startswith("tb/macros/")]
 
     # take the SRAM models from the sign-off configuration, which names them once
-    with open(os.path.join(ROOT, "signoff", "veena_ppe.toml"), "rb") as config_file:
+    with open(SIGNOFF_CONFIG, "rb") as config_file:
         config = tomllib.load(config_file)
     for macro in config.get("macro", []):
         for path in macro.get("model", []):
