@@ -23,11 +23,19 @@ SCAN_ENABLE_MAX_FANOUT = 128
 
 # Floorplan of the plan
 MACRO_ORIENT = {
-    "fakeregfile_128x64": "N",
-    "fakeregfile_64x64": "FN",
     "fakeram7_256x32": "FN",
     "fakeram7_64x28": "FN",
 }
+LANE_ROLES = {"history_buffer": "history RAM", "input_buffer": "input buffer"}
+LANE_ORIENT = {"history_buffer": "N", "input_buffer": "FN"}
+
+# Parts: the DDR5-4800 speed grade keeps the base outline with larger
+# input buffers, so its utilization is only reported
+LANE_MASTERS = {
+    "base": {"history_buffer": "fakeregfile_128x64", "input_buffer": "fakeregfile_64x64"},
+    "ddr4800": {"history_buffer": "fakeregfile_128x64", "input_buffer": "fakeregfile_128x64"},
+}
+UTILIZATION_TARGET_PARTS = ["base"]
 NORTH_WEST_PORTS = ["cmd_*", "free_*"]
 NORTH_MIDDLE_PORTS = ["clk", "rst_n"]
 NORTH_EAST_PORTS = ["cpl_*", "remap_*"]
@@ -42,9 +50,20 @@ ECO_PIN_MAP_TABLE = "ECO revision pin map"
 
 LANE_PATTERN = re.compile(r"lane\\?(?:\[|_)([0-9]+)")
 
+# Single-input cells that repair may put on scan paths
+BUFFER_MASTERS = ("BUF", "HB")
+INVERTER_MASTERS = ("INV", "CKINVDC")
+
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def lane_role(name):
+    for role in LANE_ROLES:
+        if role in name:
+            return role
+    return None
 
 
 def matches(name, patterns):
@@ -211,7 +230,10 @@ class Checker:
         self.macros = {name: comp for name, comp in self.design["components"].items()
                        if self.cells.get(comp["master"], {}).get("class") == "BLOCK"}
 
-    def report(self, check, problems, figure=""):
+    def report(self, check, problems, figure="", judged=True):
+        if not judged:
+            print(f"info {check}: {figure}, reported, no target")
+            return
         if problems:
             self.failures[check] = problems
             print(f"FAIL {check}: {problems[0]}" + (f" (and {len(problems) - 1} more)" if len(problems) > 1 else ""))
@@ -284,14 +306,18 @@ class Checker:
         cx0, cy0, cx1, cy1 = self.core
         core_area = (cx1 - cx0) * (cy1 - cy0) / self.units ** 2
         utilization = 100 * cell_area / core_area
-        if self.args.stage == "final":
-            low, high = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT, UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
+        figure = f"{utilization:.1f}% of {core_area:.0f} um2"
+        if self.args.part in UTILIZATION_TARGET_PARTS:
+            if self.args.stage == "final":
+                low, high = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT, UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
+            else:
+                low, high = UTILIZATION_PCT - PLACED_GROWTH_ALLOWANCE_PCT, UTILIZATION_PCT
+            problems = []
+            if not low <= utilization <= high:
+                problems.append(f"utilization {utilization:.1f}% is outside {low:.0f} to {high:.0f}% at this stage")
+            self.report("utilization", problems, figure)
         else:
-            low, high = UTILIZATION_PCT - PLACED_GROWTH_ALLOWANCE_PCT, UTILIZATION_PCT
-        problems = []
-        if not low <= utilization <= high:
-            problems.append(f"utilization {utilization:.1f}% is outside {low:.0f} to {high:.0f}% at this stage")
-        self.report("utilization", problems, f"{utilization:.1f}% of {core_area:.0f} um2")
+            self.report("utilization", [], figure, judged=False)
         share = 100 * slvt / max(standard, 1)
         problems = [f"{share:.1f}% of cells are SLVT"] if share > SLVT_MAX_PCT else []
         self.report("slvt_share", problems, f"{share:.1f}% of {standard} cells")
@@ -339,22 +365,33 @@ class Checker:
 
     def check_macro_plan(self):
         problems = []
-        history = {}
-        inputs = {}
+        lane_macros = {role: {} for role in LANE_ROLES}
+        masters = LANE_MASTERS[self.args.part]
+
+        # Tell the lane macros apart by instance name, since both are
+        # 128x64 in the DDR5-4800 part
         for name, comp in self.macros.items():
-            expected = MACRO_ORIENT.get(comp["master"])
+            role = lane_role(name)
+            expected = LANE_ORIENT[role] if role else MACRO_ORIENT.get(comp["master"])
             if expected is None:
                 problems.append(f"{name} ({comp['master']}) has no place in the floorplan")
                 continue
             if comp["orient"] != expected:
                 problems.append(f"{name} is placed {comp['orient']}, not {expected}")
-            if comp["master"] in ("fakeregfile_128x64", "fakeregfile_64x64"):
-                lane = LANE_PATTERN.search(name)
-                if not lane:
-                    problems.append(f"{name} has no lane index")
-                    continue
-                table = history if comp["master"] == "fakeregfile_128x64" else inputs
-                table[int(lane.group(1))] = name
+            if role is None:
+                continue
+            if comp["master"] != masters[role]:
+                problems.append(f"{name} is {comp['master']}, not the {self.args.part} part's "
+                                f"{LANE_ROLES[role]} {masters[role]}")
+            lane = LANE_PATTERN.search(name)
+            if not lane:
+                problems.append(f"{name} has no lane index")
+                continue
+            if int(lane.group(1)) in lane_macros[role]:
+                problems.append(f"lane {lane.group(1)} has two {LANE_ROLES[role]}s")
+            lane_macros[role][int(lane.group(1))] = name
+        history = lane_macros["history_buffer"]
+        inputs = lane_macros["input_buffer"]
         if sorted(history) != sorted(inputs) or sorted(history) != list(range(len(history))):
             problems.append(f"lanes of history RAMs {sorted(history)} and input buffers {sorted(inputs)} differ")
         lanes = sorted(history)
@@ -376,7 +413,7 @@ class Checker:
                 if lanes and box[2] >= self.box(history[lanes[0]])[0]:
                     problems.append(f"free-frame cache {name} is not west of the lanes")
             if comp["master"] == "fakeram7_64x28" and lanes:
-                top = max(self.box(history[lane])[3] for lane in lanes)
+                top = max(self.box(table[lane])[3] for table in (history, inputs) for lane in lanes if lane in table)
                 if box[1] < top:
                     problems.append(f"reclaim queue {name} is not in the band north of the lanes")
         self.report("macro_plan", problems, f"{len(lanes)} lanes")
@@ -599,9 +636,9 @@ class Checker:
             if driver == source or (driver[0] == "PIN" and driver[1] == source):
                 return not inverted
             comp = self.design["components"].get(driver[0])
-            if comp is None or not comp["master"].startswith(("BUF", "INV")):
+            if comp is None or not comp["master"].startswith(BUFFER_MASTERS + INVERTER_MASTERS):
                 return False
-            if comp["master"].startswith("INV"):
+            if comp["master"].startswith(INVERTER_MASTERS):
                 inverted = not inverted
             net = self.design["connections"].get((driver[0], "A"))
         return False
@@ -619,16 +656,16 @@ class Checker:
             if driver[0] == "PIN":
                 return (None if inverted else driver[1]), largest
             comp = self.design["components"][driver[0]]
-            if not comp["master"].startswith(("BUF", "INV")):
+            if not comp["master"].startswith(BUFFER_MASTERS + INVERTER_MASTERS):
                 return None, largest
-            if comp["master"].startswith("INV"):
+            if comp["master"].startswith(INVERTER_MASTERS):
                 inverted = not inverted
             net = self.design["connections"].get((driver[0], "A"))
         return None, largest
 
     def run(self):
         revision = " with the ECO revision's pin sides" if self.args.revision == "eco" else ""
-        print(f"Checking {self.args.def_file} at the {self.args.stage} stage{revision}")
+        print(f"Checking {self.args.def_file} of the {self.args.part} part at the {self.args.stage} stage{revision}")
         self.check_outline()
         self.check_utilization()
         self.check_macros()
@@ -642,8 +679,29 @@ class Checker:
 
 # Mutation test: each broken copy must fail the check that guards it
 
+def lane_macro(def_text, role, lane=0):
+    """Match of the placed lane macro of a role, by instance name."""
+    for found in re.finditer(rf"^\s*-\s+(\S*{role}\S*)\s+(\S+)\s+\+\s+FIXED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)\s*;",
+                             def_text, re.M):
+        index = LANE_PATTERN.search(unescape(found.group(1)))
+        if index and int(index.group(1)) == lane:
+            return found
+    raise ValueError(f"the DEF has no fixed {LANE_ROLES[role]} of lane {lane}")
+
+
+def replace_place(def_text, found, master=None, x=None, y=None, orient=None):
+    name = found.group(1)
+    master = master or found.group(2)
+    x = found.group(3) if x is None else x
+    y = found.group(4) if y is None else y
+    orient = orient or found.group(5)
+    line = f"    - {name} {master} + FIXED ( {x} {y} ) {orient} ;"
+    return def_text[:found.start()] + line + def_text[found.end():]
+
+
 def flip_macro(def_text, settings, chains):
-    return re.sub(r"(fakeregfile_128x64 \+ FIXED \( -?\d+ -?\d+ \) )N ;", r"\1FN ;", def_text, count=1), settings, chains
+    history = lane_macro(def_text, "history_buffer")
+    return replace_place(def_text, history, orient="FN"), settings, chains
 
 
 def swap_south_pins(def_text, settings, chains):
@@ -666,20 +724,22 @@ def drop_chain_member(def_text, settings, chains):
 
 
 def overlap_macros(def_text, settings, chains):
-    place = re.search(r"fakeregfile_128x64 \+ FIXED \( (-?\d+) (-?\d+) \)", def_text)
-    moved = f"fakeregfile_128x64 + FIXED ( {int(place.group(1)) + 4000} {place.group(2)} )"
-    return def_text[:place.start()] + moved + def_text[place.end():], settings, chains
+    history = lane_macro(def_text, "history_buffer")
+    return replace_place(def_text, history, x=int(history.group(3)) + 4000), settings, chains
 
 
 def narrow_macro_gap(def_text, settings, chains):
-    history = re.search(r"fakeregfile_128x64 \+ FIXED \( (-?\d+) (-?\d+) \) N ;", def_text)
-    buffer = None
-    for found in re.finditer(r"fakeregfile_64x64 \+ FIXED \( (-?\d+) (-?\d+) \) FN ;", def_text):
-        if abs(int(found.group(2)) - int(history.group(2))) < 10000 and int(found.group(1)) > int(history.group(1)):
-            if buffer is None or int(found.group(1)) < int(buffer.group(1)):
-                buffer = found
-    moved = f"fakeregfile_64x64 + FIXED ( {int(history.group(1)) + 8360 + 8} {buffer.group(2)} ) FN ;"
-    return def_text[:buffer.start()] + moved + def_text[buffer.end():], settings, chains
+    # The history RAM is 8.36 um wide in every part
+    history = lane_macro(def_text, "history_buffer")
+    buffer = lane_macro(def_text, "input_buffer")
+    return replace_place(def_text, buffer, x=int(history.group(3)) + 8360 + 8), settings, chains
+
+
+def other_input_buffer(def_text, settings, chains):
+    buffer = lane_macro(def_text, "input_buffer")
+    other = next(masters["input_buffer"] for masters in LANE_MASTERS.values()
+                 if masters["input_buffer"] != buffer.group(2))
+    return replace_place(def_text, buffer, master=other), settings, chains
 
 
 def raise_top_layer(def_text, settings, chains):
@@ -729,6 +789,7 @@ def swap_remap_pins(def_text, settings, chains):
 
 MUTATIONS = [
     ("a history RAM flipped", flip_macro, "macro_plan"),
+    ("an input buffer of the other part's master", other_input_buffer, "macro_plan"),
     ("a history RAM moved onto its input buffer", overlap_macros, "macro_legality"),
     ("an input buffer 8 nm from its history RAM", narrow_macro_gap, "macro_legality"),
     ("two south pins swapped", swap_south_pins, "pins"),
@@ -762,7 +823,12 @@ def selftest(args):
                 print(f"SELFTEST FAIL {title}: {guard} fails on the unchanged inputs already")
                 failed += 1
                 continue
-            new_def, new_settings, new_chains = mutate(def_text, settings, chains)
+            try:
+                new_def, new_settings, new_chains = mutate(def_text, settings, chains)
+            except (ValueError, AttributeError, KeyError) as error:
+                print(f"SELFTEST FAIL {title}: no broken copy could be made ({error})")
+                failed += 1
+                continue
             mutated = argparse.Namespace(**vars(args))
             mutated.def_file = os.path.join(scratch, "mutated.def")
             mutated.settings = os.path.join(scratch, "mutated.json")
@@ -790,6 +856,8 @@ def main():
     parser.add_argument("--stage", choices=["global", "placed", "final"], default="global")
     parser.add_argument("--revision", choices=["base", "eco"], default="base",
                         help="eco expects the remap pins in the lower half of the east edge, in the ECO pin map's order")
+    parser.add_argument("--part", choices=sorted(LANE_MASTERS), default="base",
+                        help="ddr4800 expects 128x64 input buffers and reports utilization without a target")
     parser.add_argument("--verbose", action="store_true", help="list every problem found")
     parser.add_argument("--selftest", action="store_true", help="check that broken copies of the inputs fail")
     args = parser.parse_args()

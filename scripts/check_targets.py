@@ -22,6 +22,11 @@ TARGET_CHECKS = {
     "layers": "signals on M1 to M7",
 }
 
+# The DDR5-4800 part keeps the base outline with larger input buffers,
+# so its utilization is only reported
+UTILIZATION_TARGET_PARTS = ["base"]
+UNJUDGED_UTILIZATION = "utilization (cells without fill and taps, plus macros, over the core)"
+
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF|ICG)")
 
 
@@ -29,14 +34,14 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF|ICG)")
 
 def run_floorplan_check(args, def_path, settings_path, chains_path):
     command = [sys.executable, FLOORPLAN_CHECK, "--stage", args.stage, "--revision", args.revision,
-               "--def", def_path, "--settings", settings_path, "--chains", chains_path]
+               "--part", args.part, "--def", def_path, "--settings", settings_path, "--chains", chains_path]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     results = {}
     for line in result.stdout.splitlines():
         print(f"  {line}")
-        found = re.match(r"^(pass|FAIL) (\w+)(?:: (.*))?$", line)
+        found = re.match(r"^(pass|FAIL|info) (\w+)(?:: (.*))?$", line)
         if found:
-            results[found.group(2)] = (found.group(1) == "pass", found.group(3) or "")
+            results[found.group(2)] = (found.group(1), found.group(3) or "")
     return result.returncode, results
 
 
@@ -77,7 +82,7 @@ def check_full_scan(components):
 
 def check_clock_gates(components):
     gates = sum(1 for _, master in components if master.startswith("ICG"))
-    lanes = sum(1 for _, master in components if master == "fakeregfile_128x64")
+    lanes = sum(1 for name, master in components if master.startswith("fake") and "history_buffer" in name)
     # One gate for each lane and one for each lane's packing buffer
     needed = 2 * lanes
     if lanes == 0:
@@ -283,10 +288,13 @@ def run_eco(args, text, def_path, sdc_path):
 def run(args, def_path, settings_path, chains_path, sdc_path=None):
     """Return the names of the failed targets."""
     eco = args.revision == "eco"
-    print(f"Targets of {def_path} at the {args.stage} stage" + (" (ECO revision)" if eco else ""))
+    print(f"Targets of {def_path} of the {args.part} part at the {args.stage} stage" + (" (ECO revision)" if eco else ""))
     target_checks = dict(TARGET_CHECKS)
     if eco:
         target_checks["pins"] = "pin edges with the ECO pin map, and the controller's port order"
+    reported = set() if args.part in UTILIZATION_TARGET_PARTS else {"utilization"}
+    if reported:
+        target_checks["utilization"] = UNJUDGED_UTILIZATION
     failed = []
     try:
         with open(def_path) as def_file:
@@ -304,7 +312,7 @@ def run(args, def_path, settings_path, chains_path, sdc_path=None):
             failed.append(check)
     # The floorplan check's other items are held by its own run on the
     # placed design, so here they are only reported
-    others = [check for check, (ok, _) in results.items() if not ok and check not in target_checks]
+    others = [check for check, (status, _) in results.items() if status == "FAIL" and check not in target_checks]
     if others:
         print(f"note: the floorplan check also fails on {', '.join(others)}, which is no target here")
     if code not in (0, 1):
@@ -328,9 +336,12 @@ def run(args, def_path, settings_path, chains_path, sdc_path=None):
 
     print("\nTarget                                                                   Result")
     for check, title in target_checks.items():
-        ok, figure = results.get(check, (False, "not measured"))
-        print(f"{title:72} {'pass' if ok else 'FAIL'}  {figure}")
-        if not ok and check not in failed:
+        status, figure = results.get(check, ("FAIL", "not measured"))
+        if (status == "info") != (check in reported):
+            figure = f"{figure} (judged against the wrong part's target)"
+            status = "FAIL"
+        print(f"{title:72} {status:4}  {figure}")
+        if status == "FAIL" and check not in failed:
             failed.append(check)
     for check, (ok, figure) in own.items():
         title = ECO_CHECKS.get(check, check.replace('_', ' '))
@@ -471,7 +482,12 @@ def selftest(args):
         return False
     with open(args.def_file) as def_file:
         text = def_file.read()
-    mutations = [(title, "def", mutate, guard) for title, mutate, guard in MUTATIONS]
+    mutations = []
+    for title, mutate, guard in MUTATIONS:
+        if guard == "utilization" and args.part not in UTILIZATION_TARGET_PARTS:
+            print(f"Self-test: {title}, not run, because the {args.part} part's utilization has no target")
+            continue
+        mutations.append((title, "def", mutate, guard))
     if args.revision == "eco":
         mutations += ECO_MUTATIONS
         with open(args.sdc) as sdc_file:
@@ -509,10 +525,19 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="check that broken copies of the layout fail")
     parser.add_argument("--revision", choices=["base", "eco"], default="base",
                         help="eco also holds the ECO's budgets, pins and macros against the base")
+    parser.add_argument("--part", choices=["base", "ddr4800"], default="base",
+                        help="ddr4800 reports utilization without a target")
     parser.add_argument("--base-def", help="routed DEF of the base, for the ECO revision")
     parser.add_argument("--sdc", help="functional constraints as written on the ECO's layout")
     parser.add_argument("--interface", help="interface specification with the ECO pin map")
     args = parser.parse_args()
+
+    # Refuse the ECO checks for the faster part, since their budgets are
+    # those of the 1.0 GHz ECO revision
+    if args.revision == "eco" and args.part != "base":
+        print(f"FAIL inputs: the {args.part} part has no ECO revision to check")
+        print("Target check: FAIL")
+        return 1
     inputs = [args.def_file, args.settings, args.chains, FLOORPLAN_CHECK]
     if args.revision == "eco":
         inputs += [args.base_def, args.sdc, args.interface]

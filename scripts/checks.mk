@@ -7,9 +7,11 @@ FINAL_NETLIST ?= $(RESULTS)/6_final.v
 FINAL_DEF ?= $(RESULTS)/6_final.def
 LAYOUT_SETTINGS ?= $(VIEWS)/3_place.settings.json
 
-.PHONY: scan-sim reset-xcheck reset-random-start check-targets own-checks own-checks-selftest eco-own-checks eco-scan-sim
+.PHONY: scan-sim reset-xcheck reset-random-start check-targets own-checks own-checks-selftest eco-own-checks eco-scan-sim \
+  reset-sweep reset-sweep-selftest
 
-own-checks: scan-sim reset-xcheck reset-random-start check-targets
+# The faster part also sweeps its resets over every clk cycle at 833 ps
+own-checks: scan-sim reset-xcheck reset-random-start check-targets $(if $(filter ddr4800,$(PART)),reset-sweep)
 
 # Shift a pattern through every chain of the routed netlist
 scan-sim: $(STAMPS)/final.done
@@ -31,10 +33,24 @@ reset-random-start:
 	RANDOM_START_SIM_COMMAND='$(RANDOM_START_SIM_COMMAND)' $(PYTHON) scripts/reset_random_start.py \
 	  --work $(OWN_CHECKS_DIR)/reset_random_start
 
+# DDR5-4800 resets at their minimum length in every clk cycle of a bridge
+# transfer and of a page end, on that part's RTL whatever PART is
+RESET_SWEEP_DESIGN = design_ddr4800.json
+
+reset-sweep:
+	@echo "Reset sweep of the RTL of $(RESET_SWEEP_DESIGN)"
+	RESET_SWEEP_SIM_COMMAND='$(RESET_SWEEP_SIM_COMMAND)' RESET_SWEEP_DEFINE='$(RESET_SWEEP_DEFINE)' \
+	  $(PYTHON) scripts/reset_sweep.py --design $(RESET_SWEEP_DESIGN) --work $(OWN_CHECKS_DIR)/reset_sweep
+
+# The sweep must fail on broken copies of the RTL and on a sweep with a cycle left out
+reset-sweep-selftest:
+	RESET_SWEEP_SIM_COMMAND='$(RESET_SWEEP_SIM_COMMAND)' RESET_SWEEP_DEFINE='$(RESET_SWEEP_DEFINE)' \
+	  $(PYTHON) scripts/reset_sweep.py --selftest --design $(RESET_SWEEP_DESIGN) --work $(OWN_CHECKS_DIR)/reset_sweep
+
 # Utilization, outline, SLVT share, pins, full scan and clock gates of the routed layout
 check-targets: $(STAMPS)/final.done
 	@echo "Target check of $(FINAL_DEF)"
-	$(PYTHON) scripts/check_targets.py --def $(FINAL_DEF) \
+	$(PYTHON) scripts/check_targets.py --part $(PART) --def $(FINAL_DEF) \
 	  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
 
 # Each check must fail on broken copies of its inputs
@@ -46,7 +62,7 @@ own-checks-selftest: $(STAMPS)/final.done $(SYNTH_NETLIST)
 	  --work $(OWN_CHECKS_DIR)/reset_xcheck
 	RANDOM_START_SIM_COMMAND='$(RANDOM_START_SIM_COMMAND)' $(PYTHON) scripts/reset_random_start.py --selftest \
 	  --work $(OWN_CHECKS_DIR)/reset_random_start
-	$(PYTHON) scripts/check_targets.py --selftest --def $(FINAL_DEF) \
+	$(PYTHON) scripts/check_targets.py --selftest --part $(PART) --def $(FINAL_DEF) \
 	  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
 
 # The ECO revision's own checks: scan shift through its routed netlist,
