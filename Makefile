@@ -13,10 +13,16 @@ PART ?= base
 ifeq ($(PART),ddr4800)
 BUILD_DIR ?= build/ddr4800
 DESIGN_JSON = design_ddr4800.json
+PART_CONFIG = signoff/veena_ppe_ddr4800.toml
 MODE_SDCS = constraints/veena_ppe_ddr4800_func.sdc constraints/veena_ppe_ddr4800_shift.sdc
-else ifneq ($(PART),base)
+else ifeq ($(PART),base)
+DESIGN_JSON = design.json
+PART_CONFIG = signoff/veena_ppe.toml
+else
 $(error PART is base or ddr4800, not $(PART))
 endif
+# The own checks' scripts read the part's design description and configuration
+export DESIGN_JSON PART_CONFIG
 
 # Inputs and results
 BUILD_DIR ?= build
@@ -46,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SHIFT_CONSTRAINTS_SDC=$(abspath $(filter %_shift.sdc,$(MODE_SDCS))) \
   SCAN_STITCH_FILE=$(SCAN_STITCH_FILE) SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE)
 
-.PHONY: all floorplan global_place place cts global_route route final clock-report views views-base views-eco ci-flow check-place \
+.PHONY: all floorplan global_place place cts global_route route final clock-report views views-base views-eco views-ddr4800 ddr4800-final ci-flow check-place \
   picture picture-placed picture-routed signoff clean-flow FORCE
 .DEFAULT_GOAL := all
 all: place
@@ -91,8 +97,8 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_FILES) $(PORT_ORDER) \
 GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl flow/scan_common.tcl flow/write_views.tcl
 PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_FILES) flow/write_views.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_FILES) $(MODE_SDCS) flow/cts_prepare.tcl flow/cts_repair.tcl \
-  flow/scan_common.tcl flow/port_clocks.tcl flow/scan_reorder.tcl
-GLOBAL_ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_FILES) flow/route_prepare.tcl
+  flow/scan_common.tcl flow/port_clocks.tcl flow/scan_reorder.tcl flow/flop_vt.tcl
+GLOBAL_ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_FILES) flow/route_prepare.tcl flow/flop_vt.tcl
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_FILES) flow/hold_fix.tcl
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(FLOW_FILES) flow/clock_report.tcl
 
@@ -178,6 +184,18 @@ timing-summary:
 	  || { grep -h ERROR $(LOGS)/timing_summary_$(TIMING_SUMMARY_STAGE)_slow.log; exit 1; }
 	@cat $(FLOW_BUILD)/reports/asap7/veena_ppe/base/timing_summary_$(TIMING_SUMMARY_STAGE)_slow.rpt
 
+# Static drop of the placed design with other M5 and M6 straps, as
+# ratios that size the grid of a part
+GRID_COMPARE_STAGE ?= 3_place
+GRID_SETTINGS ?= 10.8/5.4/0.288 5.4/5.4/0.288 5.4/4.32/0.288 5.4/3.24/0.288 5.4/4.32/0.16 5.4/3.24/0.16
+.PHONY: grid-compare
+grid-compare:
+	@echo "Grid comparison on $(GRID_COMPARE_STAGE) of the $(PART) part"
+	@GRID_COMPARE_STAGE=$(GRID_COMPARE_STAGE) GRID_SETTINGS="$(GRID_SETTINGS)" $(ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/grid_compare.tcl RUN_LOG_NAME_STEM=grid_compare_$(GRID_COMPARE_STAGE) CORNERS=slow >/dev/null \
+	  || { grep -h ERROR $(LOGS)/grid_compare_$(GRID_COMPARE_STAGE).log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/asap7/veena_ppe/base/grid_compare_$(GRID_COMPARE_STAGE).rpt
+
 # Global routing with repair on its parasitics, judged before the
 # detailed router starts
 global_route: $(STAMPS)/global_route.done
@@ -235,11 +253,15 @@ cp $(2)/6_final.v $(1)/veena_ppe.v
 	done
 endef
 
-views: views-base views-eco
+views: views-base views-eco views-ddr4800
 
+# Views of the part's own layout, in build/ddr4800 for the faster part
 views-base: $(STAMPS)/final.done
-	$(call revision_views,$(HANDOFF)/base,$(RESULTS),$(ORFS),$(MODE_SDCS))
-	@ls -l $(HANDOFF)/base
+	$(call revision_views,$(HANDOFF)/$(PART),$(RESULTS),$(ORFS),$(MODE_SDCS))
+	@ls -l $(HANDOFF)/$(PART)
+
+views-ddr4800:
+	$(MAKE) --no-print-directory PART=ddr4800 views-base
 
 views-eco: $(STAMPS)/eco.done
 	$(call revision_views,$(HANDOFF)/eco,$(ECO_RESULTS),$(ECO_ORFS),$(ECO_MODE_SDCS))
@@ -249,9 +271,9 @@ views-eco: $(STAMPS)/eco.done
 
 # Checks on the globally placed design, as run in CI
 ci-flow: $(addprefix check-mode-,$(MODES))
-	$(PYTHON) scripts/check_floorplan.py --def $(VIEWS)/3_3_place_gp.def \
+	$(PYTHON) scripts/check_floorplan.py --part $(PART) --def $(VIEWS)/3_3_place_gp.def \
 	  --settings $(VIEWS)/3_3_place_gp.settings.json --chains $(SCAN_STITCH_FILE)
-	$(PYTHON) scripts/check_floorplan.py --def $(VIEWS)/3_3_place_gp.def \
+	$(PYTHON) scripts/check_floorplan.py --part $(PART) --def $(VIEWS)/3_3_place_gp.def \
 	  --settings $(VIEWS)/3_3_place_gp.settings.json --chains $(SCAN_STITCH_FILE) --selftest
 
 # The same checks run on the legal placement with CHECK_STAGE=3_place
@@ -264,7 +286,7 @@ check-mode-%: $(STAMPS)/global_place.done
 
 # Floorplan and scan check on the legal placement
 check-place: $(STAMPS)/place.done
-	$(PYTHON) scripts/check_floorplan.py --stage placed --def $(VIEWS)/3_place.def \
+	$(PYTHON) scripts/check_floorplan.py --part $(PART) --stage placed --def $(VIEWS)/3_place.def \
 	  --settings $(VIEWS)/3_place.settings.json --chains $(SCAN_STITCH_FILE)
 
 # Pictures of the placed and the routed layout
@@ -281,30 +303,41 @@ picture-routed: $(STAMPS)/final.done
 	  $(PICTURE_EXE) -no_init -no_splash -gui flow/views_picture.tcl
 	@test -s $(VIEWS)/veena_ppe_routed.png && echo "Picture: $(VIEWS)/veena_ppe_routed.png"
 
-# Sign-off of both revisions: the command's checks on each routed
-# layout, the two side by side, then the project's own. Every step runs,
+# Sign-off of the three configurations: the command's checks on each
+# routed layout, side by side, then the project's own. Every step runs,
 # and the target fails if any of them failed.
 SIGNOFF_CONFIG = signoff/veena_ppe.toml
 SIGNOFF_ECO_CONFIG = signoff/veena_ppe_eco.toml
+SIGNOFF_DDR_CONFIG = signoff/veena_ppe_ddr4800.toml
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/veena_ppe
 SIGNOFF_ECO_OUT ?= $(BUILD_DIR)/signoff/veena_ppe_eco
-SIGNOFF_JOBS ?= 6
+SIGNOFF_DDR_OUT ?= $(BUILD_DIR)/signoff/veena_ppe_ddr4800
+SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
-signoff: final eco
+signoff: final eco ddr4800-final
 	@status=0; mkdir -p $(dir $(SIGNOFF_OUT)); \
-	echo "Sign-off runs of $(SIGNOFF_CONFIG) and $(SIGNOFF_ECO_CONFIG), side by side"; \
+	echo "Sign-off runs of $(SIGNOFF_CONFIG), $(SIGNOFF_ECO_CONFIG) and $(SIGNOFF_DDR_CONFIG), side by side"; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_OUT).log 2>&1 & base=$$!; \
 	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_ECO_OUT).log 2>&1 & eco=$$!; \
+	signoff run $(SIGNOFF_DDR_CONFIG) --out $(SIGNOFF_DDR_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_DDR_OUT).log 2>&1 & ddr=$$!; \
 	wait $$base || status=1; \
 	echo "Sign-off run of $(SIGNOFF_CONFIG), reports in $(SIGNOFF_OUT)"; cat $(SIGNOFF_OUT).log; \
 	wait $$eco || status=1; \
 	echo "Sign-off run of $(SIGNOFF_ECO_CONFIG), reports in $(SIGNOFF_ECO_OUT)"; cat $(SIGNOFF_ECO_OUT).log; \
+	wait $$ddr || status=1; \
+	echo "Sign-off run of $(SIGNOFF_DDR_CONFIG), reports in $(SIGNOFF_DDR_OUT)"; cat $(SIGNOFF_DDR_OUT).log; \
 	echo "Own checks of the base revision"; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "Own checks of the ECO revision"; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	echo "Own checks of the DDR5-4800 speed grade"; \
+	$(MAKE) --no-print-directory PART=ddr4800 own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
 	exit $$status
+
+# The faster part's layout, in its own build folder
+ddr4800-final:
+	$(MAKE) --no-print-directory PART=ddr4800 final
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

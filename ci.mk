@@ -33,15 +33,28 @@ ci-units:
 ci-function:
 	signoff run signoff/veena_ppe.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_CORES) --out $(CI_DIR)/signoff_function
 
-# Synthesis and the flow through global placement, with its constraint, supply and floorplan checks
+# Synthesis of both parts, and the base's flow through global placement with its constraint, supply and floorplan checks
 ci-layout:
 	$(MAKE) --no-print-directory synth NUM_CORES=$(CI_CORES)
 	$(MAKE) --no-print-directory ci-flow NUM_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory synth PART=ddr4800 NUM_CORES=$(CI_CORES)
 
 # The last netlist of that flow against the RTL
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED_VIEW).v
 
-# Constraints and taps of the placed design in every mode and corner
+# Constraints of every level in every mode and corner, side by side: the
+# base's with the taps of its placed design, the ECO revision's and the
+# DDR5-4800 speed grade's on their synthesized netlists
+DDR4800_SYNTH_NETLIST = build/ddr4800/synth/veena_ppe.v
 ci-early:
-	signoff run signoff/veena_ppe.toml --early $(PLACED_VIEW).def -j $(CI_CORES) --out $(CI_DIR)/signoff_early
+	@status=0; \
+	signoff run signoff/veena_ppe.toml --early $(PLACED_VIEW).def -j $(CI_CORES) --out $(CI_DIR)/signoff_early \
+	  >$(CI_DIR)/signoff_early.log 2>&1 & base=$$!; \
+	signoff run signoff/veena_ppe_eco.toml --early $(SYNTH_NETLIST) -j $(CI_CORES) --out $(CI_DIR)/signoff_early_eco \
+	  >$(CI_DIR)/signoff_early_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/veena_ppe_ddr4800.toml --early $(DDR4800_SYNTH_NETLIST) -j $(CI_CORES) --out $(CI_DIR)/signoff_early_ddr4800 \
+	  >$(CI_DIR)/signoff_early_ddr4800.log 2>&1 & ddr=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$ddr || status=1; \
+	for level in early early_eco early_ddr4800; do echo "Early run, $$level"; cat $(CI_DIR)/signoff_$$level.log; done; \
+	exit $$status

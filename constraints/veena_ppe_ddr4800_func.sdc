@@ -23,7 +23,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Derate the SRAM macros by 10% instead of 5%, because they have only a typical view.
-foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram7_64x28} {
+# The input buffers are 128x64 in this part, like the history RAMs.
+foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x28} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }

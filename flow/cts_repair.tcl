@@ -259,6 +259,17 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 global_connect
 estimate_parasitics -placement
 
+# Buffer the long wires that the new order leaves, such as a west chain's
+# tail to its scan output on the east edge. Left to setup repair, such a
+# tail starts it over 100 ps short, and the repair gives slack away on the
+# lane loop while it mends it.
+if {[env_var_exists_and_non_empty LONG_WIRE_MAX]} {
+  repair_design -max_wire_length $::env(LONG_WIRE_MAX)
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
+
 # Count the hold misses by kind before repair
 set hold_misses {}
 foreach inst [$block getInsts] {
@@ -330,8 +341,20 @@ foreach bterm [$block getBTerms] {
 }
 puts "Buffered $port_buffers input ports"
 
-# Repair setup and hold at both corners, then legalize
+# Repair setup and hold at both corners, then legalize. Placement
+# repair may have made flops SLVT already, so they go back first.
+if {[env_var_equals KEEP_FLOPS_LVT 1]} {
+  source [file join [file dirname [info script]] flop_vt.tcl]
+  restore_lvt_flops
+  puts "Held [hold_flops 1] flops and clock gates at their cells"
+}
 repair_timing_helper
+if {[env_var_equals KEEP_FLOPS_LVT 1]} {
+  hold_flops 0
+  if {[restore_lvt_flops] > 0} {
+    repair_timing -setup -skip_vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

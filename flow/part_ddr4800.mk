@@ -1,7 +1,17 @@
 # DDR5-4800 speed grade settings
 
-# Core grid straps on M5 and M6 at a finer pitch for the higher supply current
+# Core grid straps on M5 and M6 at a finer pitch for the higher supply
+# current. The M6 straps are narrower, so that the lane macros, which
+# leave only M6 to horizontal wires over them, keep their M6 tracks.
 export PDN_M5_PITCH = 5.4
 export PDN_M5_SPACING = 2.58
-export PDN_M6_PITCH = 3.24
-export PDN_M6_SPACING = 1.332
+export PDN_M6_WIDTH = 0.16
+export PDN_M6_PITCH = 4.32
+export PDN_M6_SPACING = 2.0
+
+# Flip-flops stay LVT through timing repair
+export KEEP_FLOPS_LVT = 1
+
+# Buffer wires longer than this, in um, after the scan chains are ordered
+# by leaf and before setup repair after the clock tree
+export LONG_WIRE_MAX = 100

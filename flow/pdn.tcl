@@ -10,7 +10,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing $::env(PDN_M5_SPACING) -pitch $::env(PDN_M5_PITCH) -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing $::env(PDN_M6_SPACING) -pitch $::env(PDN_M6_PITCH) -offset 1.35
+add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) -pitch $::env(PDN_M6_PITCH) -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -48,7 +48,19 @@ puts "Blocked $::env(MACRO_PIN_COVER_LAYER) over the pins of $covered macros"
 # buffers on its own parasitics, where extraction after detailed routing
 # left 24 endpoints below the margin, so hold is mended after detailed
 # routing instead (flow/hold_fix.tcl).
+source [file join [file dirname [info script]] flop_vt.tcl]
 proc ::repair_timing_helper {args} {
+  set keep_lvt [env_var_equals KEEP_FLOPS_LVT 1]
+  if {$keep_lvt} {
+    hold_flops 1
+  }
   log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -verbose {*}$args
+  if {$keep_lvt} {
+    hold_flops 0
+    if {[restore_lvt_flops] > 0} {
+      log_cmd repair_timing -setup -skip_vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) \
+        -repair_tns $::env(TNS_END_PERCENT) -verbose {*}$args
+    }
+  }
 }

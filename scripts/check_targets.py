@@ -29,6 +29,12 @@ UNJUDGED_UTILIZATION = "utilization (cells without fill and taps, plus macros, o
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF|ICG)")
 
+# Parts whose flops, latches, clock gates and clock buffers must all be
+# LVT; the 1.0 GHz parts were released with a few SLVT flops, which are
+# only reported
+LVT_SEQUENTIAL_PARTS = ["ddr4800"]
+CLOCK_BUFFER_NAMES = ("clkbuf_", "macro_clock_buffer", "port_clock_buffer")
+
 
 # Floorplan script, run on the same layout
 
@@ -78,6 +84,18 @@ def check_full_scan(components):
     if scan == 0:
         return False, "the layout has no scan flops"
     return True, f"{scan} scan flops, no other flops or latches"
+
+
+def check_lvt_sequential(components):
+    others = [(name, master) for name, master in components
+              if (SEQUENTIAL.match(master) or unescape(name).startswith(CLOCK_BUFFER_NAMES))
+              and not master.endswith("_ASAP7_75t_L")]
+    counted = sum(1 for name, master in components
+                  if SEQUENTIAL.match(master) or unescape(name).startswith(CLOCK_BUFFER_NAMES))
+    if others:
+        name, master = others[0]
+        return False, f"{len(others)} of {counted} flops, latches, clock gates and clock buffers are not LVT, such as {unescape(name)} ({master})"
+    return True, f"all {counted} flops, latches, clock gates and clock buffers are LVT"
 
 
 def check_clock_gates(components):
@@ -325,6 +343,11 @@ def run(args, def_path, settings_path, chains_path, sdc_path=None):
         "full_scan": check_full_scan(components),
         "clock_gates": check_clock_gates(components),
     }
+    lvt = check_lvt_sequential(components)
+    if args.part in LVT_SEQUENTIAL_PARTS:
+        own["lvt_sequential"] = lvt
+    else:
+        print(f"info lvt_sequential: {lvt[1]}, reported only for the {args.part} part")
     if eco:
         print("ECO revision against the base:")
         for check, (ok, figure) in run_eco(args, text, def_path, sdc_path or args.sdc).items():
@@ -390,8 +413,14 @@ def no_clock_gates(text):
     return re.sub(r"^(\s*-\s+\S+\s+)ICGx\w+_ASAP7_75t_L(\s)", r"\1BUFx2_ASAP7_75t_L\2", text, flags=re.M)
 
 
+def slvt_flop(text):
+    """Make the first LVT scan flop an SLVT one."""
+    return re.sub(r"^(\s*-\s+\S+\s+SDFH\w+)_ASAP7_75t_L(\s)", r"\1_ASAP7_75t_SL\2", text, count=1, flags=re.M)
+
+
 MUTATIONS = [
     ("half of the LVT cells made SLVT", shift_slvt, "slvt_share"),
+    ("one scan flop made SLVT", slvt_flop, "lvt_sequential"),
     ("every second logic cell removed", drop_cells, "utilization"),
     ("one scan flop made a plain flop", plain_flop, "full_scan"),
     ("a notch cut into the outline", notch_outline, "rectangle"),
@@ -486,6 +515,9 @@ def selftest(args):
     for title, mutate, guard in MUTATIONS:
         if guard == "utilization" and args.part not in UTILIZATION_TARGET_PARTS:
             print(f"Self-test: {title}, not run, because the {args.part} part's utilization has no target")
+            continue
+        if guard == "lvt_sequential" and args.part not in LVT_SEQUENTIAL_PARTS:
+            print(f"Self-test: {title}, not run, because the {args.part} part's flops are only reported")
             continue
         mutations.append((title, "def", mutate, guard))
     if args.revision == "eco":
