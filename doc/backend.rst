@@ -5,21 +5,29 @@ This guide covers the layout from the legal placement to the GDS and the
 views that go to chip integration. The floorplan, the power grid, scan and
 placement are described in the floorplan guide. Every step keeps its
 database under ``build/flow/results/asap7/veena_ppe/base``, and the settings
-are in ``flow/config.mk``, grouped by stage.
+are in ``flow/config.mk``, grouped by stage. The 1.2 GHz part of the
+DDR5-4800 speed grade is built by the same targets with ``PART=ddr4800``
+(see "DDR5-4800 speed grade" below).
 
-======================  ===========================================================================
-target                  result
-======================  ===========================================================================
-``make cts``            clock tree, SRAM clock buffers, early input capture flops, scan chains ordered
-                        by leaf, timing repair at both corners (``4_cts``)
-``make global_route``   global routes and setup repair on their parasitics (``5_1_grt``)
-``make route``          detailed routes, hold repair on the extracted wires, fill cells (``5_route``)
-``make final``          extraction, final report, ``6_final.def``, ``6_final.gds``, clock report
-``make views``          hand-off views in ``build/flow/handoff``
-``make picture``        pictures of the placed and the routed layout in ``build/flow/views``
-``make clock-report``   clock report of a stage at each corner (``CLOCK_REPORT_STAGE=4_cts``)
-``make signoff``        the sign-off command on the routed block, then the project's own checks
-======================  ===========================================================================
+===========================  ==============================================================================
+target                       result
+===========================  ==============================================================================
+``make cts``                 clock tree, SRAM clock buffers, early input capture flops, scan chains ordered
+                             by leaf, timing repair at both corners (``4_cts``)
+``make global_route``        global routes and setup repair on their parasitics (``5_1_grt``)
+``make route``               detailed routes, hold repair on the extracted wires, fill cells (``5_route``)
+``make final``               extraction, final report, ``6_final.def``, ``6_final.gds``, clock report
+``make views``               hand-off views of every part and revision (see "Hand-off views")
+``make picture``             pictures of the placed and the routed layout in ``build/flow/views``
+``make clock-report``        clock report of a stage at each corner (``CLOCK_REPORT_STAGE=4_cts``)
+``make timing-summary``      setup slack, failing endpoints by unit and the worst paths of a stage
+                             at the slow corner (``TIMING_SUMMARY_STAGE=3_place``)
+``make input-setup-report``  worst input setup slack of each input interface at the slow corner
+                             (``INPUT_SETUP_STAGE=6_final``)
+``make grid-compare``        static drop of other M5 and M6 strap settings on the placed design
+``make signoff``             the sign-off command on the base, the ECO revision and the 1.2 GHz part,
+                             then the project's own checks of each
+===========================  ==============================================================================
 
 Judge a change at global routing before you start detailed routing. The
 global router should end with no overflow, or only on edges that still have
@@ -43,7 +51,8 @@ budgets count from there. The sign-off limits on the tree are these:
 =============================================  ============================================
 item                                           limit
 =============================================  ============================================
-flops on port paths, at every corner           within 50 ps of the mean (5% of the period)
+flops on port paths, at every corner           within 5% of the period of the mean (50 ps,
+                                               41.6 ps in the 1.2 GHz part)
 slew at the clock pins, typical corner         60 ps
 =============================================  ============================================
 
@@ -139,7 +148,8 @@ setting                     value     reason
 ==========================  ========  ======================================================
 ``SETUP_SLACK_MARGIN``      10 ps     room for the change from estimated to extracted wires
 ``HOLD_SLACK_MARGIN``       5 ps      the same, for hold at the fast corner
-SLVT                        repair    flops, clock gates and clock buffers stay LVT
+SLVT                        repair    flops, clock gates and clock buffers are meant to
+                                      stay LVT (see below)
 ==========================  ========  ======================================================
 
 Before the repair, every input port whose net meets logic directly gets a
@@ -157,6 +167,12 @@ sit on the inputs, which need two to four each against the early arrival
 of the reference flop. Check the SLVT share after each run, since repair
 swaps cells to SLVT freely. It must stay at or below 28% of the standard
 cells.
+
+Repair's threshold voltage swap does not honour the cell list's bar on SLVT
+flops. Release 1.1 of the base has 5 SLVT scan flops, which the target check
+reports without failing. The 1.2 GHz part holds its flops and clock gates
+at LVT during repair (see "DDR5-4800 speed grade"), and its target check
+fails any that is not LVT.
 
 Routing
 -------
@@ -178,7 +194,12 @@ so ``GDS_ALLOW_EMPTY`` lets the GDS merge leave them as empty cells.
 Hand-off views
 --------------
 
-``make views`` writes these files to ``build/flow/handoff``:
+``make views`` writes the views of each part and revision to a folder of
+its own: ``build/flow/handoff/base`` for the base,
+``build/flow/handoff/eco`` for the ECO revision, and
+``build/ddr4800/flow/handoff/ddr4800`` for the 1.2 GHz part. ``make
+views-base``, ``views-eco`` and ``views-ddr4800`` write one of them. Each
+folder holds these files:
 
 ====================================  ==================================================================
 file                                  content
@@ -221,3 +242,136 @@ before that it uses placement estimates. Up to release 1.0 it extracted the
 routed stage in its own session, which left every net unannotated, so its
 leads and latencies were computed without wire delay. The reports go to
 ``build/flow/reports/asap7/veena_ppe/base/clock_STAGE_CORNER.rpt``.
+
+Timing summary
+--------------
+
+``make timing-summary`` reads one stage at the slow corner and prints its
+worst setup slack and total negative slack, the failing endpoints counted by
+unit, the five worst paths through logic alone and the five worst through an
+SRAM macro, each with its number of cell levels. Set the stage with
+``TIMING_SUMMARY_STAGE`` (``3_place`` by default). A unit is the hierarchy of
+the endpoint with the lane index left out (``gen_lane[*].u_lane.parse``), so
+the four lanes are counted together. Clocks are ideal until the tree is
+built and propagated after it. A routed stage is timed on its SPEF, and the
+report fails without one. Earlier stages are timed on placement estimates.
+The report goes to
+``build/flow/reports/asap7/veena_ppe/base/timing_summary_STAGE_slow.rpt``.
+
+Input setup report
+------------------
+
+``make input-setup-report`` times the inputs of a stage at the slow corner,
+in one session for each revision of the part. For the base part these are
+the base and the ECO revision, and for the 1.2 GHz part its one layout. Set
+the stage with ``INPUT_SETUP_STAGE`` (``6_final`` by default). The inputs are
+grouped by interface:
+
+=================  ==================================================
+group              ports
+=================  ==================================================
+``rd_rsp_*``       read return
+``rd_req_ready``   read request ready
+``wr_ready``       write ready
+``cmd_*``          command
+``free_*``         free-frame push
+``cpl_ready``      completion ready
+``remap_ready``    remap ready
+``ahb_*``          AHB-Lite slave
+=================  ==================================================
+
+For each group the report gives the number of ports, the input delay as the
+timer applied it, the worst setup slack, and the start and end of that path.
+It ends with the worst group and lists any input outside the groups.
+``INPUT_SETUP_GROUPS`` replaces the groups. A routed stage is timed on its
+SPEF. The report fails when a routed stage has no SPEF or leaves more than 1%
+of its drivers without parasitics, when the worst path of a group passes such
+a driver, when a group matches no input or has no timed path, and when it
+cannot read the timer's own report of a path. On the databases of run 16 it
+gives the slacks of the table that was read by hand for that run to within
+0.1 ps. The reports go to
+``build/flow/reports/asap7/veena_ppe/REVISION/input_setup_STAGE_slow.rpt``.
+
+Grid comparison
+---------------
+
+``make grid-compare`` reads a placed stage (``GRID_COMPARE_STAGE``,
+``3_place`` by default), builds its M5 and M6 straps again with each setting
+of ``GRID_SETTINGS`` in turn, and prints the worst static drop of VDD and VSS
+for each. A setting is written as M5 pitch, M6 pitch and M6 width in um,
+separated by slashes (``5.4/4.32/0.16``), and each pitch holds one VDD and one
+VSS strap. The default list holds the base grid (``10.8/5.4/0.288``), the
+1.2 GHz part's grid (``5.4/4.32/0.16``) and four others. The power comes from
+the default switching activity and not from the workload, so only the ratios
+between settings carry over to sign-off. Use it to choose a part's straps
+before you route. The report goes to
+``build/flow/reports/asap7/veena_ppe/base/grid_compare_STAGE.rpt``.
+
+DDR5-4800 speed grade
+---------------------
+
+``make PART=ddr4800`` builds the 1.2 GHz part with the base's scripts, and
+every target of this guide takes the same setting. The part's databases,
+reports and views are then under ``build/ddr4800/flow`` in place of
+``build/flow``. The build reads ``design_ddr4800.json``, which sets the define
+``PPE_INPUT_BUFFER_1K=1`` and ``clk`` at 0.833 ns, and its own constraints
+(constraints guide, "DDR5-4800 speed grade"). ``flow/config.mk`` includes
+``flow/part_base.mk`` or ``flow/part_ddr4800.mk`` ahead of its own settings,
+and these two files hold all that differs between the parts. Any other value
+of ``PART`` stops make. ``make ddr4800-final`` builds the part to its final
+stage whatever ``PART`` is, and ``make signoff`` runs it first. The base
+rebuilt with these scripts gives the same routed DEF as release 1.1 (MD5
+``3eb6508d``), and its synthesized netlist is unchanged (MD5 ``520c68e8``).
+
+The part has the base's die, pin places, macro places and orientations, M7
+straps and scan ports. Its input buffers are 128x64 macros like the history
+RAMs, so ``flow/macros.tcl`` tells the two apart by instance name
+(``history_buffer`` and ``input_buffer``) and stops on a lane macro that is
+neither.
+
+================  ===============================  ==================  ==================
+stage             setting                          base                1.2 GHz part
+================  ===============================  ==================  ==================
+floorplan         M5 straps (``PDN_M5_PITCH``)     0.12 um, 10.8 um    0.12 um, 5.4 um
+                                                   pitch               pitch
+floorplan         M6 straps (``PDN_M6_WIDTH``,     0.288 um, 5.4 um    0.16 um, 4.32 um
+                  ``PDN_M6_PITCH``)                pitch               pitch
+timing repair     ``KEEP_FLOPS_LVT``               not set             1
+clock tree        ``LONG_WIRE_MAX``                not set             100 um
+================  ===============================  ==================  ==================
+
+The 1.2 GHz part must hold its static drop within 2.1% per rail, and the
+base grid at this part's current was estimated at about 2.7% (design review
+D6).
+The M5 pitch is therefore halved, and the M6 straps are closer. The M7
+straps stay as they are, because they are the top level's connection. Over
+the lane macros, which block M1 to M4, horizontal wires have only M6, so the
+M6 straps are also made narrower to leave those tracks free. With 0.288 um
+M6 straps at the 4.32 um pitch, global routing ended with 13 overflows.
+
+With ``KEEP_FLOPS_LVT`` set, ``flow/flop_vt.tcl`` puts every SLVT flop, latch
+and clock gate back on its LVT twin before the repair after the clock tree,
+because placement repair may have swapped some. It then marks all of them
+do-not-touch while repair runs, so that repair neither sizes nor swaps them.
+If any still ends up SLVT, it is put back on LVT and setup is repaired once
+more without threshold voltage swaps. The setup repair at global routing
+does the same. In a first run of this part without the setting, repair made
+147 scan flops SLVT. The base sets neither ``KEEP_FLOPS_LVT`` nor
+``LONG_WIRE_MAX``, and it rebuilds release 1.1 unchanged.
+
+With ``LONG_WIRE_MAX`` set, ``flow/cts_repair.tcl`` buffers every wire longer
+than 100 um once the chains are ordered by leaf, and legalizes the buffers
+before it counts the hold misses and repairs timing. The new order can end a
+chain in the west on a flop far from its scan output on the east edge. In
+this part such a tail started setup repair 93 to 134 ps short. A repair that
+starts with a miss gives slack away on the lane parser loop while it mends
+the miss, and the run record "Trace of the parser loop between releases 1.0
+and 1.1" traces release 1.1's loss of 30 ps on that loop to this cause.
+
+CI synthesizes the 1.2 GHz part in ``ci-layout`` but does not place it.
+``ci-early`` runs the early sign-off checks of the three levels side by
+side: the base on its globally placed DEF, the ECO revision on the base's
+synthesized netlist, and the 1.2 GHz part on its own synthesized netlist.
+
+Figures of the routed 1.2 GHz part (setup, hold, power, IR drop and cell
+counts) are given in the run record ``runs/r14_ddr4800_closure.rst``.

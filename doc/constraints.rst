@@ -13,10 +13,12 @@ func   ``constraints/veena_ppe_func.sdc``   1000      2500      0            0
 shift  ``constraints/veena_ppe_shift.sdc``  10000     10000     1            1
 =====  ===================================  ========  ========  ===========  =============
 
-The functional file is also the one that synthesis and the layout flow
-read. The two clocks are asynchronous in both modes. Every clock gets 30 ps
-of setup and 8 ps of hold uncertainty, and every cell and net a derate of
-5% early and late. The SRAM macros have only a typical view, so their
+These are the files of the 1.0 GHz base revision. The 1.2 GHz part of the
+DDR5-4800 speed grade has a pair of its own (see "DDR5-4800 speed grade"
+below). Each part's functional file is also the one that its synthesis and
+layout flow read. The two clocks are asynchronous in both modes. Every clock
+gets 30 ps of setup and 8 ps of hold uncertainty, and every cell and net a
+derate of 5% early and late. The SRAM macros have only a typical view, so their
 delays get 10% instead. Figures that rest on the SRAM views are estimates.
 
 Stage budget
@@ -144,6 +146,59 @@ drives ``rst_n`` in step with ``clk``, and ``hreset_n`` in step with
 1000 ps that includes such a delay could never be met, so their bounds
 apply in functional mode only.
 
+DDR5-4800 speed grade
+---------------------
+
+The 1.2 GHz part is timed in the same two modes, with
+``constraints/veena_ppe_ddr4800_func.sdc`` and
+``constraints/veena_ppe_ddr4800_shift.sdc``. They differ from the base's
+files in three points:
+
+* ``clk`` has a period of 833 ps in functional mode. The shift mode keeps
+  10 ns on both clocks.
+* The functional file computes every core port budget from the period
+  (``core_period`` and ``period_share``), so that a share is never rounded.
+  40% of 833 ps stays 333.2 ps, which a budget of 333 ps would miss.
+* The SRAM derate of 10% names only the macros of this part,
+  ``fakeregfile_128x64`` (history RAMs and input buffers) and the two
+  ``fakeram7`` macros, because the part has no ``fakeregfile_64x64``.
+
+Uncertainty, derates, driving cells, loads, case analysis and the exceptions
+are those of the base. The port budgets keep their share of the period, and
+the ports outside the core channels keep their delays in time.
+
+==================================================  =======  ========  ========  ==========  ===========
+ports                                               clock    in (max)  inside    out (max)   inside
+==================================================  =======  ========  ========  ==========  ===========
+``rd_*`` (read request and read return), 45%        clk      374.85    428.15    374.85      428.15
+``wr_*`` (write), 45% in and 40% out                clk      374.85    428.15    333.2       469.8
+``cmd_*``, ``cpl_*``, ``remap_*``, ``free_*``, 50%  clk      416.5     386.5     416.5       386.5
+``ahb_*``                                           hclk     1000      1470      1000        1470
+``hreset_n``                                        hclk     500       1970
+``scan_en``, ``test_mode``                          clk      500       303
+``scan_in[6:0]``, ``scan_out[6:0]``                 clk      500       303       500         303
+``scan_in[7]``, ``scan_out[7]``                     hclk     500       1970      500         1970
+every port in shift mode                            either   2500      7470      2500        7470
+==================================================  =======  ========  ========  ==========  ===========
+
+At 833 ps the deductions of the stage budget above leave 653 ps (derated)
+for logic between flops, 622 ps at nominal delay. A path that starts at an
+SRAM keeps about 493 ps, and a path into an SRAM about 628 ps. Of the
+428.15 ps inside ``wr_ready`` and ``rd_req_ready``, about 353 ps remain for
+the buffer tree to their load enables after the port buffer, the wire and
+setup, and about 311 ps for ``cpl_ready`` and ``remap_ready``. Sign-off's
+window for port registers is 41.6 ps at this period (5% of 833 ps), and the
+early input capture flops must stay inside it (backend guide, "Input capture
+flops").
+
+The crossings keep their bound of 1.0 ns, the specification's maximum delay
+for the register bridge, although it is longer than the 833 ps period. The
+held fields still settle before their qualifier has passed the two
+synchronizer flops, because the request's fields lead the request by an
+``hclk`` cycle, and the acknowledge and its data are taken by ``hclk`` flops,
+whose period is 2.5 ns. The bound on ``hreset_n`` includes its 500 ps port
+delay as in the base.
+
 Synthesis
 ---------
 
@@ -152,8 +207,26 @@ in ``design.json`` and copies the functional SDC beside it as
 ``build/synth/veena_ppe.sdc``. It maps to the LVT cells at the slow corner
 and leaves SLVT cells to timing repair. Every flop is a ``DFFHQNx*``, which
 has a scan twin, and the clock gates are the ones that the RTL instantiates.
-Every register of the RTL keeps its name and polarity. ``make equivalence``
-proves the synthesized netlist equal to the RTL, and ``make equivalence
-NETLIST=FILE`` does the same for a later netlist, with the scan outputs left
-out and ``scan_en`` held at 0. The tools behind both targets are named in
-``tools/``.
+Every register of the RTL keeps its name and polarity. ``make synth
+PART=ddr4800`` builds ``build/ddr4800/synth/veena_ppe.v`` in the same way from
+``design_ddr4800.json``, with the define ``PPE_INPUT_BUFFER_1K=1`` and the
+1.2 GHz part's functional SDC. Without the define the synthesized netlist of
+the 1.0 GHz parts is unchanged (MD5 ``520c68e8``).
+
+================  ==============  ===========  ===============
+part              cells           registers    cell area (um2)
+================  ==============  ===========  ===============
+1.0 GHz parts     80,737          18,765       14,109.2
+1.2 GHz part      84,580          18,781       14,659.5
+================  ==============  ===========  ===============
+
+At 833 ps synthesis estimates the lane parser loop 92 ps short, on the path
+from ``parse.read_position`` to ``history.request_count``. Figures of the
+routed 1.2 GHz part are given in the run record
+``runs/r14_ddr4800_closure.rst``.
+
+``make equivalence`` proves the synthesized netlist equal to the RTL, and
+``make equivalence NETLIST=FILE`` does the same for a later netlist, with the
+scan outputs left out and ``scan_en`` held at 0. With ``PART=ddr4800`` the
+reference is built from the RTL with the part's define. The tools behind both
+targets are named in ``tools/``.

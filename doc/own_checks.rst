@@ -5,9 +5,12 @@ The sign-off command judges timing, the layout, the testbench and
 equivalence. Four short scripts of the project cover what it does not: a scan
 shift through every chain of the routed netlist, a four-state simulation of
 the resets, the testbench's ``reset_both`` run from random start states, and
-the targets of the specification that the command does not measure. You run
-all four with ``make own-checks`` once the layout is finished, and ``make
-signoff`` runs them after the command.
+the targets of the specification that the command does not measure. The
+1.2 GHz part of the DDR5-4800 speed grade adds a fifth, a sweep of its resets
+over every ``clk`` cycle at 833 ps. You run them with ``make own-checks``
+once the layout is finished, and with ``make PART=ddr4800 own-checks`` on the
+1.2 GHz part (see "DDR5-4800 speed grade"). ``make signoff`` runs the checks
+of the base, the ECO revision and the 1.2 GHz part after the command.
 
 Each script prints its progress and ends with a line that says ``PASS`` or
 ``FAIL``. Only exit status 0 passes. A check that cannot run fails, for
@@ -16,19 +19,24 @@ simulator command is given. The simulator and its options are set in
 ``tools/`` (see ``tools/README.rst``), and the scripts take the command from
 there through the environment.
 
-======================  =================================  ===========================================
+======================  =================================  ==========================================
 make target             script                             inputs
-======================  =================================  ===========================================
+======================  =================================  ==========================================
 ``scan-sim``            ``scripts/scan_shift_sim.py``      routed netlist ``6_final.v``, chain file
-``reset-xcheck``        ``scripts/reset_xcheck.py``        RTL of ``design.json``, synthesized netlist
-``reset-random-start``  ``scripts/reset_random_start.py``  RTL of ``design.json``, testbench
+``reset-xcheck``        ``scripts/reset_xcheck.py``        RTL of the part's design description,
+                                                           synthesized netlist
+``reset-random-start``  ``scripts/reset_random_start.py``  RTL of the part's design description,
+                                                           testbench
 ``check-targets``       ``scripts/check_targets.py``       routed DEF ``6_final.def``, flow settings,
                                                            chain file
-======================  =================================  ===========================================
+``reset-sweep``         ``scripts/reset_sweep.py``         RTL of ``design_ddr4800.json``, sweep
+                                                           bench
+======================  =================================  ==========================================
 
-Every script also has a self-test (``--selftest``, or ``make
-own-checks-selftest`` for all four), which first runs the unchanged inputs,
-which must pass, and then broken copies, each of which must fail.
+Every script also has a self-test (``--selftest``), which first runs the
+unchanged inputs, which must pass, and then broken copies, each of which
+must fail. ``make own-checks-selftest`` runs those of the first four, and
+``make reset-sweep-selftest`` that of the reset sweep.
 
 Scan shift simulation
 ---------------------
@@ -67,12 +75,12 @@ the netlist, and on any output or order mismatch.
 Four-state reset check
 ----------------------
 
-The bench ``tests/xcheck/reset_xcheck_tb.sv`` runs the RTL listed in
-``design.json`` with the macro models of the testbench, and then the
-synthesized netlist with the cell models described above. The simulator runs
-in four states, so every flop and RAM word starts unknown. Every input is
-driven to a known value, data buses to random values, and no transfer is
-requested. The run has three phases:
+The bench ``tests/xcheck/reset_xcheck_tb.sv`` runs the RTL listed in the
+part's design description, with its defines and the macro models of the
+testbench, and then the part's synthesized netlist with the cell models
+described above. The simulator runs in four states, so every flop and RAM
+word starts unknown. Every input is driven to a known value, data buses to
+random values, and no transfer is requested. The run has three phases:
 
 #. Both resets are low from time zero for the minimum lengths of the
    interface specification (``rst_n`` 16 ``clk`` and 4 ``hclk`` cycles,
@@ -103,10 +111,12 @@ Random start check
 ------------------
 
 ``scripts/reset_random_start.py`` runs the testbench's ``reset_both`` run on
-the RTL listed in ``design.json``, with the testbench's macro models, once for
-each seed from 1 to 12. The simulator runs ``veena_ppe`` in two states, from
-a start state drawn at random from the seed, and the bench gets the same seed
-(``+seed=N``), which moves the ``hclk`` phase through all nine of its values.
+the RTL listed in the part's design description, with its defines and the
+testbench's macro models, once for each seed from 1 to 12. The bench gets
+the period of the description's first clock as ``+period_ns``. The simulator
+runs ``veena_ppe`` in two states, from a start state drawn at random from
+the seed, and the bench gets the same seed (``+seed=N``), which moves the
+``hclk`` phase through all nine of its values.
 As in every bench run, both resets are asserted at time zero, so the engine
 must reach a known state from the reset alone. The script needs no
 synthesis or layout, so you can run ``make reset-random-start`` at any time.
@@ -125,6 +135,41 @@ it alone can fire before the reset has acted. The self-test takes ``rst_n``
 out of that condition in a copy of every RTL file that has it, and expects at
 least one seed to fail.
 
+Reset sweep
+-----------
+
+``scripts/reset_sweep.py`` runs the bench
+``tests/reset_sweep/reset_sweep_tb.sv`` on the RTL of
+``design_ddr4800.json`` with its define, the SRAM models of that part's
+sign-off configuration and the testbench's clock gate model. It always checks the 1.2 GHz
+part's RTL, whatever ``PART`` is. ``make PART=ddr4800 own-checks`` runs it,
+and since it needs no synthesis or layout you can run ``make reset-sweep``
+at any time.
+
+The bench asserts each reset at the 1.2 GHz part's minimum length in every
+``clk`` cycle of a register bridge write, a bridge read of ``RECLAIM_POP``
+and a page end, and checks after each case what the interface specification
+gives (Veena-PPE verification, "Reset sweep at 833 ps", lists the cases).
+``clk`` runs at exactly 833 ps, 417 ps high and 416 ps low, and ``hclk`` at
+2.5 ns. Each reset and window is simulated twice, with the reset 200 ps into
+its ``clk`` cycle and seed 1, and 700 ps into it and seed 2, which makes 12
+simulations. The guide beside the bench ("DDR5-4800 reset sweep") gives the
+windows and the checks in full.
+
+The script prints a line for each simulation as it runs, then a table of the
+cases by reset, window, seed and offset with the ``clk`` cycles that each
+window covered, and ends with ``Reset sweep: PASS`` or ``FAIL``. A
+simulation fails when one of its cases fails, when its output does not end
+with ``RESET SWEEP PASS``, when a line starts with ``ERROR``, when it swept
+no case, or when the simulator does not start or runs longer than 300 s.
+The bench itself fails when a reset falls in another ``clk`` cycle than
+planned or when a cycle of the window has no case.
+
+The self-test runs the unchanged RTL on the bridge sweeps of ``rst_n`` and
+``hreset_n``, which must pass. It then runs three broken copies of
+``ppe_regs_file.sv`` and a sweep that leaves out ``clk`` cycle 3 of the page
+end, each of which must fail.
+
 Targets outside the sign-off command
 ------------------------------------
 
@@ -137,7 +182,7 @@ target                                         measured by         pass conditio
 =============================================  ==================  =====================================
 outline 2:1                                    floorplan check     die width over height within 0.005 of 2
 rectangle                                      own                 ``DIEAREA`` is a rectangle
-utilization 52%                                floorplan check     51% to 53%
+utilization 52%                                floorplan check     51% to 53% (1.0 GHz parts only)
 SLVT at most 28% of standard cells             floorplan check     share of LEF class ``CORE`` cells
 pin edges and the controller's port order      floorplan check     every port on its edge, south pins in
                                                                    the order of the interface
@@ -145,6 +190,9 @@ pin edges and the controller's port order      floorplan check     every port on
 signals on M1 to M7                            floorplan check     no signal wire or pin above M7
 full scan                                      own                 every flop and latch is an SDFH flop
 clock gating                                   own                 at least two clock gates per lane
+sequential cells and clock buffers LVT         own                 every flop, latch, clock gate and
+                                                                   clock buffer on an LVT cell (1.2 GHz
+                                                                   part only)
 =============================================  ==================  =====================================
 
 Utilization counts standard cells without fill, decap and tap cells (LEF
@@ -160,6 +208,72 @@ in the lower half of the east edge, from north to south in the order of the
 interface specification's ECO pin map, and every other port on its base
 edge. The pin target is held on the ECO layout as on the base, so a remap
 pin out of place fails it.
+
+``make check-targets`` passes the part to the script (``--part base`` or
+``--part ddr4800``), and the script passes it on to the floorplan check.
+Both tell each lane's history RAM and input buffer apart by instance name
+(``history_buffer`` and ``input_buffer``), because both are
+``fakeregfile_128x64`` in the 1.2 GHz part.
+
+==========================================  =====================  ======================
+item                                        ``--part base``        ``--part ddr4800``
+==========================================  =====================  ======================
+input buffer macro                          ``fakeregfile_64x64``  ``fakeregfile_128x64``
+utilization                                 51% to 53%             reported, no target
+flops, latches, clock gates, clock buffers  reported only          must all be LVT
+``--revision eco``                          ECO targets as above   refused, exit 1
+==========================================  =====================  ======================
+
+The 1.2 GHz part keeps the base outline with larger input buffers and
+upsized cells, so its utilization has no target. The plan keeps flops and
+clock buffers at LVT, and on this part the check fails any flop, latch,
+clock gate or clock buffer that is not, because timing repair's threshold
+voltage swap ignores the cell list's bar on SLVT flops (backend guide,
+"DDR5-4800 speed grade"). Clock buffers are found by
+instance name (``clkbuf_``, ``macro_clock_buffer`` and
+``port_clock_buffer``). On the 1.0 GHz parts the same count is printed as
+information only, since release 1.1 has 5 SLVT scan flops. A target that the
+floorplan check judges by the other part's rule fails the target check. In
+the chain trace of every part, the clock inverters (``CKINVDC``) and hold
+buffers (``HB``) that repair puts on scan links count as buffers.
+
+The self-test of the target check adds a copy with one scan flop made SLVT,
+which runs on the 1.2 GHz part only. On that part it leaves out the copy
+with every second logic cell removed, because its utilization has no
+target. The floorplan check's self-test adds an input buffer on the other
+part's macro.
+
+DDR5-4800 speed grade
+---------------------
+
+``make PART=ddr4800 own-checks`` runs the checks on the 1.2 GHz part in
+``build/ddr4800``. The Makefile exports the part's design description and
+sign-off configuration (``DESIGN_JSON`` and ``PART_CONFIG``), and the scripts
+take the RTL files, the defines and the SRAM models from them. Each define
+becomes a line ``+define+NAME=VALUE`` of the file list, here
+``+define+PPE_INPUT_BUFFER_1K=1``. The scan shift runs on the part's routed
+netlist and chain file, the four-state check on its RTL and synthesized
+netlist, the random start check with ``+period_ns=0.833``, and the target
+check with ``--part ddr4800``. The reset sweep is added for this part only.
+
+==========================  ===================================================
+check                       result on the 1.2 GHz part
+==========================  ===================================================
+``reset-random-start``      12 of 12 seeds pass on the RTL
+``reset-xcheck``            PASS on the RTL and the synthesized netlist
+``reset-sweep``             420 cases in 12 simulations, all pass
+``scan-sim``,               on the routed layout, see the run record
+``check-targets``           ``runs/r14_ddr4800_closure.rst``
+==========================  ===================================================
+
+Note two limits of these runs. The testbench makes each half period of
+``clk`` from ``+period_ns``, and at its 1 ps resolution 0.4165 ns rounds to
+417 ps, so the random start runs see an 834 ps ``clk`` in the simulator of
+the own checks. The reset sweep sets its clock in picoseconds and runs at
+833 ps. The four-state bench keeps its own clocks for every part (``clk`` at
+1.0 ns and ``hclk`` at 2.5 ns), so it checks the 1.2 GHz part's RTL and
+netlist for unknown outputs at 1.0 ns, where its reset of 16 ``clk`` cycles
+lasts 16 ns.
 
 Seen to fail
 ------------
@@ -202,3 +316,18 @@ ECO layout with ``remap_data[0]`` and ``[1]`` swapped  ``east pins leave the ECO
 =====================================================  ==================================================================
 
 The three ECO rows were run on the ECO layout of release 1.0.
+
+The reset sweep's self-test failed as follows on the RTL of the 1.2 GHz part.
+The three RTL faults were made in a copy of ``ppe_regs_file.sv``.
+
+=====================================================  ==================================================================
+broken input                                           result
+=====================================================  ==================================================================
+``CONTROL.enable`` kept through the core reset         every ``rst_n`` case fails (``register 04 after a core reset reads
+                                                       00000001``)
+core registers answering OKAY in the core reset        the pops with ``rst_n`` in cycles -2 to 5 fail (``RECLAIM_POP cut
+                                                       by rst_n answered OKAY with 00000000``), the writes pass
+the core taking a bridge request in the AHB reset      the pops with ``hreset_n`` in cycles 8 to 18 fail, popping twice
+                                                       (``RECLAIM_STATUS reads 0 after a cut pop from two entries``)
+the sweep leaving out ``clk`` cycle 3 of the page end  ``clk cycle 3 of the page end window was never swept``
+=====================================================  ==================================================================

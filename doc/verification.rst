@@ -23,14 +23,16 @@ Running the bench
 -----------------
 
 Each run is selected by plusargs, ``+test=NAME`` and optionally ``+seed=N``
-(default 1). ``+period_ns`` sets the ``clk`` period (default 1 ns). ``hclk``
-runs at 2.5 ns with a phase of 0.31 ns plus 0.1 ns for each unit of the seed
-modulo 9, so the two clocks never share an edge and their relation changes
-from cycle to cycle. Every run starts with both resets asserted at time zero
-for their shared minimum length of 20 ns, from whatever state the simulator
-starts in, and ends with the line ``BENCH PASS`` or ``BENCH FAIL``. A run
-stops early after ten errors or after 400,000 ``clk`` cycles, and a run that
-makes no progress for 30,000 cycles fails with a summary of what is in flight.
+(default 1). ``+period_ns`` sets the ``clk`` period (default 1 ns), and
+sign-off adds it to every run with the period of the first clock in the
+design description. ``hclk`` runs at 2.5 ns with a phase of 0.31 ns plus 0.1
+ns for each unit of the seed modulo 9, so the two clocks never share an edge
+and their relation changes from cycle to cycle. Every run starts with both
+resets asserted at time zero for their shared minimum length of 20 ns, from
+whatever state the simulator starts in, and ends with the line ``BENCH PASS``
+or ``BENCH FAIL``. A run stops early after ten errors or after 400,000
+``clk`` cycles, and a run that makes no progress for 30,000 cycles fails with
+a summary of what is in flight.
 
 Sign-off builds the bench with Verilator (``--binary --timing``) from the
 project's root and runs each entry of the bench's plusargs list. The bench
@@ -148,8 +150,9 @@ Memory model
 The read channel model takes a request when ``rd_req_ready`` is high. A
 read's latency is counted from the ``clk`` edge that takes the request to the
 edge from which its first beat is valid, so the engine can take the beat one
-cycle after its latency. Most runs use 64 cycles plus a random 0 to 16, 24, 32
-or 48. Beats of a request return back to back. Requests with the same tag
+cycle after its latency. Most runs use 64 cycles plus a random 0 to 16,
+``directed`` adds 0 to 32, and ``errors`` and the first phase of ``raw`` add
+0 to 24. Beats of a request return back to back. Requests with the same tag
 return in order. A request may start only when no older request is waiting
 with the same tag and no older request has already been overtaken twice, so
 no request is overtaken by more than two later ones. Among the requests whose
@@ -305,16 +308,18 @@ would then fail it.
 Results on the RTL
 ------------------
 
-All twelve runs pass on the current RTL with seeds 1 to 5. The ``raw``
-phase draws no random numbers, so every seed gives the same figure. At the
-interface's bound of 74 cycles it gives 158.4 cycles per page, at 75 cycles
-159.5 and at 76 cycles 160.7 (``+order_latency=N``), so the bound leaves one
-cycle in hand. The worst order with reads moved up to 8 cycles early gives
-about 159.3 on the same pages at 76 cycles, so returns in request order at
-the full latency are the harder case for raw chunks. With seed 1 the twelve
-runs take 1.4 s of simulation together in Verilator, and the longest,
-``reclaim_full``, takes 0.26 s. In the four-state simulator all twelve runs
-pass with seed 1 from the normal start.
+The results in this section are those of the 1.0 GHz parts. The 1.2 GHz
+part's follow under "DDR5-4800 speed grade". All twelve runs pass on the
+current RTL with seeds 1 to 5. The ``raw`` phase draws no random numbers, so
+every seed gives the same figure. At the interface's bound of 74 cycles it
+gives 158.4 cycles per page, at 75 cycles 159.5 and at 76 cycles 160.7
+(``+order_latency=N``), so the bound leaves one cycle in hand. The worst
+order with reads moved up to 8 cycles early gives about 159.3 on the same
+pages at 76 cycles, so returns in request order at the full latency are the
+harder case for raw chunks. With seed 1 the twelve runs take 1.4 s of
+simulation together in Verilator, and the longest, ``reclaim_full``, takes
+0.26 s. In the four-state simulator all twelve runs pass with seed 1 from the
+normal start.
 
 ================  =================================================================
 run               note
@@ -376,6 +381,119 @@ when word 1 drains instead of word 0                    count rises one cycle la
                                                         cycles later, and is then the same.
 ======================================================  ============================================================
 
+DDR5-4800 speed grade
+---------------------
+
+The same testbench and case sets run on the 1.2 GHz part through its own
+design description, ``design_ddr4800.json``. The RTL is compiled with the
+define ``PPE_INPUT_BUFFER_1K``, so ``dut`` has 1 KiB input buffers, and
+sign-off gives every run ``+period_ns=0.833``. The bench counts read
+latency in ``clk`` cycles, so each latency stands for less time at 833 ps. The ``raw``
+and ``order`` runs therefore take ``+order_latency=89``, the interface's
+bound for this part (74 ns), and the other runs keep their latencies in
+cycles. The workload figure is then a cycle-level figure, at a memory of 53
+to 67 ns, and the rate at the latency bound is measured by ``raw`` and
+``order``.
+
+Runs at 833 ps
+~~~~~~~~~~~~~~
+
+All twelve runs pass on the RTL with seed 1 through the sign-off command
+(``signoff run signoff/veena_ppe_ddr4800.toml --only design,bench``). The
+table gives the read latency of each run in cycles and at 833 ps, and the
+1.0 GHz figures of the same runs.
+
+===================  ================  ===============  ===============  ==========================
+run                  latency (cycles)  at 833 ps (ns)   cycles a page    1.0 GHz parts
+===================  ================  ===============  ===============  ==========================
+``workload``         64 to 80          53.3 to 66.6     152.7            155.2 at 64 to 80 cycles
+``raw``, 2nd phase   89                74.1             144.2            158.4 at 74 cycles
+``order``            81 to 89          67.5 to 74.1     156.9            157.7 at 74 cycles
+``raw``, 1st phase   64 to 88          53.3 to 73.3     pass
+``errors``           64 to 88          53.3 to 73.3     pass
+``directed``         64 to 96          53.3 to 80.0     pass
+every other run      64 to 80          53.3 to 66.6     pass
+===================  ================  ===============  ===============  ==========================
+
+In ``order`` every read is held to 89 cycles and may start up to 8 cycles
+earlier only to overtake an older one. The larger input buffers give each
+lane 34 beats of credit, which carries the rate at 89 cycles. The bench fails
+each of the three measured runs above 160 cycles a page, and the level's
+goals hold ``bench_cycles_per_page``, ``bench_raw_cycles_per_page`` and
+``bench_order_cycles_per_page`` to the same 160. Of the level's function
+checks only ``design`` and ``bench`` have been run so far. Its ``goals``,
+``coverage``, ``mutants`` and gate-level runs (``gatesim``) follow with the
+routed part, whose figures are given in the run record
+``runs/r14_ddr4800_closure.rst``.
+
+Reset sweep at 833 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz part states its reset minimums in nanoseconds, so the bench's
+fixed reset lengths of 16 and 20 ns test them exactly. Its sweeps over a
+bridge transfer and over a page end step 1.0 ns, however, which is one
+``clk`` cycle at 1.0 GHz but skips about one cycle in six at 833 ps (design
+review D3). The reset sweep, a bench of its own, covers every cycle. It runs
+the 1.2 GHz part's RTL with ``clk`` at exactly 833 ps and asserts each reset
+at its minimum length in every ``clk`` cycle of three windows, with a margin
+of cycles on both sides:
+
+=============  =============================================================  ==================
+window         cycle 0 to the end of the window                               cycles swept
+=============  =============================================================  ==================
+bridge write   first ``clk`` edge after the ``hclk`` edge that samples the     -2 to 22
+               address phase of a write of ``REGION_BASE_LO``, to the edge
+               that ends its data phase
+bridge pop     the same for a read of ``RECLAIM_POP`` with two slots in the   -2 to 22
+               reclaim queue
+page end       the edge that takes the page's 128th write, to the edge that   -6 to 13
+               takes its completion
+=============  =============================================================  ==================
+
+``rst_n`` is held low for exactly 16.000 ns. ``hreset_n`` rises at the first
+``hclk`` edge at least 20 ns after it fell, so it is low for 20.0 to
+22.5 ns and at least 8 ``hclk`` edges. With both resets, both fall at once
+and ``rst_n`` rises after exactly 20.000 ns. Every sweep runs twice, with the
+reset 200 ps into its ``clk`` cycle and seed 1, and 700 ps into it and seed
+2. After each case the bench checks the ports in reset, the registers after
+it, an access in the first ``hclk`` cycle after it, the outcome of the cut
+transfer or page that the interface specification gives, and a further page
+with the expected data.
+
+============  ==============  ==============  ==============  ======
+reset         bridge write    bridge pop      page end        total
+============  ==============  ==============  ==============  ======
+``rst_n``     2 x 25 cases    2 x 25 cases    2 x 20 cases    140
+``hreset_n``  2 x 25 cases    2 x 25 cases    2 x 20 cases    140
+both          2 x 25 cases    2 x 25 cases    2 x 20 cases    140
+============  ==============  ==============  ==============  ======
+
+All 420 cases pass in 12 simulations on the 1.2 GHz part's RTL. After
+``rst_n`` alone the first read went out in the first ``hclk`` cycle after
+the reset in 37 of the 50 bridge cases. In the other 13 the cut transfer was
+still in its data phase when ``rst_n`` rose, and the read followed it. The
+guide beside the bench ("DDR5-4800 reset sweep") lists every check.
+
+Place among the checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reset sweep is one of the project's own checks (Veena-PPE own sign-off
+checks, "Reset sweep"). ``make PART=ddr4800 own-checks`` runs it with the
+part's other own checks, and ``make signoff`` runs those after the sign-off
+command. CI runs the testbench of the base level only, so neither the
+1.2 GHz part's bench runs nor the reset sweep run in CI.
+
+==================================================  ====================  ===========================================
+check on the 1.2 GHz part                           review rows           state
+==================================================  ====================  ===========================================
+sign-off ``design`` and ``bench``, twelve runs      D1, D2, D3 (lengths)  pass on the RTL
+sign-off ``goals``                                  D1, D2                not run yet
+sign-off ``coverage``, ``mutants`` and ``gatesim``                        not run yet
+reset sweep at 833 ps                               D3 (every cycle)      420 of 420 cases pass
+``reset_both`` from random start states             R9                    12 of 12 seeds pass on the RTL
+four-state reset check                              R9                    PASS on the RTL and the synthesized netlist
+==================================================  ====================  ===========================================
+
 Not covered
 -----------
 
@@ -390,3 +508,13 @@ Not covered
   data matches no page in flight.
 * Clock gates in sign-off's gate-level runs, whose cells do not use the
   bench's model (see "Clock gates").
+* On the 1.2 GHz part, the rate at the latency bound is measured only by
+  ``raw`` and ``order``. The workload runs at 53 to 67 ns of memory latency.
+* The testbench makes each half period of ``clk`` from ``+period_ns``, and
+  with its 1 ps resolution 0.4165 ns rounds to 417 ps. With
+  ``+period_ns=0.833`` the bench therefore runs at an 834 ps ``clk`` in the
+  simulator of the own checks, which is the case in the random start check
+  of the 1.2 GHz part. The reset sweep runs at exactly 833 ps.
+* The reset sweep does not model metastability, so a synchronizer resolves
+  at its first sample. It applies no reset in test mode or from a random
+  start state.
