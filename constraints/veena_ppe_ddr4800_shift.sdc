@@ -69,11 +69,11 @@ port_budget $ahb_clock {ahb_* hreset_n} 2500 2500
 port_budget $ahb_clock {scan_in[7] scan_out[7]} 2500 2500
 
 # Bound the crossings between clk and hclk
-# The bridge request and its fields are held while the request is up, and clk takes them through ppe_sync, so bound them to one core period.
+# The bridge request and its fields are held while the request is up, and clk takes them through ppe_sync, so bound them to the specification's 1.0 ns.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_regs.front.request*] -to [get_clocks clk]
 # Same paths as above, which have no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_cells u_regs.front.request*] -to [get_clocks clk]
-# The acknowledge and its read data and error flag are held until the request falls, and hclk takes them through ppe_sync, so bound them to one core period.
+# The acknowledge and its read data and error flag are held until the request falls, and hclk takes them through ppe_sync, so bound them to the specification's 1.0 ns.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_regs.registers.acknowledge*] -to [get_clocks hclk]
 # Same paths as above, which have no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_cells u_regs.registers.acknowledge*] -to [get_clocks hclk]

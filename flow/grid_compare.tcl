@@ -25,9 +25,27 @@ foreach {layer ohms} {M8 0.0084 M9 0.0089} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
+proc worst_drops {setting} {
+  set drops {}
+  foreach net {VDD VSS} {
+    with_output_to_variable text {analyze_power_grid -net $net}
+    if {![regexp {Percentage drop\s*:\s*([0-9.]+)} $text -> drop]} {
+      utl::error FLW 875 "No drop was reported for $net with the grid $setting."
+    }
+    lappend drops $drop
+  }
+  return $drops
+}
+
 set report_file $::env(REPORTS_DIR)/grid_compare_$stage.rpt
+file delete -force $report_file
 set out [open $report_file w]
 puts $out [format "%-8s %-8s %-8s %10s %10s" "M5 pitch" "M6 pitch" "M6 width" "VDD drop" "VSS drop"]
+
+# The grid as built first, then each setting
+set drops [worst_drops "as built"]
+puts $out [format "%-26s %9.2f%% %9.2f%%" "as built" {*}$drops]
+puts "Grid as built: VDD [lindex $drops 0]%, VSS [lindex $drops 1]%"
 foreach setting $::env(GRID_SETTINGS) {
   lassign [split $setting /] m5_pitch m6_pitch m6_width
   set ::env(PDN_M5_PITCH) $m5_pitch
@@ -39,14 +57,7 @@ foreach setting $::env(GRID_SETTINGS) {
   pdngen -reset
   source $::env(PDN_TCL)
   pdngen
-  set drops {}
-  foreach net {VDD VSS} {
-    with_output_to_variable text {analyze_power_grid -net $net}
-    if {![regexp {Percentage drop\s*:\s*([0-9.]+)} $text -> drop]} {
-      utl::error FLW 875 "No drop was reported for $net with the setting $setting."
-    }
-    lappend drops $drop
-  }
+  set drops [worst_drops $setting]
   puts $out [format "%-8s %-8s %-8s %9.2f%% %9.2f%%" $m5_pitch $m6_pitch $m6_width {*}$drops]
   puts "Grid $setting: VDD [lindex $drops 0]%, VSS [lindex $drops 1]%"
 }
