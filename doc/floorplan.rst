@@ -54,6 +54,15 @@ macro                     role                size (um)       count   area (um2)
 total                                                         10      2,498.8
 ========================  ==================  ==============  ======  ==========
 
+The DDR5-4800 speed grade keeps this die, the pin places and the macro
+places and orientations. Its input buffers are ``fakeregfile_128x64`` (8.36
+by 33.60 um), 5.6 um taller than the 64x64 ones, and each is centred on the
+same point, so it reaches 2.8 um further north and south. Its ten macros
+take 2,686.1 um2. The macro script tells a lane's two macros apart by
+instance name (``input_buffer`` and ``history_buffer``), because in this
+part both have the same master. Its utilization is reported, without a
+target, since the outline is the base's.
+
 Macros
 ------
 
@@ -176,6 +185,53 @@ total                                       7.3 mV
 That is about 1.0% of the supply against the specification's 3% per rail,
 which leaves room for the drop of the level above. Sign-off measures the drop
 on the routed layout with the workload's activity.
+
+Grid of the DDR5-4800 speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz part draws about 1.2 times the base's current in the same slot,
+so the top's share of the 3% per rail grows to 0.9% and the block must hold
+its own drop within 2.1%. The base grid measured 2.23% at 1.0 GHz (run 16),
+which scales to about 2.7% at 1.2 GHz, so the faster part's grid is denser
+from the start. Its M7 straps, which are the top's connection, are the
+base's.
+
+=====  ===========  ============  ===============================================
+layer  width (um)   pitch (um)    change from the base
+=====  ===========  ============  ===============================================
+M5     0.12         5.4           half the base's pitch
+M6     0.288        4.32          0.8 of the base's pitch
+M6     0.288        1.08          over the reclaim queue only, in a grid of its own
+=====  ===========  ============  ===============================================
+
+Most of the drop in the hand estimate above lies in the rails between M5
+straps and in the M5 straps between M6 straps, so the M5 pitch is halved
+first, which quarters the rails' share. The drop at a macro, however, comes
+through the M6 straps that cross it. The reclaim queue is 6 um high and
+meets only one or two core M6 straps of each net, and it was the worst place
+of both rails on the first routed layout of this part (VDD 2.31% and VSS
+3.61%, run 20, with 0.16 um M6 straps). It therefore gets its own M6 straps
+at 1.08 um. The settings were compared on the part's placement with
+``make grid-compare PART=ddr4800``, which builds each grid again and reports
+the worst drop of each rail with the default activity. Only the ratios
+between its rows carry over to sign-off:
+
+========================================================  =========  =========
+grid (M5 pitch / M6 pitch / M6 width, um)                 VDD drop   VSS drop
+========================================================  =========  =========
+base grid, 10.8 / 5.4 / 0.288                             2.22%      2.07%
+5.4 / 4.32 / 0.16 (run 20)                                1.41%      2.36%
+5.4 / 4.32 / 0.16 with M6 at 1.08 over the reclaim queue  1.28%      1.29%
+5.4 / 4.32 / 0.288 with M6 at 1.08 over the reclaim queue 1.06%      1.15%
+========================================================  =========  =========
+
+Scaled by the last row, run 20's sign-off figures become about 1.7% on
+either rail. Sign-off's figure on the signed-off layout is in the run
+record of that layout. The M6 straps take 13% of the M6 tracks, against 11%
+in the base. Global routing overflowed by one track on 8 to 13 M6 edges at
+the lane macros' pin sides whatever the M6 straps were, because the 1 KiB
+input buffers are 5.6 um taller and leave only M6 to horizontal wires over
+them, and detailed routing cleared those edges.
 
 Scan
 ----
