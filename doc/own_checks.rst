@@ -58,7 +58,12 @@ compared bits. A chain that is one flop longer shows an unknown value at edge
 ``L``, because the simulation starts with every flop unknown. After the last
 edge, the output of every flop is compared with the bit that its position in
 the chain file predicts. This catches two flops exchanged within a chain,
-which keeps the length and the parity unchanged.
+which keeps the length and the parity unchanged, but with a random pattern
+only where the two bits differ: on the faster part's first routed layout the
+self-test's exchange of three neighbouring flops passed with seed 1. The
+bench therefore shifts a second pass of all ones after the random one. Every
+flop inverts, so the values then alternate along each chain, and a flop moved
+by one place always reads wrong.
 
 The cells are simulated with the kit's typical RVT models, copied at run time
 under the LVT and SLVT names. Their only delays are in the timing blocks,

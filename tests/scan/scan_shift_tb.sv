@@ -95,14 +95,10 @@ module scan_shift_tb;
     end
   endfunction
 
-  initial begin
-    int unsigned seed;
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    foreach (pattern[chain, cycle])
-      pattern[chain][cycle] = $urandom % 2;
-    $display("shifting %0d cycles through %0d chains, longest %0d flops", CYCLES, CHAINS, MAX_LENGTH);
+  // Shift one pattern through every chain, checking the outputs and then
+  // each flop's value
+  task automatic shift_pass(string name);
+    $display("%s pass: shifting %0d cycles through %0d chains, longest %0d flops", name, CYCLES, CHAINS, MAX_LENGTH);
 
     // Present each bit before its rising edge, and check the outputs at the falling edge after it
     for (int chain = 0; chain < CHAINS; chain++)
@@ -125,8 +121,25 @@ module scan_shift_tb;
       if (edges % 500 == 0)
         $display("%0d shift edges", edges);
     end
-
     check_order();
+  endtask
+
+  initial begin
+    int unsigned seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    // A random pattern first. A flop moved next to its place holds a
+    // random bit's neighbour, which matches by chance, so an all-ones
+    // pattern follows: every flop inverts, so the values then alternate
+    // along each chain and any flop moved by one place differs.
+    foreach (pattern[chain, cycle])
+      pattern[chain][cycle] = $urandom % 2;
+    shift_pass("random");
+    foreach (pattern[chain, cycle])
+      pattern[chain][cycle] = 1;
+    shift_pass("all-ones");
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: %0d flops, %0d output bits checked, %0d mismatches, %0d flops out of order",
