@@ -304,23 +304,25 @@ picture-routed: $(STAMPS)/final.done
 	@test -s $(VIEWS)/veena_ppe_routed.png && echo "Picture: $(VIEWS)/veena_ppe_routed.png"
 
 # Sign-off of the three configurations: the command's checks on each
-# routed layout, side by side, then the project's own. Every step runs,
-# and the target fails if any of them failed.
+# routed layout, then the project's own. Every step runs, and the target
+# fails if any of them failed. At most two sign-off runs go side by side,
+# since three ran out of 47 GB of memory; the faster part's starts when
+# the base's has ended.
 SIGNOFF_CONFIG = signoff/veena_ppe.toml
 SIGNOFF_ECO_CONFIG = signoff/veena_ppe_eco.toml
 SIGNOFF_DDR_CONFIG = signoff/veena_ppe_ddr4800.toml
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/veena_ppe
 SIGNOFF_ECO_OUT ?= $(BUILD_DIR)/signoff/veena_ppe_eco
 SIGNOFF_DDR_OUT ?= $(BUILD_DIR)/signoff/veena_ppe_ddr4800
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 signoff: final eco ddr4800-final
 	@status=0; mkdir -p $(dir $(SIGNOFF_OUT)); \
-	echo "Sign-off runs of $(SIGNOFF_CONFIG), $(SIGNOFF_ECO_CONFIG) and $(SIGNOFF_DDR_CONFIG), side by side"; \
+	echo "Sign-off runs of $(SIGNOFF_CONFIG) and $(SIGNOFF_ECO_CONFIG) side by side, then $(SIGNOFF_DDR_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_OUT).log 2>&1 & base=$$!; \
 	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_ECO_OUT).log 2>&1 & eco=$$!; \
-	signoff run $(SIGNOFF_DDR_CONFIG) --out $(SIGNOFF_DDR_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_DDR_OUT).log 2>&1 & ddr=$$!; \
 	wait $$base || status=1; \
+	signoff run $(SIGNOFF_DDR_CONFIG) --out $(SIGNOFF_DDR_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_DDR_OUT).log 2>&1 & ddr=$$!; \
 	echo "Sign-off run of $(SIGNOFF_CONFIG), reports in $(SIGNOFF_OUT)"; cat $(SIGNOFF_OUT).log; \
 	wait $$eco || status=1; \
 	echo "Sign-off run of $(SIGNOFF_ECO_CONFIG), reports in $(SIGNOFF_ECO_OUT)"; cat $(SIGNOFF_ECO_OUT).log; \
