@@ -138,17 +138,17 @@ will come from that grade's run record, and no row gives one before it.
      - DRAM read timing is fixed in ns (CAS 16.0 ns at DDR5-4000, 16.7 ns at DDR5-4800). A controller that just meets the 1.0 GHz bound of 74 ns takes about 78 to 82 cycles at 1.2 GHz, against the 74 that the interface then gave. 18 credits (576 bytes) over a loop of 90 to 94 cycles give 6.1 to 6.4 bytes a cycle against the 6.6 of an unaligned raw chunk, so raw pages take 165 to 172 cycles.
      - high
      - The 1.2 GHz part keeps the rate up to 74 ns (89 cycles at 833 ps) with 1 KiB input buffers on the 128x64 macro, 34 credits a lane, set by ``INPUT_WORDS`` through ``PPE_INPUT_BUFFER_1K``. The 1.0 GHz parts keep the 64x64 macro and their netlist. The interface states the bound in cycles and ns and the reads outstanding at it (136).
-     - ``test=raw`` and ``test=order`` at ``+order_latency=89`` in the 1.2 GHz part's design description, with goals of at most 160 cycles a page (*open*, figures to come from the speed grade's run record). The reference model's credit-loop figure at 89 cycles (``ppe_lane_cycles.py --speed-grades``, self-test ``test_speed_grades_hold_the_rate_at_89_cycles``): 34 credits carry a loop of 164 cycles, a latency bound of 152, and the model gives 137.0 cycles a page on raw pages and 144.4 in the worst order at 89 cycles, against 172.6 and 149.1 with 64 words.
+     - ``test=raw`` and ``test=order`` at ``+order_latency=89`` in the 1.2 GHz part's design description, with goals of at most 160 cycles a page: 144.2 cycles a page on raw pages and 156.9 in the worst order at 89 cycles (74.1 ns), run 22. The reference model's credit-loop figure at 89 cycles (``ppe_lane_cycles.py --speed-grades``, self-test ``test_speed_grades_hold_the_rate_at_89_cycles``): 34 credits carry a loop of 164 cycles, a latency bound of 152, and the model gives 137.0 cycles a page on raw pages and 144.4 in the worst order at 89 cycles, against 172.6 and 149.1 with 64 words.
    * - D2
      - The testbench counts latency in cycles (64 plus up to 16, bound 74). Run unchanged at 833 ps it models a memory of 53 to 67 ns, so the 160-cycle goal passes whatever the controller does.
      - high
      - The 1.2 GHz part's raw-page and worst-order runs take ``+order_latency=89``, and its locked goals hold ``bench_raw_cycles_per_page`` and ``bench_order_cycles_per_page`` as well as the workload to 160. The workload figure is called a cycle-level figure.
-     - sign-off ``bench`` and ``goals`` of ``veena_ppe_ddr4800``, and the speed grade's run record, which gives each run's latency in cycles and ns (*open*).
+     - sign-off ``bench`` and ``goals`` of ``veena_ppe_ddr4800``, and the speed grade's run record, which gives each run's latency in cycles and ns (run 22: workload 152.7 at 64 to 80 cycles, 53.3 to 66.6 ns).
    * - D3
      - The bench's core reset of 16.0 ns is 19.2 cycles at 833 ps, so a design that needs 17 to 19 cycles to clear passes. Its sweeps step 1.0 ns, which skips about one ``clk`` cycle in six.
      - medium
      - The 1.2 GHz part's reset minimums are stated in ns (``rst_n`` 16 ns and 4 ``hclk`` cycles, ``hreset_n`` 8 ``hclk`` cycles and 16 ns), so the locked bench tests them exactly. The reset sweep bench sweeps each reset over every ``clk`` cycle of a bridge transfer and of a page's end at 833 ps.
-     - the locked bench's reset runs at the stated minimums in sign-off ``bench`` of ``veena_ppe_ddr4800``, and the reset sweep bench at 833 ps (*open*).
+     - the locked bench's reset runs at the stated minimums in sign-off ``bench`` of ``veena_ppe_ddr4800``, and the reset sweep bench at 833 ps (420 cases pass, run 22).
    * - D4
      - If the revised top floorplan is approved, no 1.2 GHz part fits it. Read inputs need 55% of the period (458.15 ps) against 374.85 ps, write outputs 50% (416.5 ps) against 333.2 ps, and the remap pins must be on the east edge.
      - medium
@@ -158,9 +158,9 @@ will come from that grade's run record, and no row gives one before it.
      - Figures were rounded up past what is checked. The port register window is 41.65 ps (5% of 833 ps), not 41.7. 74 cycles at 833 ps is 61.64 ns. 40% of 833 ps is 333.2 ps, so an SDC that writes 333 ps fails the budget.
      - low
      - The documents quote 41.6 ps and the bound as 89 cycles (74 ns). The 1.2 GHz part's SDC computes each core port budget from the period.
-     - sign-off ``sdc`` and ``clocks`` of ``veena_ppe_ddr4800`` (*open*).
+     - sign-off ``sdc`` and ``clocks`` of ``veena_ppe_ddr4800``: budgets as computed, port registers within 33.2 ps of the mean at SS against 41.65 ps (run 22).
    * - D6
      - The 3% per rail is shared with the top's grid. The base part takes 2.23% and leaves the top 0.77%. In the same slot the 1.2 GHz part draws about 1.2 times the current, so the top's share grows to about 0.9%, and the base grid scaled to 1.2 GHz gives about 2.7%, about 3.6% in all.
      - medium
      - The locked limit of the new level is 2.1% (3% less 0.9%). The M5 and M6 straps are made denser from the start and the M7 straps stay. The integration notes give each part's supply current and IR share.
-     - sign-off ``ir`` of ``veena_ppe_ddr4800`` (*open*), and the integration notes, "Speed grades", whose 1.2 GHz figures are filled in from that part's signed-off run.
+     - sign-off ``ir`` of ``veena_ppe_ddr4800``: 1.21% (8.5 mV) at 154.5 mW (run 22), and the integration notes, "Speed grades", with each part's supply current.

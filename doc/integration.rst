@@ -67,21 +67,25 @@ ports" and "Resets").
 
 The specification's 3% per rail is shared between the block and your grid
 down to the M7 straps, and the table gives each part's supply current and
-share. In the same slot the 1.2 GHz part is expected to draw about 1.2 times
-the base part's current, which sets your share at 0.9% and the block's limit
-at 2.1%. Its measured figures are not known yet. The cells marked "see run
-record" will be filled in from that part's signed-off run.
+share. In the same slot the 1.2 GHz part draws 1.20 times the base part's
+current, which sets your share at 0.9% and the block's limit at 2.1%. Its
+grid has denser M5 and M6 straps and M6 straps of its own over the reclaim
+queue, and its M7 straps, which you connect to, are the base's.
 
 ============================================  ==================  ==================
 supply current and IR share                   1.0 GHz base        1.2 GHz part
-                                              (run 16)
+                                              (run 16)            (run 22)
 ============================================  ==================  ==================
-power, workload                               128.4 mW            see run record
-supply current at 0.70 V                      183 mA              see run record
-block's static IR drop, worst rail            2.23% (15.6 mV)     see run record
+power, workload                               128.4 mW            154.5 mW
+supply current at 0.70 V                      183 mA              221 mA
+block's static IR drop, worst rail            2.23% (15.6 mV)     1.21% (8.5 mV)
 block's IR drop limit per rail                3%                  2.1%
 share left to the top's grid                  0.77%               0.9%
 ============================================  ==================  ==================
+
+The 1.2 GHz part's hand-off views are written by ``make views`` into
+``build/ddr4800/flow/handoff/ddr4800``, each corner's Liberty and SPEF in a
+session of its own, as for the other parts.
 
 Outline, pins and layers
 ------------------------

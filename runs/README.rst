@@ -1,14 +1,15 @@
 Runs
 ====
 
-``signoff.csv`` is written by ``signoff run signoff/veena_ppe.toml --record``
-and is not edited by hand.
+``signoff.csv`` is written by ``signoff run CONFIGURATION --record`` for
+each configuration and is not edited by hand.
 
 One row per run that decided something. Figures are at the slow corner
 (SS, 0.63 V, 100 C) in mode ``func``. Before the clock tree, clocks are
 ideal. Figures that rest on the SRAMs' typical-only timing views are
-estimates. Each run has a short record beside this file. Runs 10 to 15
-were read from the flow's own reports, and from sign-off's ``slack`` check
+estimates. Each run has a short record beside this file. Runs 18 onwards
+are of the DDR5-4800 speed grade at 833 ps, built with ``make PART=ddr4800``
+on 8 threads. Runs 10 to 15 were read from the flow's own reports, and from sign-off's ``slack`` check
 where marked; "n/r" marks a figure that was not read in that run, and
 their utilization is the project's count, without taps.
 
@@ -213,3 +214,58 @@ their utilization is the project's count, without taps.
      - 13,763 (base), 13,788 (ECO)
      - 53.1% (with taps)
      - ``r12_release_1_1.rst``
+   * - 18
+     - 6d99acc (DDR5-4800)
+     - global routing, flow report
+     - +32.0 placed, +27.8 routed globally
+     - 0
+     - n/r
+     - 9 edges (M6 8, M4 1)
+     - n/a
+     - n/r
+     - n/r
+     - ``r14_ddr4800_closure.rst``
+   * - 19
+     - working tree of 6d99acc (DDR5-4800)
+     - global routing, flow report
+     - -4.9 after the tree, +22.1 routed globally
+     - 0 at global routing
+     - n/r
+     - 13 edges (M6)
+     - n/a
+     - n/r
+     - n/r
+     - ``r14_ddr4800_closure.rst``
+   * - 20
+     - d2b8488 (DDR5-4800)
+     - routed; sign-off slack, electrical, routing, grid, ir
+     - +30.7 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 8 edges (M6)
+     - 0 router
+     - n/r
+     - 54.9%
+     - ``r14_ddr4800_closure.rst``
+   * - 21
+     - 53be570 (DDR5-4800)
+     - routed, flow report
+     - +25.5 (flow)
+     - 0
+     - +7.0 (flow)
+     - 12 edges (M6)
+     - 0 router
+     - n/r
+     - 54.8%
+     - ``r14_ddr4800_closure.rst``
+   * - 22
+     - 53be570 (DDR5-4800 layout of run 21), a29fdde records it
+     - sign-off with ``--record``
+     - +30.3
+     - 0
+     - +6.5
+     - 12 edges (M6)
+     - 0
+     - 14,237
+     - 55.2% (with taps)
+     - ``r15_ddr4800_signed_off.rst``
