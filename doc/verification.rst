@@ -482,11 +482,13 @@ of branches, and catch 27 of 30 mutants over all modules and 17 of 20 in
 control logic. Five survivors are of the kinds in the table above (lane 3's
 window bit 10, a history reader's reset, history addresses loaded outside
 their enables, the staging count). The sixth holds the fetch unit's
-condition ``lane_spacing[l] != 2'd0`` at 1, so a lane's spacing counter
-keeps cycling after its last grant and an idle lane waits up to three
-cycles for its next one. That is a real change of ``rd_req_valid``'s timing,
-which the 34 credits hide from the rate figures, so the fetch unit's own
-bench checks the grant spacing (``tests/unit/fetch``).
+condition ``lane_spacing[l] != 2'd0`` at 1, so every lane's spacing counter
+cycles from reset on, all in step, and the unit grants at most one request
+in four cycles. Every run of the testbench still passes with it at 833 ps,
+since it checks data and the rate only. The fetch unit's own bench
+(``tests/unit/fetch``, runs ``pacing`` and ``pacing_credits``) now checks
+that each request leaves in the first cycle its lane may be granted, and it
+fails on that mutant in all four of its configurations.
 
 Place among the checks
 ~~~~~~~~~~~~~~~~~~~~~~

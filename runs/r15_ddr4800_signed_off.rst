@@ -46,9 +46,10 @@ Five of the six survivors are of the kinds that the test plan explains for
 the 1.0 GHz runs (a window bit that never decides, a history reader's reset
 and RAM addresses loaded outside their enables, a staging count). The sixth,
 the fetch unit's grant spacing counter running on without a grant
-(``rtl/ppe_fetch.sv``, survivor 109), delays a lane's grant after an idle
-spell, which the 34 credits hide from the bench's rate figures; the fetch
-unit bench checks it (Veena-PPE test plan, "Mutants").
+(``rtl/ppe_fetch.sv``, survivor 109), limits the unit to one request in four
+cycles, which no run of the testbench checks. The fetch unit bench now
+checks each request's cycle and fails on it (Veena-PPE test plan,
+"Coverage and mutants").
 
 Against run 16
 --------------

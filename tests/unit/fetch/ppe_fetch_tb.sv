@@ -5,9 +5,11 @@
 module ppe_fetch_tb;
 
   parameter int LANES = 4;
+  parameter int INPUT_WORDS = 64;
 
   localparam int CYCLE_LIMIT = 400000;
-  localparam int BUFFER_WORDS = 64;
+  localparam int BUFFER_WORDS = INPUT_WORDS;
+  localparam int CREDITS = INPUT_WORDS / 4 + 2;
   localparam int SLOTS = 1024;
 
   logic clk = 1'b0;
@@ -50,7 +52,8 @@ module ppe_fetch_tb;
   logic [2:0]             read_error_page;
 
   ppe_fetch #(
-    .LANES (LANES)
+    .LANES       (LANES),
+    .INPUT_WORDS (INPUT_WORDS)
   ) dut (
     .clk              (clk),
     .reset            (reset),
@@ -101,6 +104,7 @@ module ppe_fetch_tb;
   int in_order = 0;
   int raw_only = 0;
   int min_rate_percent = 0;
+  int pacing = 0;
 
   int errors = 0;
   int cycle = 0;
@@ -168,9 +172,83 @@ module ppe_fetch_tb;
   int lane_request_index [LANES];
   int lane_request_beat [LANES];
 
+  // Request pacing. With one lane fetching and rd_req_ready held high, a
+  // request must reach the port in the first cycle that the lane may be
+  // granted: 3 cycles after its dispatch and 4 after the release that
+  // returns its credit (the chunk and credit counts are registered, then
+  // the grant passes the request queue and the output register), and 4
+  // cycles after its previous request.
+  localparam int REQUEST_AFTER_DISPATCH = 3;
+  localparam int REQUEST_AFTER_RELEASE = 4;
+  localparam int GRANT_SPACING = 4;
+  localparam int RELEASE_HISTORY = 2 * CREDITS;
+
+  int lane_requests [LANES];
+  int lane_request_cycle [LANES];
+  int lane_release_cycles [LANES][RELEASE_HISTORY];
+  int chunk_dispatch_cycle [SLOTS];
+  int pacing_gap = 0;
+  int quiet_cycles = 0;
+  int paced_after_dispatch = 0;
+  int paced_after_release = 0;
+  int paced_after_spacing = 0;
+
+  function automatic bit fetch_idle();
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_request_index[l] != lane_dispatched[l]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic int lane_chunk(int l, int index);
     return index * LANES + l;
   endfunction
+
+  // Compare a request with the first cycle its lane may be granted. Request
+  // n of a lane needs release n - CREDITS when it exceeds the credits.
+  task automatic check_pacing(int l, int chunk_number, bit chunk_start);
+    int n;
+    int earliest;
+    int bound;
+    string reason;
+    n = lane_requests[l];
+    earliest = 0;
+    reason = "the four-cycle spacing";
+    if (n > 0) begin
+      earliest = lane_request_cycle[l] + GRANT_SPACING;
+    end
+    if (chunk_start) begin
+      bound = chunk_dispatch_cycle[chunk_number] + REQUEST_AFTER_DISPATCH;
+      if (bound > earliest) begin
+        earliest = bound;
+        reason = "its dispatch";
+      end
+    end
+    if (n >= CREDITS) begin
+      if (lane_released[l] <= n - CREDITS) begin
+        fail($sformatf("lane %0d request %0d issued with no credit left", l, n));
+      end else begin
+        bound = lane_release_cycles[l][(n - CREDITS) % RELEASE_HISTORY] + REQUEST_AFTER_RELEASE;
+        if (bound > earliest) begin
+          earliest = bound;
+          reason = "a credit release";
+        end
+      end
+    end
+    if (cycle != earliest) begin
+      fail($sformatf("lane %0d request %0d at cycle %0d, first allowed cycle after %s is %0d",
+                     l, n, cycle, reason, earliest));
+    end
+    case (reason)
+      "its dispatch": paced_after_dispatch++;
+      "a credit release": paced_after_release++;
+      default: paced_after_spacing++;
+    endcase
+    lane_requests[l]++;
+    lane_request_cycle[l] = cycle;
+  endtask
 
   // memory model: outstanding requests in issue order
   typedef struct {
@@ -297,12 +375,23 @@ module ppe_fetch_tb;
         if (!chunk_valid[l]) begin
           fail("dispatch taken without chunk_valid");
         end
+        chunk_dispatch_cycle[dispatched] = cycle;
         lane_dispatched[l]++;
         dispatched++;
         dispatch_valid <= 1'b0;
         dispatch_busy = 1'b0;
       end
-      if (!dispatch_busy && dispatched < chunk_total && $urandom_range(3, 0) != 0) begin
+      // In the pacing runs a chunk is dispatched only after every earlier
+      // request has left, after a random gap, so that no other lane
+      // competes and the lane starts in any phase.
+      if (pacing != 0) begin
+        quiet_cycles = (rd_req_valid || !fetch_idle()) ? 0 : quiet_cycles + 1;
+        if (!dispatch_busy && dispatched < chunk_total && fetch_idle() && quiet_cycles > pacing_gap) begin
+          present_dispatch();
+          dispatch_busy = 1'b1;
+          pacing_gap = $urandom_range(7, 0);
+        end
+      end else if (!dispatch_busy && dispatched < chunk_total && $urandom_range(3, 0) != 0) begin
         present_dispatch();
         dispatch_busy = 1'b1;
       end
@@ -332,6 +421,9 @@ module ppe_fetch_tb;
           end
           if (r.beats != 1) begin
             fail($sformatf("lane %0d request of %0d beats with %0d left", l, r.beats, remaining));
+          end
+          if (pacing != 0) begin
+            check_pacing(l, lane_chunk(l, lane_request_index[l]), lane_request_beat[l] == 0);
           end
           lane_request_beat[l] += r.beats;
           if (lane_request_beat[l] >= c.beats) begin
@@ -422,6 +514,7 @@ module ppe_fetch_tb;
         end
         if (lane_release_due[l] > 0) begin
           lane_release_due[l]--;
+          lane_release_cycles[l][lane_released[l] % RELEASE_HISTORY] = cycle;
           lane_released[l]++;
           in_release[l] <= 1'b1;
           lane_beat_next[l]++;
@@ -471,9 +564,14 @@ module ppe_fetch_tb;
     void'($value$plusargs("in_order=%d", in_order));
     void'($value$plusargs("raw=%d", raw_only));
     void'($value$plusargs("min_rate=%d", min_rate_percent));
+    void'($value$plusargs("pacing=%d", pacing));
+    if (pacing != 0) begin
+      request_ready_percent = 100;
+      toggle_ready = 0;
+    end
     void'($urandom(seed));
-    $display("fetch test: lanes %0d, chunks %0d, latency %0d+%0d, request ready %0d%%, consume %0d%%, errors %0d/1000, worst order %0d, seed %0d",
-             LANES, chunk_total, latency, jitter, request_ready_percent, consume_percent, error_percent, worst_order, seed);
+    $display("fetch test: lanes %0d, buffer words %0d, pacing %0d, chunks %0d, latency %0d+%0d, request ready %0d%%, consume %0d%%, errors %0d/1000, worst order %0d, seed %0d",
+             LANES, INPUT_WORDS, pacing, chunk_total, latency, jitter, request_ready_percent, consume_percent, error_percent, worst_order, seed);
     make_chunks();
 
     dispatch_valid = 1'b0;
@@ -499,6 +597,8 @@ module ppe_fetch_tb;
       lane_beat_next[l] = 0;
       lane_expect_beat[l] = 0;
       lane_request_beat[l] = 0;
+      lane_requests[l] = 0;
+      lane_request_cycle[l] = 0;
       lane_dispatched[l] = 0;
       lane_retired[l] = 0;
       lane_expect_index[l] = 0;
@@ -544,6 +644,18 @@ module ppe_fetch_tb;
       // down below four lanes.
       if (rate * 4 < min_rate_percent * ((LANES < 4) ? LANES : 4)) begin
         fail($sformatf("read rate %0d%% under the floor of %0d%% at four lanes", rate, min_rate_percent));
+      end
+    end
+    // report the pacing cases, and fail a run that missed one of them
+    if (pacing != 0) begin
+      $display("pacing: %0d requests at the first cycle allowed, %0d after a dispatch, %0d after a credit release, %0d at the four-cycle spacing",
+               paced_after_dispatch + paced_after_release + paced_after_spacing,
+               paced_after_dispatch, paced_after_release, paced_after_spacing);
+      if (paced_after_dispatch == 0 || paced_after_spacing == 0) begin
+        fail("pacing run met no request after a dispatch or at the spacing");
+      end
+      if (consume_percent < 100 && paced_after_release == 0) begin
+        fail("pacing run with slow lanes met no request after a credit release");
       end
     end
     if (errors == 0) begin
