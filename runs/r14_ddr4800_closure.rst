@@ -10,7 +10,8 @@ Synthesis at 833 ps
 -------------------
 
 Synthesis of the faster part's RTL (the define ``PPE_INPUT_BUFFER_1K``,
-128x64 input buffers) at 833 ps gave 84,580 cells, 18,781 of them registers,
+128x64 input buffers) at 833 ps gave 84,580 cells by its own report (84,570 by
+sign-off's count), 18,781 of them registers,
 and 14,659.5 um2 of cell area, against 80,737 cells and 14,109.2 um2 for the
 1.0 GHz netlist at 1,000 ps. Its own estimate missed the clock by 92 ps, on
 the lane parser loop::
