@@ -269,3 +269,14 @@ their utilization is the project's count, without taps.
      - 14,237
      - 55.2% (with taps)
      - ``r15_ddr4800_signed_off.rst``
+   * - 23
+     - a29fdde
+     - release 1.2, the three configurations with ``--release``
+     - +48.7 (base), +48.6 (ECO), +30.3 (DDR5-4800)
+     - 0
+     - +6.4 (base), +6.5 (ECO), +6.5 (DDR5-4800)
+     - as in runs 16 and 21
+     - 0
+     - 13,763, 13,788, 14,237
+     - 53.1%, 53.2%, 55.2% (with taps)
+     - ``r16_release_1_2.rst``
