@@ -27,14 +27,11 @@ Verdicts::
       rebuilt, levels, faults
     SIGNOFF PASS veena_ppe_eco: 29 passed; not applicable: lock, antenna,
       rebuilt, levels, faults
+    SIGNOFF PASS veena_ppe_ddr4800: 28 passed; not applicable: lock, frozen,
+      antenna, rebuilt, levels, faults
 
-The faster part's run had passed 25 checks with none failed (lock, frozen,
-antenna, rebuilt, levels and faults not applicable) when this record was
-written; its ``mutants``, ``goals`` and ``record`` checks were still running,
-so its release verdict is not given here. Run 22 gave SIGNOFF PASS with all
-28 checks on the same DEF.
-
-The ``record`` check passed on each (19 of 19 figures within 2% of ``runs/signoff.csv`` for the base and the ECO), nothing was open, and
+The ``record`` check passed on each (19 of 19 figures within 2% of ``runs/signoff.csv`` for the base and the ECO,
+and those of run 22 for the faster part), nothing was open, and
 the lock check was not applicable in the separate checkout. The project's
 own checks, run by the target, passed on all three layouts: scan shift
 through all eight chains of each routed netlist (with the all-ones pass),
@@ -44,7 +41,8 @@ pin sides, the faster part's with its LVT rule and without a utilization
 target), the ECO's disturbed share (0.595%) and the faster part's reset
 sweep (420 cases). Figures are those of runs 16 and 22.
 
-The base's sign-off run took 3,921 s. The ECO's run again took about 64 minutes (``clocks`` 3,562 s).
+The base's sign-off run took 3,921 s. The ECO's run again took about 64 minutes (``clocks`` 3,562 s), and the
+faster part's, at ``-j 4`` beside it, about 80 minutes (``clocks`` 4,359 s).
 
 CI (``.ci/run``, which calls ``make ci``) passed in a fresh clone of commit
 d9527ab with an empty ``HOME``, limited to 4 cores: 6 of 6 steps in 1,778 s,

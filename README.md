@@ -16,16 +16,13 @@ in ASAP7, with ten SRAM macros, in three parts from one RTL:
 
 This is release 1.2, commit a29fdde. `make signoff SIGNOFF_ARGS=--release`
 from a clean checkout of it rebuilt all three layouts with the recorded
-checksums, gave SIGNOFF PASS on the base (28 passed) and the ECO revision
-(29 passed) with nothing open, and the project's own checks passed on all
-three layouts (`runs/r16_release_1_2.rst`). The target's first attempt ran
-the three sign-off runs at once, and the out-of-memory killer ended the ECO's
-and the faster part's; those two were run again in the same checkout with
-the target's command lines, and the target now runs at most two at once
-(commit 4b213bc, not yet run end to end). The faster part's release run had
-passed 25 checks with none failed when this was written, with `mutants`,
-`goals` and `record` still running, so its release verdict is open here; its
-`--record` run on the same layout gave SIGNOFF PASS with all 28 (run 22).
+checksums and gave SIGNOFF PASS on all three configurations with nothing
+open (base 28, ECO 29, DDR5-4800 28 passed), and the project's own checks
+passed on all three layouts (`runs/r16_release_1_2.rst`). The target's first
+attempt ran the three sign-off runs at once, and the out-of-memory killer
+ended the ECO's and the faster part's; those two were run again in the same
+checkout with the target's command lines, and the target now runs at most
+two at once (commit 4b213bc, not yet run end to end).
 Later commits change records, documents
 and the fetch unit bench only. The two 1.0 GHz revisions are those of
 release 1.1: their synthesized netlist is the same file and their routed
@@ -112,9 +109,7 @@ are estimates.
 
 ## Status
 
-All three configurations passed sign-off's `--record` runs, and the release
-run passed for the two 1.0 GHz revisions; the faster part's release run had
-not finished at this commit (see above). `signoff run` gave SIGNOFF PASS on
+All three configurations are signed off. `signoff run` gave SIGNOFF PASS on
 the base and ECO layouts of run 16 and on the faster part's layout of run 21
 (run 22) with `--record`, the project's own checks passed on all three, and
 the release run repeated all of it with the release bars (run 23).
@@ -123,9 +118,9 @@ the report lines of each part's recorded run.
 
 Open and known weaknesses:
 
-* The faster part's release run (`--release`) had not finished when this
-  was committed, and the signoff target's new order (two runs at once) has
-  not been run end to end.
+* The signoff target's new order (two sign-off runs at once) has not been
+  run end to end; release 1.2's ECO and faster-part runs were restarted by
+  hand after three at once ran out of memory.
 * The faster part serves the base revision's top floorplan only. Its ECO
   revision (read inputs at 55% and write outputs at 50% of the period, remap
   pins on the east edge) is a later release, so if the revised top floorplan
