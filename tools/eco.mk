@@ -1,9 +1,9 @@
-# ECO revision on the routed base
+# ECO revision on the routed base of the part
 
+ECO_SETTINGS = eco/settings_$(PART).mk
+include $(ECO_SETTINGS)
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/veena_ppe/eco
 ECO_REPORTS = $(FLOW_BUILD)/reports/asap7/veena_ppe/eco
-ECO_FUNC_SDC = constraints/veena_ppe_eco_func.sdc
-ECO_SHIFT_SDC = constraints/veena_ppe_eco_shift.sdc
 ECO_SHARE_LIMIT ?= 2
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
@@ -12,7 +12,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 # The ECO runs again when the base database, its own scripts and
 # constraints, the pin map or the flow settings change
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def eco/eco.tcl eco/interface_timing.tcl \
-  eco/disturbed.py $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) $(MODE_SDCS) $(ECO_PIN_MAP) \
+  eco/disturbed.py $(ECO_SETTINGS) $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) $(MODE_SDCS) $(ECO_PIN_MAP) \
   $(FLOW_FILES) flow/route_prepare.tcl tools/eco.mk
 $(eval $(call stage_inputs,eco,$(STAMPS)/final.done,$(ECO_INPUTS)))
 $(STAMPS)/eco.inputs: $(ECO_PIN_MAP)
@@ -25,7 +25,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
 	ECO_BASE_ODB=$(RESULTS)/6_final.odb ECO_FUNC_SDC=$(abspath $(ECO_FUNC_SDC)) \
-	  ECO_SHIFT_SDC=$(abspath $(ECO_SHIFT_SDC)) \
+	  ECO_SHIFT_SDC=$(abspath $(ECO_SHIFT_SDC)) ECO_REPAIR_GROUPS='$(ECO_REPAIR_GROUPS)' ECO_ROUTED_HOLD=$(ECO_ROUTED_HOLD) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds

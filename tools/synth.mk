@@ -30,13 +30,15 @@ NETLIST ?= $(SYNTH_NETLIST)
 
 synth: $(SYNTH_NETLIST)
 
-# Note the settings, so that a change of LANES alone builds the netlist again
-$(SYNTH_DIR)/settings.txt: synth-settings
+# Note the settings and the content of every input, so that synthesis
+# runs again when one of them changes, not when a checkout dates a file anew
+$(SYNTH_DIR)/synth.inputs: synth-settings
 	@mkdir -p $(SYNTH_DIR)
 	@echo "LANES=$(LANES)$(if $(RTL_DEFINES), DEFINES=$(RTL_DEFINES))" > $@.new
+	@md5sum tools/synth.tcl $(MODE_SDCS) $(DESIGN_JSON) $(RTL_FILES) >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_NETLIST): tools/synth.tcl $(MODE_SDCS) $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_DIR)/settings.txt
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $@ $(SYNTH_SDC) $(SYNTH_DIR)/stages
 	@echo "synth: veena_ppe, log in $(SYNTH_DIR)/synth.log"
