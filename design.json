@@ -1,4 +1,5 @@
 {
+  "generated": "by scripts/design_descriptions.py from its own tables; edit those and run it again",
   "top": "veena_ppe",
   "files": [
     "rtl/ppe_fetch_staging.sv",

@@ -170,11 +170,13 @@ while {[gets $spef_in line] >= 0} {
 close $spef_in
 close $spef_out
 read_spef $scratch/eco_kept.spef
+source [file join [file dirname [info script]] interface_timing.tcl]
 set scenes {slow fast shift_slow shift_fast}
 foreach scene $scenes {
   puts [format "Before repair, %s: setup %.1f ps, hold %.1f ps" $scene \
     [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
+report_interface_timing {slow fast}
 
 # Drive each moved output from a port buffer of PORT_BUFFER's strength.
 # Their wires now run from the tracker in the north band to the east
@@ -201,89 +203,100 @@ foreach name $pin_order {
 }
 puts "Gave $upsized moved outputs a $port_buffer port buffer"
 
-# Limit repair to the paths between the changed ports and their
-# registers. Every other cell and net is held, so that repair cannot
-# spend the disturbed-cell allowance on paths that the ECO leaves alone.
-set ports [get_ports {rd_* wr_* remap_*}]
-set inputs {}
-set outputs {}
-foreach port $ports {
-  if {[get_property $port direction] eq "input"} {
-    lappend inputs $port
-  } else {
-    lappend outputs $port
-  }
-}
-set open_cells [dict create]
-set open_nets [dict create]
-foreach pin [concat [get_fanout -flat -from $inputs] [get_fanin -flat -to $outputs]] {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne ""} {
-    dict set open_nets [get_full_name $net] 1
-  }
-  if {[get_property $pin is_port]} {
-    continue
-  }
-  dict set open_cells [get_full_name [get_property $pin instance]] 1
-}
-set held_before [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    dict set held_before [$inst getName] 1
-  }
-  set master [$inst getMaster]
-  if {[is_physical $inst]} {
-    continue
-  }
-  set clocked [expr {[$master isBlock] || [$master isSequential]}]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clocked 1
+# Repair the groups of ports that the part's settings name, in their
+# order, each limited to the paths between its ports and their registers.
+# Every other cell and net is held, so that repair cannot spend the
+# disturbed-cell allowance on paths that the ECO leaves alone.
+set open_signatures [dict create]
+set first_group 1
+foreach group $::env(ECO_REPAIR_GROUPS) {
+  set ports [get_ports $group]
+  set inputs {}
+  set outputs {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
     }
   }
-  if {$clocked || ![dict exists $open_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
+  set open_cells [dict create]
+  set open_nets [dict create]
+  foreach pin [concat [get_fanout -flat -from $inputs] [get_fanin -flat -to $outputs]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set open_nets [get_full_name $net] 1
+    }
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    dict set open_cells [get_full_name [get_property $pin instance]] 1
   }
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} {
-    continue
+  set held_before [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      dict set held_before [$inst getName] 1
+    }
+    set master [$inst getMaster]
+    if {[is_physical $inst]} {
+      continue
+    }
+    set clocked [expr {[$master isBlock] || [$master isSequential]}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked || ![dict exists $open_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
   }
-  if {[$net getSigType] eq "CLOCK" || ![dict exists $open_nets [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || ![dict exists $open_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
   }
-}
-puts "Repair may change [dict size $open_cells] cells and [dict size $open_nets] nets"
+  puts "Repair of $group may change [dict size $open_cells] cells and [dict size $open_nets] nets"
 
-# Note the nets that repair may change
-set open_signatures [dict create]
-dict for {name _} $open_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set open_signatures $name [signature $net]
+  # Note the nets that repair may change
+  dict for {name _} $open_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $open_signatures $name]} {
+      dict set open_signatures $name [signature $net]
+    }
   }
-}
 
-# Repair slew, capacitance, setup and hold at both corners and in both modes
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-# The nets of the moved pins are estimated from placement until they are
-# routed, and the first ECO layout missed the slew limit of a remap output
-# by 10 ps at sign-off, so repair keeps a fifth of each limit in hand
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing_helper
-
-# Release the held cells and nets
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && ![dict exists $held_before [$inst getName]]} {
-    $inst setDoNotTouch 0
+  # Repair slew, capacitance, setup and hold at both corners and in both modes
+  if {$first_group} {
+    remove_fillers
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    set first_group 0
   }
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
+  # The nets of the moved pins are estimated from placement until they are
+  # routed, and the first ECO layout missed the slew limit of a remap output
+  # by 10 ps at sign-off, so repair keeps a fifth of each limit in hand
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_timing_helper
+
+  # Release the held cells and nets
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && ![dict exists $held_before [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+
+  # Show setup and hold of the group's ports after its repair, since the
+  # frozen clock tree leaves no clock to move for a hold miss
+  report_group_timing $group {slow fast}
 }
 
 # Legalize the new and resized cells around the locked base cells
@@ -394,6 +407,112 @@ while {[gets $report line] >= 0} {
 close $report
 puts "Router violations: $violations"
 
+# Mend, on extracted wires, the hold misses that the new routing made,
+# where the part's settings ask for it. Nets that lose their neighbours
+# lose coupling capacitance, and in the DDR5-4800 part that took a north
+# port's hold at the fast corner from 8.4 to 1.2 ps.
+if {[env_var_equals ECO_ROUTED_HOLD 1]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $scratch/eco_routed_hold.spef
+  read_spef $scratch/eco_routed_hold.spef
+  set routed_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # Put a buffer in front of each endpoint below the flow's routed hold
+  # margin, unless its setup slack cannot carry one
+  global_route -start_incremental
+  set margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(HOLD_FIX_GUARD)}]
+  set hold_added 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins {}
+    foreach scene $scenes {
+      foreach path [find_timing_paths -path_delay min -scene $scene -slack_max $margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend pins [get_full_name [get_property $path endpoint]]
+      }
+    }
+    set pins [lsort -unique $pins]
+    puts "Routed hold round $round: [llength $pins] endpoints below $margin ps"
+    if {[llength $pins] == 0} {
+      break
+    }
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        puts "  $name is a port and is left as it is"
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup < 50} {
+        puts [format "  %s has %.1f ps of setup slack and is left as it is" $name $setup]
+        continue
+      }
+      insert_buffer -load_pins $pin -buffer_cell $::env(HOLD_FIX_BUFFER) \
+        -buffer_name eco_hold -net_name eco_hold_net
+      incr hold_added
+    }
+  }
+  puts "Added $hold_added hold buffers on the routed ECO"
+
+  # Legalize the new cells around the locked ones
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict get $routed_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take up the wires of every net of a new or moved cell, and route them
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_cells $name] &&
+        [dict get $routed_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_hold_congestion.rpt
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_hold_route_drc.rpt -verbose 1]
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$route_args
+  set violations 0
+  if {[file exists $::env(REPORTS_DIR)/eco_hold_route_drc.rpt]} {
+    set report [open $::env(REPORTS_DIR)/eco_hold_route_drc.rpt]
+    while {[gets $report line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $report
+  }
+  puts "Router violations after the hold round: $violations"
+}
+
 # Fill the rows again and connect the supplies of the new cells
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -407,7 +526,6 @@ foreach scene $scenes {
   puts [format "After the ECO, %s: setup %.1f ps, hold %.1f ps" $scene \
     [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
-source [file join [file dirname [info script]] interface_timing.tcl]
 report_interface_timing {slow fast}
 set_mode shift
 report_interface_timing {shift_slow shift_fast}

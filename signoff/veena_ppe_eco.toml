@@ -1,8 +1,8 @@
 include = "signoff/veena_ppe.limits.toml"
 
 # The ECO's own design description differs from the base's only in its
-# flow constraints, which are the ECO's functional SDC. Keep its file
-# lists the same as in design.json.
+# flow constraints, which are the ECO's functional SDC. Both are written
+# by scripts/design_descriptions.py.
 design = "design_eco.json"
 
 # ECO results, from the project's root. The RTL is unchanged, so the
