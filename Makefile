@@ -52,7 +52,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SHIFT_CONSTRAINTS_SDC=$(abspath $(filter %_shift.sdc,$(MODE_SDCS))) \
   SCAN_STITCH_FILE=$(SCAN_STITCH_FILE) SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE)
 
-.PHONY: all floorplan global_place place cts global_route route final clock-report views views-base views-eco views-ddr4800 ddr4800-final ci-flow check-place \
+.PHONY: all floorplan global_place place cts global_route route final clock-report views views-base views-eco views-ddr4800 views-ddr4800-eco ddr4800-final ddr4800-eco ci-flow check-place \
   picture picture-placed picture-routed signoff clean-flow FORCE
 .DEFAULT_GOAL := all
 all: place
@@ -160,18 +160,23 @@ clock-report:
 	  cat $(FLOW_BUILD)/reports/asap7/veena_ppe/base/clock_$(CLOCK_REPORT_STAGE)_$$corner.rpt; \
 	done
 
-# Worst input setup slack of each input interface of a stage at the slow
-# corner, one session for each revision of the part
+# Worst setup slack at the slow corner and hold slack at the fast one of
+# each input and output interface of a stage, one session for each check
+# and revision of the part. INPUT_SETUP_SDC names constraints to read in
+# place of the stage's own.
 INPUT_SETUP_STAGE ?= 6_final
-INPUT_SETUP_REVISIONS ?= $(if $(filter base,$(PART)),base eco,base)
+INPUT_SETUP_REVISIONS ?= base eco
 .PHONY: input-setup-report
 input-setup-report:
 	@for revision in $(INPUT_SETUP_REVISIONS); do \
-	  echo "Input setup report of $(INPUT_SETUP_STAGE), $$revision revision, at the slow corner"; \
-	  INPUT_SETUP_STAGE=$(INPUT_SETUP_STAGE) $(ORFS) FLOW_VARIANT=$$revision run \
-	    RUN_SCRIPT=$(CURDIR)/flow/input_setup_report.tcl RUN_LOG_NAME_STEM=input_setup_$(INPUT_SETUP_STAGE)_slow \
-	    CORNERS=slow >/dev/null || { grep -h ERROR $(FLOW_BUILD)/logs/asap7/veena_ppe/$$revision/input_setup_$(INPUT_SETUP_STAGE)_slow.log; exit 1; }; \
-	  cat $(FLOW_BUILD)/reports/asap7/veena_ppe/$$revision/input_setup_$(INPUT_SETUP_STAGE)_slow.rpt; \
+	  for check in setup:slow hold:fast; do \
+	    corner=$${check#*:}; name=input_$${check%:*}_$(INPUT_SETUP_STAGE)_$$corner; \
+	    echo "Input $${check%:*} report of $(INPUT_SETUP_STAGE), $$revision revision, at the $$corner corner"; \
+	    INPUT_SETUP_STAGE=$(INPUT_SETUP_STAGE) INPUT_SETUP_SDC=$(if $(INPUT_SETUP_SDC),$(abspath $(INPUT_SETUP_SDC))) \
+	      $(ORFS) FLOW_VARIANT=$$revision run RUN_SCRIPT=$(CURDIR)/flow/input_setup_report.tcl RUN_LOG_NAME_STEM=$$name \
+	      CORNERS=$$corner >/dev/null || { grep -h ERROR $(FLOW_BUILD)/logs/asap7/veena_ppe/$$revision/$$name.log; exit 1; }; \
+	    cat $(FLOW_BUILD)/reports/asap7/veena_ppe/$$revision/$$name.rpt; \
+	  done; \
 	done
 
 # Setup slack, failing endpoints by unit and the worst paths of a stage
@@ -227,7 +232,6 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 # mode. The ECO's views get its script beside them.
 HANDOFF = $(FLOW_BUILD)/handoff
 VIEW_CORNERS = slow typical fast
-ECO_MODE_SDCS = constraints/veena_ppe_eco_func.sdc constraints/veena_ppe_eco_shift.sdc
 
 # Views of one revision: folder, results, flow command, mode constraints
 define revision_views
@@ -253,7 +257,7 @@ cp $(2)/6_final.v $(1)/veena_ppe.v
 	done
 endef
 
-views: views-base views-eco views-ddr4800
+views: views-base views-eco views-ddr4800 views-ddr4800-eco
 
 # Views of the part's own layout, in build/ddr4800 for the faster part
 views-base: $(STAMPS)/final.done
@@ -263,11 +267,14 @@ views-base: $(STAMPS)/final.done
 views-ddr4800:
 	$(MAKE) --no-print-directory PART=ddr4800 views-base
 
+views-ddr4800-eco:
+	$(MAKE) --no-print-directory PART=ddr4800 views-eco
+
 views-eco: $(STAMPS)/eco.done
-	$(call revision_views,$(HANDOFF)/eco,$(ECO_RESULTS),$(ECO_ORFS),$(ECO_MODE_SDCS))
-	@mkdir -p $(HANDOFF)/eco/eco
-	cp eco/*.tcl eco/*.py $(HANDOFF)/eco/eco/
-	@ls -l $(HANDOFF)/eco $(HANDOFF)/eco/eco
+	$(call revision_views,$(HANDOFF)/$(ECO_NAME),$(ECO_RESULTS),$(ECO_ORFS),$(ECO_FUNC_SDC) $(ECO_SHIFT_SDC))
+	@mkdir -p $(HANDOFF)/$(ECO_NAME)/eco
+	cp eco/*.tcl eco/*.py $(ECO_SETTINGS) $(HANDOFF)/$(ECO_NAME)/eco/
+	@ls -l $(HANDOFF)/$(ECO_NAME) $(HANDOFF)/$(ECO_NAME)/eco
 
 # Checks on the globally placed design, as run in CI
 ci-flow: $(addprefix check-mode-,$(MODES))
@@ -303,43 +310,70 @@ picture-routed: $(STAMPS)/final.done
 	  $(PICTURE_EXE) -no_init -no_splash -gui flow/views_picture.tcl
 	@test -s $(VIEWS)/veena_ppe_routed.png && echo "Picture: $(VIEWS)/veena_ppe_routed.png"
 
-# Sign-off of the three configurations: the command's checks on each
+# Sign-off of the four configurations: the command's checks on each
 # routed layout, then the project's own. Every step runs, and the target
-# fails if any of them failed. At most two sign-off runs go side by side,
-# since three ran out of 47 GB of memory; the faster part's starts when
-# the base's has ended.
-SIGNOFF_CONFIG = signoff/veena_ppe.toml
-SIGNOFF_ECO_CONFIG = signoff/veena_ppe_eco.toml
-SIGNOFF_DDR_CONFIG = signoff/veena_ppe_ddr4800.toml
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/veena_ppe
-SIGNOFF_ECO_OUT ?= $(BUILD_DIR)/signoff/veena_ppe_eco
-SIGNOFF_DDR_OUT ?= $(BUILD_DIR)/signoff/veena_ppe_ddr4800
+# fails if any of them failed. The two parts' layouts are built side by
+# side, each in a make of its own so that the flow's steps keep their
+# order. SIGNOFF_PARALLEL sign-off runs go at once, and each run's peak
+# memory is written beside its log (doc/backend.rst gives the figures).
+SIGNOFF_LEVELS = veena_ppe veena_ppe_eco veena_ppe_ddr4800 veena_ppe_ddr4800_eco
+SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 6
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_ARGS ?=
-signoff: final eco ddr4800-final
-	@status=0; mkdir -p $(dir $(SIGNOFF_OUT)); \
-	echo "Sign-off runs of $(SIGNOFF_CONFIG) and $(SIGNOFF_ECO_CONFIG) side by side, then $(SIGNOFF_DDR_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_OUT).log 2>&1 & base=$$!; \
-	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_ECO_OUT).log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	signoff run $(SIGNOFF_DDR_CONFIG) --out $(SIGNOFF_DDR_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_DDR_OUT).log 2>&1 & ddr=$$!; \
-	echo "Sign-off run of $(SIGNOFF_CONFIG), reports in $(SIGNOFF_OUT)"; cat $(SIGNOFF_OUT).log; \
-	wait $$eco || status=1; \
-	echo "Sign-off run of $(SIGNOFF_ECO_CONFIG), reports in $(SIGNOFF_ECO_OUT)"; cat $(SIGNOFF_ECO_OUT).log; \
-	wait $$ddr || status=1; \
-	echo "Sign-off run of $(SIGNOFF_DDR_CONFIG), reports in $(SIGNOFF_DDR_OUT)"; cat $(SIGNOFF_DDR_OUT).log; \
+signoff:
+	@status=0; \
+	echo "Layouts of both parts"; \
+	$(MAKE) --no-print-directory -j1 PART=base final eco >$(BUILD_DIR)/layout_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory -j1 PART=ddr4800 eco >$(BUILD_DIR)/layout_ddr4800.log 2>&1 & ddr=$$!; \
+	wait $$base || { tail -n 30 $(BUILD_DIR)/layout_base.log; status=1; }; \
+	wait $$ddr || { tail -n 30 $(BUILD_DIR)/layout_ddr4800.log; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, a layout was not built"; exit 1; fi; \
+	mkdir -p $(SIGNOFF_DIR); \
+	run_level() { \
+	  signoff run signoff/$$1.toml --out $(SIGNOFF_DIR)/$$1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_DIR)/$$1.log 2>&1 & \
+	  local run=$$!; \
+	  $(PYTHON) scripts/peak_memory.py --pid $$run --out $(SIGNOFF_DIR)/$$1.memory >/dev/null & \
+	  local sampler=$$!; \
+	  wait $$run; local result=$$?; wait $$sampler; return $$result; \
+	}; \
+	running=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	  echo "Sign-off run of signoff/$$level.toml started, reports in $(SIGNOFF_DIR)/$$level"; \
+	  run_level $$level & running=$$((running + 1)); \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "Sign-off run of signoff/$$level.toml"; cat $(SIGNOFF_DIR)/$$level.log; \
+	  echo "Peak memory: $$(cat $(SIGNOFF_DIR)/$$level.memory 2>/dev/null || echo 'not measured')"; \
+	  grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/$$level.log || status=1; \
+	done; \
 	echo "Own checks of the base revision"; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "Own checks of the ECO revision"; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	echo "Own checks of the DDR5-4800 speed grade"; \
 	$(MAKE) --no-print-directory PART=ddr4800 own-checks || status=1; \
+	echo "Own checks of the DDR5-4800 ECO revision"; \
+	$(MAKE) --no-print-directory PART=ddr4800 eco-own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
 	exit $$status
 
-# The faster part's layout, in its own build folder
+# The faster part's layout and ECO revision, in their own build folder
 ddr4800-final:
 	$(MAKE) --no-print-directory PART=ddr4800 final
+
+ddr4800-eco:
+	$(MAKE) --no-print-directory PART=ddr4800 eco
+
+# Design descriptions of the four sign-off levels, from the tables of one script
+.PHONY: design-descriptions design-descriptions-check
+design-descriptions:
+	$(PYTHON) scripts/design_descriptions.py
+
+design-descriptions-check:
+	$(PYTHON) scripts/design_descriptions.py --check
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -21,9 +21,10 @@ ci:
 	passed=$$(grep -c '^pass' $(CI_DIR)/results.txt); failed=$$(grep -c '^fail' $(CI_DIR)/results.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Reference model self-tests
+# Reference model self-tests, and the design descriptions against their generator
 ci-model:
 	$(PYTHON) model/test_model.py
+	$(PYTHON) scripts/design_descriptions.py --check
 
 # Unit benches of the RTL writers
 ci-units:
@@ -44,17 +45,20 @@ ci-equivalence:
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED_VIEW).v
 
 # Constraints of every level in every mode and corner, side by side: the
-# base's with the taps of its placed design, the ECO revision's and the
-# DDR5-4800 speed grade's on their synthesized netlists
+# base's with the taps of its placed design, the ECO revisions' and the
+# DDR5-4800 speed grade's on their parts' synthesized netlists
 DDR4800_SYNTH_NETLIST = build/ddr4800/synth/veena_ppe.v
+EARLY_RUNS = veena_ppe:$(PLACED_VIEW).def veena_ppe_eco:$(SYNTH_NETLIST) \
+  veena_ppe_ddr4800:$(DDR4800_SYNTH_NETLIST) veena_ppe_ddr4800_eco:$(DDR4800_SYNTH_NETLIST)
 ci-early:
-	@status=0; \
-	signoff run signoff/veena_ppe.toml --early $(PLACED_VIEW).def -j $(CI_CORES) --out $(CI_DIR)/signoff_early \
-	  >$(CI_DIR)/signoff_early.log 2>&1 & base=$$!; \
-	signoff run signoff/veena_ppe_eco.toml --early $(SYNTH_NETLIST) -j $(CI_CORES) --out $(CI_DIR)/signoff_early_eco \
-	  >$(CI_DIR)/signoff_early_eco.log 2>&1 & eco=$$!; \
-	signoff run signoff/veena_ppe_ddr4800.toml --early $(DDR4800_SYNTH_NETLIST) -j $(CI_CORES) --out $(CI_DIR)/signoff_early_ddr4800 \
-	  >$(CI_DIR)/signoff_early_ddr4800.log 2>&1 & ddr=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$ddr || status=1; \
-	for level in early early_eco early_ddr4800; do echo "Early run, $$level"; cat $(CI_DIR)/signoff_$$level.log; done; \
+	@status=0; pids=""; \
+	for run in $(EARLY_RUNS); do \
+	  level=$${run%%:*}; layout=$${run#*:}; \
+	  signoff run signoff/$$level.toml --early $$layout -j $(CI_CORES) --out $(CI_DIR)/early_$$level \
+	    >$(CI_DIR)/early_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(EARLY_RUNS); do \
+	  level=$${run%%:*}; echo "Early run of $$level"; cat $(CI_DIR)/early_$$level.log; \
+	done; \
 	exit $$status
