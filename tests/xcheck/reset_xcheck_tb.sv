@@ -4,7 +4,6 @@
 
 module reset_xcheck_tb;
 
-  localparam real CLK_PERIOD  = 1.0;
   localparam real HCLK_PERIOD = 2.5;
   localparam int  IDLE_CYCLES = 400;
 
@@ -79,12 +78,35 @@ module reset_xcheck_tb;
   int reported = 0;
   int checked_cycles = 0;
 
+  // clk period from +clk_period_ns, split into two whole-picosecond halves
+  real clk_period_ns = 0.0;
+  int  clk_period_ps;
+  real clk_high_ns;
+  real clk_low_ns;
+
+  // Edge times for the period report
+  realtime first_clk_edge, last_clk_edge, first_hclk_edge, last_hclk_edge;
+  int clk_edges = 0;
+  int hclk_edges = 0;
+
   // Drive the inputs to known values, then start the clocks at phases taken from the seed
   initial begin
     int unsigned ready;
     ready = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ready=%d", ready));
+    if (!$value$plusargs("clk_period_ns=%f", clk_period_ns) || clk_period_ns <= 0.0) begin
+      $display("XCHECK FAIL: no clk period given (+clk_period_ns)");
+      $error("no clk period given");
+      $finish;
+    end
+
+    // The simulator rounds each half period to the picosecond, which would
+    // make 833 ps run as 834 ps, so the high half takes the odd picosecond
+    clk_period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
+    clk_high_ns = ((clk_period_ps + 1) / 2) / 1000.0;
+    clk_low_ns = (clk_period_ps / 2) / 1000.0;
+
     void'($urandom(seed));
     rd_req_ready     = ready[0];
     wr_ready         = ready[0];
@@ -100,11 +122,16 @@ module reset_xcheck_tb;
     free_frame       = $urandom;
     ahb_addr         = $urandom;
     ahb_wdata        = $urandom;
-    $display("seed %0d, ready inputs held at %0d", seed, ready[0]);
+    $display("seed %0d, ready inputs held at %0d, clk period %0.3f ns asked", seed, ready[0], clk_period_ns);
     fork
       begin
         #(0.1 + 0.01 * ($urandom % 40));
-        forever #(CLK_PERIOD / 2.0) clk = !clk;
+        forever begin
+          clk = 1;
+          #(clk_high_ns);
+          clk = 0;
+          #(clk_low_ns);
+        end
       end
       begin
         #(0.2 + 0.01 * ($urandom % 90));
@@ -151,6 +178,21 @@ module reset_xcheck_tb;
       check_known("ahb_readyout", ahb_readyout);
       check_known("ahb_resp", ahb_resp);
     end
+  end
+
+  // Note the clock edges for the period report
+  always @(posedge clk) begin
+    if (clk_edges == 0)
+      first_clk_edge = $realtime;
+    last_clk_edge = $realtime;
+    clk_edges++;
+  end
+
+  always @(posedge hclk) begin
+    if (hclk_edges == 0)
+      first_hclk_edge = $realtime;
+    last_hclk_edge = $realtime;
+    hclk_edges++;
   end
 
   // Hold a reset low for its minimum length in both clocks
@@ -209,6 +251,9 @@ module reset_xcheck_tb;
     release_hreset();
     idle(IDLE_CYCLES);
 
+    $display("clk period %0.4f ns, hclk period %0.4f ns, measured over %0d and %0d cycles",
+             (last_clk_edge - first_clk_edge) / (clk_edges - 1),
+             (last_hclk_edge - first_hclk_edge) / (hclk_edges - 1), clk_edges - 1, hclk_edges - 1);
     if (unknown_samples == 0 && checked_cycles > 0) begin
       $display("XCHECK PASS: no control output unknown in %0d clk cycles after reset", checked_cycles);
     end else begin
