@@ -53,7 +53,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SCAN_STITCH_FILE=$(SCAN_STITCH_FILE) SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE)
 
 .PHONY: all floorplan global_place place cts global_route route final clock-report views views-base views-eco views-ddr4800 views-ddr4800-eco ddr4800-final ddr4800-eco ci-flow check-place \
-  picture picture-placed picture-routed signoff clean-flow FORCE
+  picture picture-placed picture-routed picture-eco signoff clean-flow FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -152,13 +152,19 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 # a stage, in one session for each corner
 CLOCK_REPORT_STAGE ?= 6_final
 CLOCK_REPORT_CORNERS = slow typical fast
+CLOCK_REPORT_VARIANT ?= base
 clock-report:
 	@for corner in $(CLOCK_REPORT_CORNERS); do \
-	  echo "Clock report of $(CLOCK_REPORT_STAGE) at the $$corner corner"; \
-	  CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
+	  echo "Clock report of $(CLOCK_REPORT_STAGE) of the $(CLOCK_REPORT_VARIANT) revision at the $$corner corner"; \
+	  CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(ORFS) FLOW_VARIANT=$(CLOCK_REPORT_VARIANT) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
 	    RUN_LOG_NAME_STEM=clock_$(CLOCK_REPORT_STAGE)_$$corner CORNERS=$$corner >/dev/null || exit 1; \
-	  cat $(FLOW_BUILD)/reports/asap7/veena_ppe/base/clock_$(CLOCK_REPORT_STAGE)_$$corner.rpt; \
+	  cat $(FLOW_BUILD)/reports/asap7/veena_ppe/$(CLOCK_REPORT_VARIANT)/clock_$(CLOCK_REPORT_STAGE)_$$corner.rpt; \
 	done
+
+# The same report of the part's routed ECO revision
+eco-clock-report: $(STAMPS)/eco.done
+	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_VARIANT=eco
 
 # Worst setup slack at the slow corner and hold slack at the fast one of
 # each input and output interface of a stage, one session for each check
@@ -303,6 +309,12 @@ picture-placed: $(STAMPS)/place.done
 	  PICTURE_SETTINGS=$(VIEWS)/3_place.settings.json PICTURE_PNG=$(VIEWS)/veena_ppe_placed.png \
 	  $(PICTURE_EXE) -no_init -no_splash -gui flow/picture.tcl
 	@test -s $(VIEWS)/veena_ppe_placed.png && echo "Picture: $(VIEWS)/veena_ppe_placed.png"
+
+picture-eco: $(STAMPS)/eco.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
+	  PICTURE_SETTINGS=$(VIEWS)/3_place.settings.json PICTURE_PNG=$(VIEWS)/veena_ppe_eco_routed.png \
+	  $(PICTURE_EXE) -no_init -no_splash -gui flow/views_picture.tcl
+	@test -s $(VIEWS)/veena_ppe_eco_routed.png && echo "Picture: $(VIEWS)/veena_ppe_eco_routed.png"
 
 picture-routed: $(STAMPS)/final.done
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def \

@@ -8,6 +8,7 @@ FINAL_DEF ?= $(RESULTS)/6_final.def
 LAYOUT_SETTINGS ?= $(VIEWS)/3_place.settings.json
 
 .PHONY: scan-sim reset-xcheck reset-random-start check-targets own-checks own-checks-selftest eco-own-checks eco-scan-sim \
+  eco-reset-xcheck eco-clock-report \
   reset-sweep reset-sweep-selftest
 
 # The faster part also sweeps its resets over every clk cycle at 833 ps
@@ -65,10 +66,16 @@ own-checks-selftest: $(STAMPS)/final.done $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_targets.py --selftest --part $(PART) --def $(FINAL_DEF) \
 	  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
 
-# The ECO revision's own checks: scan shift through its routed netlist,
-# its targets and its disturbed share. Its RTL and synthesized netlist
-# are the base's, so the reset check of the base stands for both.
-eco-own-checks: eco-scan-sim eco-check-targets eco-report
+# The ECO revision's own checks: scan shift and the four-state reset
+# check on its routed netlist, its targets, its clock report with the hold
+# buffers by class, and its disturbed share
+eco-own-checks: eco-scan-sim eco-reset-xcheck eco-check-targets eco-clock-report eco-report
+
+eco-reset-xcheck: $(STAMPS)/eco.done
+	@echo "Reset X check of the RTL and $(ECO_RESULTS)/6_final.v"
+	RTL_SIM_COMMAND='$(RTL_SIM_COMMAND)' GATE_SIM_COMMAND='$(GATE_SIM_COMMAND)' \
+	  $(PYTHON) scripts/reset_xcheck.py --netlist $(ECO_RESULTS)/6_final.v --stitched \
+	  --platform-dir $(PLATFORM_DIR) --work $(OWN_CHECKS_DIR)/eco_reset_xcheck
 
 eco-scan-sim: $(STAMPS)/eco.done
 	@echo "Scan shift simulation of $(ECO_RESULTS)/6_final.v"

@@ -46,7 +46,7 @@ def period_problems(lines, clk_period, hclk_period):
     return problems
 
 
-def run_bench(template, files, work, label, clk_period, runs=RUNS):
+def run_bench(template, files, work, label, clk_period, runs=RUNS, extra_plusargs=()):
     """Run every seed with clk at clk_period and return a list of problems."""
     os.makedirs(work, exist_ok=True)
     for path in files:
@@ -59,7 +59,7 @@ def run_bench(template, files, work, label, clk_period, runs=RUNS):
     problems = []
     for seed, ready in runs:
         name = f"seed_{seed}"
-        plusargs = [f"+seed={seed}", f"+ready={ready}", f"+clk_period_ns={clk_period}"]
+        plusargs = [f"+seed={seed}", f"+ready={ready}", f"+clk_period_ns={clk_period}"] + list(extra_plusargs)
         try:
             code, output = simulate(template, files, BENCH_TOP, seed, plusargs, work, name)
         except ValueError as error:
@@ -99,7 +99,8 @@ def netlist_check(args):
     except (OSError, ValueError) as error:
         return [f"no cell models: {error}"]
     files = [cells] + gate_models(args.extra_models) + [os.path.abspath(args.netlist), BENCH]
-    return run_bench(args.gate_simulator, files, work, "netlist", args.clk_period)
+    stitched = ["+scan_stitched"] if args.stitched else []
+    return run_bench(args.gate_simulator, files, work, "netlist", args.clk_period, extra_plusargs=stitched)
 
 
 # Broken copy for the self-test: the reset of the write port's valid flop removed
@@ -151,7 +152,9 @@ def selftest(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", help="synthesized netlist to check as well")
+    parser.add_argument("--netlist", help="synthesized or routed netlist to check as well")
+    parser.add_argument("--stitched", action="store_true",
+                        help="the netlist's scan chains are stitched, so scan_out is not sampled")
     parser.add_argument("--extra", nargs="*", default=[], help="more RTL files")
     parser.add_argument("--extra-models", nargs="*", default=[], help="more macro models for the netlist")
     parser.add_argument("--platform-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))

@@ -80,6 +80,10 @@ module reset_xcheck_tb;
 
   // clk period from +clk_period_ns, split into two whole-picosecond halves
   real clk_period_ns = 0.0;
+
+  // A netlist with stitched chains drives scan_out from the last flop of
+  // each chain, which has no reset, so +scan_stitched leaves it unsampled
+  bit scan_stitched;
   int  clk_period_ps;
   real clk_high_ns;
   real clk_low_ns;
@@ -123,6 +127,9 @@ module reset_xcheck_tb;
     ahb_addr         = $urandom;
     ahb_wdata        = $urandom;
     $display("seed %0d, ready inputs held at %0d, clk period %0.3f ns asked", seed, ready[0], clk_period_ns);
+    scan_stitched = $test$plusargs("scan_stitched");
+    if (scan_stitched)
+      $display("seed %0d: scan_out not sampled, since the chains are stitched", seed);
     fork
       begin
         #(0.1 + 0.01 * ($urandom % 40));
@@ -168,7 +175,8 @@ module reset_xcheck_tb;
     if (checking) begin
       checked_cycles++;
       check_known("cpl_status", cpl_status);
-      check_known("scan_out", scan_out);
+      if (!scan_stitched)
+        check_known("scan_out", scan_out);
     end
   end
 
