@@ -3,12 +3,14 @@
 
 import argparse
 import fnmatch
+import glob
 import json
 import os
 import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOORPLAN_CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
@@ -112,20 +114,41 @@ def check_clock_gates(components):
 
 # ECO revision: budgets, pins and macros against the base
 
-ECO_INPUT_PORTS = "rd_*"
-ECO_INPUT_DELAY = 550.0
-ECO_OUTPUT_PORTS = "wr_*"
-ECO_OUTPUT_DELAY = 500.0
+CORE_CLOCK = "clk"
+ECC_CHECK = 100.0
+DELAY_TOLERANCE = 0.01
 ECO_MOVED_PORTS = "remap_*"
 ECO_PIN_MAP = "ECO revision pin map"
 
+# Read- and write-channel budgets of every ECO level: check, ports,
+# direction, share of the core clock period in percent, added ps. The
+# controller's ECC status check adds a fixed 100 ps to the read inputs
+# and write outputs, whatever the period.
+ECO_BUDGETS = [
+    ("eco_input_budget", "rd_*", "INPUT", 45, ECC_CHECK),
+    ("eco_output_budget", "wr_*", "OUTPUT", 40, ECC_CHECK),
+    ("read_output_budget", "rd_*", "OUTPUT", 45, 0.0),
+    ("write_input_budget", "wr_*", "INPUT", 45, 0.0),
+]
+
+# Sign-off configuration of each part, whose functional constraints an
+# ECO SDC without the raised delays falls back to
+PART_CONFIGS = {
+    "base": "signoff/veena_ppe.toml",
+    "ddr4800": "signoff/veena_ppe_ddr4800.toml",
+}
+
 ECO_CHECKS = {
-    "eco_input_budget": f"read-channel input delay {ECO_INPUT_DELAY:.0f} ps",
-    "eco_output_budget": f"write-channel output delay {ECO_OUTPUT_DELAY:.0f} ps",
+    "eco_input_budget": "read-channel inputs at 45% of the period plus 100 ps",
+    "eco_output_budget": "write-channel outputs at 40% of the period plus 100 ps",
+    "read_output_budget": "read-channel outputs at 45% of the period",
+    "write_input_budget": "write-channel inputs at 45% of the period",
     "remap_pins": "remap pins in the lower half of the east edge, in the pin map's order",
+    "remap_shapes": "remap pin shapes as in the 1.0 GHz ECO revision",
     "other_pins": "every other pin in its base place",
     "macros": "every macro in its base place and orientation",
 }
+BUDGET_CHECKS = [check for check, *_ in ECO_BUDGETS]
 
 
 def unescape(name):
@@ -142,12 +165,13 @@ def read_pins(text):
         if "+ SPECIAL" in rest:
             continue
         direction = re.search(r"DIRECTION\s+(\S+)", rest)
-        layer = re.search(r"LAYER\s+(\S+)\s+(\([^)]*\)\s*\([^)]*\))", rest)
+        shapes = re.findall(r"LAYER\s+(\S+)\s+(\([^)]*\)\s*\([^)]*\))", rest)
         place = re.search(r"(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
         pins[unescape(name)] = {
             "direction": direction.group(1) if direction else None,
-            "layer": layer.group(1) if layer else None,
-            "shape": " ".join(layer.group(2).split()) if layer else None,
+            "layer": shapes[0][0] if shapes else None,
+            "shape": " ".join(shapes[0][1].split()) if shapes else None,
+            "shapes": tuple((layer, " ".join(rectangle.split())) for layer, rectangle in shapes),
             "x": int(place.group(2)) if place else None,
             "y": int(place.group(3)) if place else None,
             "orient": place.group(4) if place else None,
@@ -173,6 +197,20 @@ def read_placements(text):
     return placements
 
 
+# Parse each start and reference DEF once, since the self-test runs the
+# checks many times against them
+PARSED_DEFS = {}
+
+
+def read_def_file(path):
+    key = os.path.abspath(path)
+    if key not in PARSED_DEFS:
+        with open(path) as def_file:
+            text = def_file.read()
+        PARSED_DEFS[key] = (read_pins(text), read_placements(text))
+    return PARSED_DEFS[key]
+
+
 def read_pin_map(path):
     """Pin names of the ECO pin map in the interface specification, from north to south."""
     order = []
@@ -196,35 +234,159 @@ def read_pin_map(path):
     return order
 
 
-def read_port_delays(path):
-    """Largest -max input and output delay of each port in a written SDC."""
+# Sign-off configuration of the level
+
+def expand_path(value, variables):
+    """A configuration path from the project's root, with its variables and wildcards resolved."""
+    def substitute(found):
+        name = found.group(1)
+        if name in variables:
+            return str(variables[name])
+        if name in ("PDK_ROOT", "FLOW_HOME") and name in os.environ:
+            return os.environ[name]
+        raise ValueError(f"the configuration has no variable ${name}")
+    path = os.path.join(ROOT, re.sub(r"\$(\w+)", substitute, value))
+    if "*" not in path:
+        return path
+    matches = sorted(glob.glob(path))
+    if not matches:
+        raise ValueError(f"{value} matches no file")
+    return matches
+
+
+def read_config(path):
+    """Core clock period (ps), design description and functional SDCs of a sign-off configuration."""
+    tables = []
+    pending = [path]
+    seen = set()
+    while pending:
+        name = pending.pop(0)
+        if os.path.abspath(name) in seen:
+            raise ValueError(f"{name} is included twice")
+        seen.add(os.path.abspath(name))
+        with open(name, "rb") as config_file:
+            try:
+                table = tomllib.load(config_file)
+            except tomllib.TOMLDecodeError as error:
+                raise ValueError(f"{name} can't be read: {error}")
+        tables.append(table)
+        includes = table.get("include", [])
+        pending += [os.path.join(ROOT, include) for include in ([includes] if isinstance(includes, str) else includes)]
+    variables = {}
+    for table in tables:
+        variables.update(table.get("vars", {}))
+
+    designs = [table["design"] for table in tables if "design" in table]
+    if len(designs) != 1:
+        raise ValueError(f"{path} names {len(designs)} design descriptions, not one")
+    design_path = expand_path(designs[0], variables)
+    with open(design_path) as design_file:
+        design = json.load(design_file)
+    periods = [clock.get("period_ns") for clock in design.get("clocks", []) if clock.get("port") == CORE_CLOCK]
+    if len(periods) != 1 or not isinstance(periods[0], (int, float)) or periods[0] <= 0:
+        raise ValueError(f"{designs[0]} gives no period for the clock {CORE_CLOCK}")
+
+    modes = [mode for table in tables for mode in table.get("mode", []) if mode.get("name") == "func"]
+    if len(modes) != 1:
+        raise ValueError(f"{path} has {len(modes)} modes named func, not one")
+    listed = modes[0].get("sdc", [])
+    listed = [listed] if isinstance(listed, str) else listed
+    sdc_files = []
+    for value in listed:
+        found = expand_path(value, variables)
+        sdc_files += found if isinstance(found, list) else [found]
+    if not sdc_files:
+        raise ValueError(f"the func mode of {path} names no SDC")
+    for sdc in sdc_files:
+        if not os.path.isfile(sdc):
+            raise ValueError(f"{os.path.relpath(sdc, ROOT)} is missing")
+    return periods[0] * 1000.0, design_path, sdc_files
+
+
+# Port delays, resolved by the timer
+
+def time_constraints(args, sdc_files, scratch):
+    """Text of the constraints as the timer holds them on the routed database."""
+    delays_path = os.path.join(scratch, "eco_sdc_delays.sdc")
+    if os.path.exists(delays_path):
+        os.remove(delays_path)
+    names = " ".join(os.path.abspath(sdc) for sdc in sdc_files)
+    database = os.path.abspath(args.odb)
+    environment = dict(os.environ, ECO_SDC_DATABASE=database, ECO_SDC_FILES=names, ECO_SDC_DELAYS=delays_path)
+    print(f"Timing {', '.join(os.path.relpath(sdc, ROOT) for sdc in sdc_files)} on {args.odb}")
+    result = subprocess.run(args.timer, shell=True, cwd=ROOT, env=environment,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0:
+        errors = [line for line in result.stdout.splitlines() if "rror" in line]
+        raise ValueError(f"the timer ended with exit code {result.returncode}"
+                         + (f" ({errors[0].strip()})" if errors else ""))
+    try:
+        with open(delays_path) as delays_file:
+            text = delays_file.read()
+    except OSError:
+        raise ValueError("the timer wrote no port delays")
+    if f"# database {database}\n" not in text or f"# constraints {names}\n" not in text:
+        raise ValueError("the timer's port delays are not of the database and constraints asked for")
+    return text
+
+
+def read_port_delays(text):
+    """The -max delays of each port and the period of each clock, from the timer's constraints."""
     delays = {"input": {}, "output": {}}
-    with open(path) as sdc:
-        for line in sdc:
-            found = re.match(r"^\s*set_(input|output)_delay\s+(-?[\d.]+)\s+(.*)\[get_ports\s+(?:\{([^}]*)\}|(\S+?))\]\s*$", line)
-            if not found or "-min" in found.group(3).split():
-                continue
-            kind, value = found.group(1), float(found.group(2))
-            for port in (found.group(4) or found.group(5)).split():
-                port = unescape(port)
-                delays[kind][port] = max(value, delays[kind].get(port, value))
-    return delays
+    periods = {}
+    for command in re.sub(r"\\\n", " ", text).splitlines():
+        clock = re.match(r"^\s*create_clock\s+(.*)$", command)
+        if clock:
+            name = re.search(r"-name\s+\{?([^\s}]+)\}?", clock.group(1))
+            period = re.search(r"-period\s+([-+\d.eE]+)\s", clock.group(1) + " ")
+            if not name or not period:
+                raise ValueError(f"unread clock: {command.strip()[:100]}")
+            periods[name.group(1)] = float(period.group(1))
+            continue
+        found = re.match(r"^\s*set_(input|output)_delay\s+(.*)$", command)
+        if not found:
+            continue
+        kind, words = found.group(1), found.group(2).split()
+        ports = [unescape(name) for braced, bare in
+                 re.findall(r"\[get_ports\s+(?:\{([^}]*)\}|([^\s\]]+))\]", command) for name in (braced or bare).split()]
+        try:
+            value = float(words[0])
+        except (IndexError, ValueError):
+            raise ValueError(f"unread port delay: {command.strip()[:100]}")
+        if not ports:
+            raise ValueError(f"port delay on no port: {command.strip()[:100]}")
+        if "-min" in words and "-max" not in words:
+            continue
+        for port in ports:
+            delays[kind].setdefault(port, []).append(value)
+    return delays, periods
 
 
-def check_eco_budget(pins, delays, pattern, direction, least):
+def check_budget(pins, delays, periods, period, pattern, direction, share, added):
     kind = "input" if direction == "INPUT" else "output"
+    wanted = period * share / 100.0 + added
+    rule = f"{share}% of {period:g} ps" + (f" plus {added:g} ps" if added else "")
+    if CORE_CLOCK not in periods:
+        return False, f"the constraints create no clock {CORE_CLOCK}"
+    if abs(periods[CORE_CLOCK] - period) > DELAY_TOLERANCE:
+        return False, (f"{CORE_CLOCK} has a period of {periods[CORE_CLOCK]:g} ps in the constraints, "
+                       f"{period:g} ps in the design description")
     ports = sorted(name for name, pin in pins.items() if fnmatch.fnmatchcase(name, pattern)
                    and pin["direction"] == direction)
     if not ports:
         return False, f"no {kind} port matches {pattern}"
-    short = [name for name in ports if delays[kind].get(name, 0.0) < least]
-    if short:
-        name = short[0]
-        given = delays[kind].get(name)
-        figure = "none" if given is None else f"{given:g} ps"
-        return False, f"{len(short)} of {len(ports)} {pattern} {kind}s below {least:g} ps, such as {name} ({figure})"
-    return True, f"{len(ports)} {pattern} {kind}s at {min(delays[kind][name] for name in ports):g} ps or more"
+    missing = [name for name in ports if name not in delays[kind]]
+    if missing:
+        return False, f"{len(missing)} of {len(ports)} {pattern} {kind}s have no -max delay, such as {missing[0]}"
+    wrong = [name for name in ports if any(abs(value - wanted) > DELAY_TOLERANCE for value in delays[kind][name])]
+    if wrong:
+        name = wrong[0]
+        given = ", ".join(f"{value:g}" for value in delays[kind][name])
+        return False, f"{len(wrong)} of {len(ports)} {pattern} {kind}s not at {wanted:g} ps ({rule}), such as {name} ({given} ps)"
+    return True, f"{len(ports)} {pattern} {kind}{'s' if len(ports) > 1 else ''} at {wanted:g} ps ({rule})"
 
+
+# Pins and macros
 
 def check_remap_pins(pins, die, units, order, layer):
     """Pins within 1 um of the east edge count as on it."""
@@ -249,6 +411,36 @@ def check_remap_pins(pins, die, units, order, layer):
     if problems:
         return False, f"{problems[0]} ({len(problems)} problems)"
     return True, f"{len(order)} pins on {layer} from {heights[0] / 1000:.2f} down to {heights[-1] / 1000:.2f} um"
+
+
+def pin_shape(pin):
+    return pin["shapes"], pin["x"], pin["y"], pin["orient"]
+
+
+def describe_shape(pin, units):
+    if pin["x"] is None:
+        return "unplaced"
+    layers = "/".join(layer for layer, _ in pin["shapes"]) or "no layer"
+    rectangles = " ".join(rectangle for _, rectangle in pin["shapes"])
+    return f"{layers} {rectangles} at ({pin['x'] / units:g}, {pin['y'] / units:g}) um {pin['orient']}"
+
+
+def check_remap_shapes(pins, reference_pins, units):
+    moved = sorted(name for name in reference_pins if fnmatch.fnmatchcase(name, ECO_MOVED_PORTS))
+    if not moved:
+        return False, f"the reference DEF has no {ECO_MOVED_PORTS} pins"
+    checked = sorted(name for name in pins if fnmatch.fnmatchcase(name, ECO_MOVED_PORTS))
+    if checked != moved:
+        return False, f"the layout has {len(checked)} {ECO_MOVED_PORTS} pins, the reference {len(moved)}, or other names"
+    unplaced = [name for name in moved if reference_pins[name]["x"] is None or not reference_pins[name]["shapes"]]
+    if unplaced:
+        return False, f"{unplaced[0]} has no shape in the reference DEF"
+    problems = [name for name in moved if pin_shape(pins[name]) != pin_shape(reference_pins[name])]
+    if problems:
+        name = problems[0]
+        return False, (f"{name} is {describe_shape(pins[name], units)}, the reference "
+                       f"{describe_shape(reference_pins[name], units)} ({len(problems)} pin{'s' if len(problems) > 1 else ''})")
+    return True, f"{len(moved)} pins with the reference's layer, rectangle, place and orientation"
 
 
 def check_other_pins(pins, base_pins):
@@ -277,33 +469,55 @@ def check_macros(placements, base_placements):
     return True, f"{len(macros)} macros in their base places and orientations"
 
 
-def run_eco(args, text, def_path, sdc_path):
+def check_constraints(pins, constraints):
+    """Budget checks on the timer's constraints, or the reason that they can't be judged."""
+    if not isinstance(constraints, tuple):
+        return {check: (False, constraints or "constraints: not timed") for check in BUDGET_CHECKS}
+    period, text = constraints
+    try:
+        delays, periods = read_port_delays(text)
+    except ValueError as error:
+        return {check: (False, f"constraints: {error}") for check in BUDGET_CHECKS}
+    return {check: check_budget(pins, delays, periods, period, pattern, direction, share, added)
+            for check, pattern, direction, share, added in ECO_BUDGETS}
+
+
+def run_eco(args, text, constraints):
     """Return the results of the ECO checks."""
     try:
-        with open(args.base_def) as base_file:
-            base_text = base_file.read()
+        base_pins, base_placements = read_def_file(args.base_def)
+        reference_pins, _ = read_def_file(args.reference_def)
         pins = read_pins(text)
-        base_pins = read_pins(base_text)
         die = read_die(text)
         units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-        delays = read_port_delays(sdc_path)
         order = read_pin_map(args.interface)
         with open(args.settings) as settings_file:
             layer = json.load(settings_file)["PIN_LAYER_HORIZONTAL"]
         placements = read_placements(text)
-        base_placements = read_placements(base_text)
     except (OSError, ValueError, KeyError, AttributeError) as error:
         return {check: (False, f"inputs: {error}") for check in ECO_CHECKS}
-    return {
-        "eco_input_budget": check_eco_budget(pins, delays, ECO_INPUT_PORTS, "INPUT", ECO_INPUT_DELAY),
-        "eco_output_budget": check_eco_budget(pins, delays, ECO_OUTPUT_PORTS, "OUTPUT", ECO_OUTPUT_DELAY),
+    results = check_constraints(pins, constraints)
+    results.update({
         "remap_pins": check_remap_pins(pins, die, units, order, layer),
+        "remap_shapes": check_remap_shapes(pins, reference_pins, units),
         "other_pins": check_other_pins(pins, base_pins),
         "macros": check_macros(placements, base_placements),
-    }
+    })
+    return results
 
 
-def run(args, def_path, settings_path, chains_path, sdc_path=None):
+def eco_constraints(args, config_path, scratch):
+    """Period and timed constraints of the level, or the reason that there are none."""
+    try:
+        period, design_path, sdc_files = read_config(config_path)
+        print(f"ECO level {config_path}: {CORE_CLOCK} at {period:g} ps from {os.path.relpath(design_path, ROOT)}")
+        return period, time_constraints(args, sdc_files, scratch)
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print(f"note: the ECO constraints can't be judged: {error}")
+        return f"constraints: {error}"
+
+
+def run(args, def_path, settings_path, chains_path, constraints=None):
     """Return the names of the failed targets."""
     eco = args.revision == "eco"
     print(f"Targets of {def_path} of the {args.part} part at the {args.stage} stage" + (" (ECO revision)" if eco else ""))
@@ -349,8 +563,8 @@ def run(args, def_path, settings_path, chains_path, sdc_path=None):
     else:
         print(f"info lvt_sequential: {lvt[1]}, reported only for the {args.part} part")
     if eco:
-        print("ECO revision against the base:")
-        for check, (ok, figure) in run_eco(args, text, def_path, sdc_path or args.sdc).items():
+        print("ECO revision against its constraints, the base and the 1.0 GHz ECO:")
+        for check, (ok, figure) in run_eco(args, text, constraints).items():
             own[check] = (ok, figure)
     for check, (ok, figure) in own.items():
         print(f"{'pass' if ok else 'FAIL'} {check}: {figure}")
@@ -430,24 +644,31 @@ MUTATIONS = [
 
 # Broken copies for the ECO revision's self-test
 
-def lower_delay(text, kind, pattern, value):
-    """Set the first matching port's -max delay of the written SDC to value."""
+def edit_delay(text, kind, pattern, edit):
+    """Pass the first -max delay line of a matching port in the timer's constraints through edit."""
     lines = text.splitlines(keepends=True)
     for index, line in enumerate(lines):
         found = re.match(rf"^(\s*set_{kind}_delay\s+)(-?[\d.]+)(\s+.*)\[get_ports\s+(?:\{{([^}}]*)\}}|(\S+?))\]\s*$", line)
-        if found and "-min" not in found.group(3).split() and \
+        if found and "-max" in found.group(3).split() and \
                 fnmatch.fnmatchcase(unescape(found.group(4) or found.group(5)), pattern):
-            lines[index] = f"{found.group(1)}{value}{line[found.end(2):]}"
-            break
-    return "".join(lines)
+            lines[index] = edit(found, line)
+            return "".join(lines)
+    raise ValueError(f"the constraints have no -max {kind} delay on {pattern}")
 
 
-def lower_input_delay(text):
-    return lower_delay(text, "input", "rd_*", "450.0000")
+def part_share(kind, pattern, share):
+    def mutate(text, period):
+        value = f"{period * share / 100.0:.4f}"
+        return edit_delay(text, kind, pattern, lambda found, line: f"{found.group(1)}{value}{line[found.end(2):]}")
+    return mutate
 
 
-def lower_output_delay(text):
-    return lower_delay(text, "output", "wr_*", "400.0000")
+def drop_read_output_delay(text, period):
+    return edit_delay(text, "output", "rd_*", lambda found, line: "")
+
+
+def unread_write_input_delay(text, period):
+    return edit_delay(text, "input", "wr_*", lambda found, line: f"{found.group(1)}$write_budget{line[found.end(2):]}")
 
 
 def edit_pin(text, name, move):
@@ -478,6 +699,16 @@ def swap_remap_pins(text):
     return edit_pin(text, "remap_data[1]", lambda x, y: (x, first))
 
 
+def track_remap_pin(text):
+    """Move remap_data[5] up the east edge by one track of its layer."""
+    layer = read_pins(text)["remap_data[5]"]["layer"]
+    steps = re.findall(rf"^TRACKS Y -?\d+ DO \d+ STEP (\d+) LAYER {re.escape(str(layer))} ;", text, re.M)
+    if not steps:
+        raise ValueError(f"the DEF has no horizontal tracks on {layer}")
+    step = min(int(value) for value in steps)
+    return edit_pin(text, "remap_data[5]", lambda x, y: (x, y + step))
+
+
 def move_other_pin(text):
     return edit_pin(text, "cmd_valid", lambda x, y: (x + 960, y))
 
@@ -492,21 +723,52 @@ def flip_macro(text):
                   lambda found: found.group(1) + ("FN" if found.group(2) != "FN" else "N"), text, count=1, flags=re.M)
 
 
+def fall_back_config(args, scratch):
+    """Copy of the level's configuration whose func mode names the part's own functional SDC."""
+    _, _, part_sdcs = read_config(os.path.join(ROOT, PART_CONFIGS[args.part]))
+    with open(args.config, "rb") as config_file:
+        modes = [mode for mode in tomllib.load(config_file).get("mode", []) if mode.get("name") == "func"]
+    if len(modes) != 1:
+        raise ValueError(f"{args.config} has no func mode of its own")
+    listed = modes[0]["sdc"]
+    listed = ", ".join(f'"{name}"' for name in ([listed] if isinstance(listed, str) else listed))
+    with open(args.config) as config_file:
+        text = config_file.read()
+    if text.count(listed) != 1:
+        raise ValueError(f"the func mode's SDC list {listed} is not found once in {args.config}")
+    text = text.replace(listed, ", ".join(f'"{os.path.relpath(sdc, ROOT)}"' for sdc in part_sdcs))
+    path = os.path.join(scratch, "part_sdc_" + os.path.basename(args.config))
+    with open(path, "w") as config_file:
+        config_file.write(text)
+    if read_config(path)[2] != part_sdcs:
+        raise ValueError(f"the copy of {args.config} does not name the part's functional SDC")
+    return path
+
+
 ECO_MUTATIONS = [
-    ("a read-channel input delay of 450 ps", "sdc", lower_input_delay, "eco_input_budget"),
-    ("a write-channel output delay of 400 ps", "sdc", lower_output_delay, "eco_output_budget"),
+    ("the configuration's func mode on the part's own SDC", "config", fall_back_config,
+     ("eco_input_budget", "eco_output_budget")),
+    ("a read-channel input delay at the part's 45% share", "delays", part_share("input", "rd_*", 45),
+     "eco_input_budget"),
+    ("a write-channel output delay at the part's 40% share", "delays", part_share("output", "wr_*", 40),
+     "eco_output_budget"),
+    ("a read-channel output delay removed", "delays", drop_read_output_delay, "read_output_budget"),
+    ("a write-channel input delay that can't be read", "delays", unread_write_input_delay, tuple(BUDGET_CHECKS)),
     ("a remap pin in the upper half of the east edge", "def", raise_remap_pin, ("remap_pins", "pins")),
     ("a remap pin back on the north edge", "def", north_remap_pin, ("remap_pins", "pins")),
     ("two remap pins swapped", "def", swap_remap_pins, ("remap_pins", "pins")),
+    ("a remap pin moved one track of its layer", "def", track_remap_pin, "remap_shapes"),
     ("a command pin moved along the north edge", "def", move_other_pin, "other_pins"),
     ("a macro moved by 1.08 um", "def", move_macro, "macros"),
     ("a macro flipped", "def", flip_macro, "macros"),
 ]
 
 
-def selftest(args):
+def selftest(args, scratch):
+    eco = args.revision == "eco"
+    constraints = eco_constraints(args, args.config, scratch) if eco else None
     print("Self-test: the unchanged layout first")
-    if run(args, args.def_file, args.settings, args.chains):
+    if run(args, args.def_file, args.settings, args.chains, constraints):
         print("SELFTEST FAIL: the unchanged layout does not pass")
         return False
     with open(args.def_file) as def_file:
@@ -520,29 +782,32 @@ def selftest(args):
             print(f"Self-test: {title}, not run, because the {args.part} part's flops are only reported")
             continue
         mutations.append((title, "def", mutate, guard))
-    if args.revision == "eco":
+    if eco:
         mutations += ECO_MUTATIONS
-        with open(args.sdc) as sdc_file:
-            sdc_text = sdc_file.read()
     failed = 0
-    with tempfile.TemporaryDirectory() as scratch:
-        for title, target, mutate, guards in mutations:
-            guards = guards if isinstance(guards, tuple) else (guards,)
-            print(f"\nSelf-test: {title}, expecting {' and '.join(guards)} to fail")
-            def_path = os.path.join(scratch, "mutated.def")
-            sdc_path = os.path.join(scratch, "mutated.sdc")
+    def_path = os.path.join(scratch, "mutated.def")
+    for title, target, mutate, guards in mutations:
+        guards = guards if isinstance(guards, tuple) else (guards,)
+        print(f"\nSelf-test: {title}, expecting {' and '.join(guards)} to fail")
+        mutated = constraints
+        try:
             with open(def_path, "w") as def_file:
                 def_file.write(mutate(text) if target == "def" else text)
-            if args.revision == "eco":
-                with open(sdc_path, "w") as sdc_file:
-                    sdc_file.write(mutate(sdc_text) if target == "sdc" else sdc_text)
-            found = run(args, def_path, args.settings, args.chains, sdc_path)
-            missed = [guard for guard in guards if guard not in found]
-            if missed:
-                print(f"SELFTEST FAIL {title}: {' and '.join(missed)} did not fail")
-                failed += 1
-            else:
-                print(f"SELFTEST pass {title}")
+            if target == "delays":
+                mutated = (constraints[0], mutate(constraints[1], constraints[0]))
+            elif target == "config":
+                mutated = eco_constraints(args, mutate(args, scratch), scratch)
+        except (OSError, ValueError, KeyError) as error:
+            print(f"SELFTEST FAIL {title}: the broken copy can't be made ({error})")
+            failed += 1
+            continue
+        found = run(args, def_path, args.settings, args.chains, mutated)
+        missed = [guard for guard in guards if guard not in found]
+        if missed:
+            print(f"SELFTEST FAIL {title}: {' and '.join(missed)} did not fail")
+            failed += 1
+        else:
+            print(f"SELFTEST pass {title}")
     print(f"\nSelf-test: {len(mutations) - failed} of {len(mutations)} broken copies caught")
     return failed == 0
 
@@ -557,34 +822,34 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="check that broken copies of the layout fail")
     parser.add_argument("--revision", choices=["base", "eco"], default="base",
                         help="eco also holds the ECO's budgets, pins and macros against the base")
-    parser.add_argument("--part", choices=["base", "ddr4800"], default="base",
+    parser.add_argument("--part", choices=sorted(PART_CONFIGS), default="base",
                         help="ddr4800 reports utilization without a target")
+    parser.add_argument("--config", help="sign-off configuration of the ECO level")
+    parser.add_argument("--odb", help="routed database of the ECO, timed with the level's functional SDC")
+    parser.add_argument("--timer", help="shell command that runs flow/eco_sdc_delays.tcl in the flow")
     parser.add_argument("--base-def", help="routed DEF of the base, for the ECO revision")
-    parser.add_argument("--sdc", help="functional constraints as written on the ECO's layout")
+    parser.add_argument("--reference-def", help="routed DEF of the 1.0 GHz ECO revision, for its remap pins")
     parser.add_argument("--interface", help="interface specification with the ECO pin map")
     args = parser.parse_args()
 
-    # Refuse the ECO checks for the faster part, since their budgets are
-    # those of the 1.0 GHz ECO revision
-    if args.revision == "eco" and args.part != "base":
-        print(f"FAIL inputs: the {args.part} part has no ECO revision to check")
-        print("Target check: FAIL")
-        return 1
     inputs = [args.def_file, args.settings, args.chains, FLOORPLAN_CHECK]
     if args.revision == "eco":
-        inputs += [args.base_def, args.sdc, args.interface]
+        inputs += [args.config, args.odb, args.base_def, args.reference_def, args.interface]
     for path in inputs:
-        if path is None:
-            print("FAIL inputs: the ECO revision needs --base-def, --sdc and --interface")
+        if path is None or (args.revision == "eco" and not args.timer):
+            print("FAIL inputs: the ECO revision needs --config, --odb, --timer, --base-def, --reference-def "
+                  "and --interface")
             print("Target check: FAIL")
             return 1
         if not os.path.isfile(path):
             print(f"FAIL inputs: {path} is missing")
             print("Target check: FAIL")
             return 1
-    if args.selftest:
-        return 0 if selftest(args) else 1
-    failed = run(args, args.def_file, args.settings, args.chains)
+    with tempfile.TemporaryDirectory() as scratch:
+        if args.selftest:
+            return 0 if selftest(args, scratch) else 1
+        constraints = eco_constraints(args, args.config, scratch) if args.revision == "eco" else None
+        failed = run(args, args.def_file, args.settings, args.chains, constraints)
     print(f"\nTarget check: {'FAIL' if failed else 'PASS'}" + (f" ({', '.join(failed)})" if failed else ""))
     return 1 if failed else 0
 
