@@ -38,10 +38,15 @@ eco-report: $(STAMPS)/eco.done
 	$(PYTHON) eco/disturbed.py --base $(RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def \
 	  --limit $(ECO_SHARE_LIMIT) --list $(ECO_REPORTS)/eco_disturbed_cells.txt
 
-# Budgets, pins and macros of the ECO revision, with the base targets
-ECO_TARGET_ARGS = --revision eco --def $(ECO_RESULTS)/6_final.def --base-def $(RESULTS)/6_final.def \
-  --sdc $(ECO_RESULTS)/6_final.sdc --interface doc/interface.rst \
-  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
+# Budgets, pins and macros of the ECO level, with the part's targets. The
+# timer evaluates the level's functional SDC on the ECO database, and the
+# remap pins of both parts are compared with the 1.0 GHz ECO's routed DEF.
+ECO_REFERENCE_DEF ?= $(CURDIR)/build/flow/results/asap7/veena_ppe/eco/6_final.def
+ECO_SDC_TIMER = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_sdc_delays.tcl RUN_LOG_NAME_STEM=eco_sdc_delays CORNERS=slow
+ECO_TARGET_ARGS = --part $(PART) --revision eco --config $(ECO_CONFIG) \
+  --def $(ECO_RESULTS)/6_final.def --odb $(ECO_RESULTS)/6_final.odb --timer '$(ECO_SDC_TIMER)' \
+  --base-def $(RESULTS)/6_final.def --reference-def $(ECO_REFERENCE_DEF) \
+  --interface doc/interface.rst --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
 eco-check-targets: $(STAMPS)/eco.done
 	$(PYTHON) scripts/check_targets.py $(ECO_TARGET_ARGS)
 
