@@ -326,12 +326,17 @@ picture-routed: $(STAMPS)/final.done
 # routed layout, then the project's own. Every step runs, and the target
 # fails if any of them failed. The two parts' layouts are built side by
 # side, each in a make of its own so that the flow's steps keep their
-# order. SIGNOFF_PARALLEL sign-off runs go at once, and each run's peak
-# memory is written beside its log (doc/backend.rst gives the figures).
+# order. Each run's peak memory is written beside its log. A run on 6
+# threads peaked at 23.2 GiB about 9 minutes in (the command's own process
+# 9.4 GiB and six timer sessions of 2.1 to 2.8 GiB), and three at once ran
+# out of 47 GB, so at most two runs go at once, on 4 threads each, and a
+# run starts at least SIGNOFF_STAGGER seconds after the one before it so
+# that their peaks do not meet.
 SIGNOFF_LEVELS = veena_ppe veena_ppe_eco veena_ppe_ddr4800 veena_ppe_ddr4800_eco
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 2
+SIGNOFF_STAGGER ?= 600
 SIGNOFF_ARGS ?=
 signoff:
 	@status=0; \
@@ -349,11 +354,13 @@ signoff:
 	  local sampler=$$!; \
 	  wait $$run; local result=$$?; wait $$sampler; return $$result; \
 	}; \
-	running=0; \
+	running=0; started=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
-	  echo "Sign-off run of signoff/$$level.toml started, reports in $(SIGNOFF_DIR)/$$level"; \
-	  run_level $$level & running=$$((running + 1)); \
+	  pause=$$((started + $(SIGNOFF_STAGGER) - $$(date +%s))); \
+	  if [ $$running -gt 0 ] && [ $$pause -gt 0 ]; then sleep $$pause; fi; \
+	  echo "Sign-off run of signoff/$$level.toml started at $$(date +%T), reports in $(SIGNOFF_DIR)/$$level"; \
+	  run_level $$level & running=$$((running + 1)); started=$$(date +%s); \
 	done; \
 	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	for level in $(SIGNOFF_LEVELS); do \

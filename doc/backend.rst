@@ -196,10 +196,12 @@ Hand-off views
 
 ``make views`` writes the views of each part and revision to a folder of
 its own: ``build/flow/handoff/base`` for the base,
-``build/flow/handoff/eco`` for the ECO revision, and
-``build/ddr4800/flow/handoff/ddr4800`` for the 1.2 GHz part. ``make
-views-base``, ``views-eco`` and ``views-ddr4800`` write one of them. Each
-folder holds these files:
+``build/flow/handoff/eco`` for the ECO revision,
+``build/ddr4800/flow/handoff/ddr4800`` for the 1.2 GHz part and
+``build/ddr4800/flow/handoff/ddr4800_eco`` for its ECO revision. ``make
+views-base``, ``views-eco``, ``views-ddr4800`` and ``views-ddr4800-eco``
+write one of them. Each folder holds these files, and each ECO folder the
+ECO script and its part's settings in ``eco/``:
 
 ====================================  ==================================================================
 file                                  content
@@ -258,39 +260,43 @@ report fails without one. Earlier stages are timed on placement estimates.
 The report goes to
 ``build/flow/reports/asap7/veena_ppe/base/timing_summary_STAGE_slow.rpt``.
 
-Input setup report
-------------------
+Interface timing report
+-----------------------
 
-``make input-setup-report`` times the inputs of a stage at the slow corner,
-in one session for each revision of the part. For the base part these are
-the base and the ECO revision, and for the 1.2 GHz part its one layout. Set
-the stage with ``INPUT_SETUP_STAGE`` (``6_final`` by default). The inputs are
-grouped by interface:
+``make input-setup-report`` times the inputs and outputs of a stage, with
+setup at the slow corner and hold at the fast corner, one session for each
+check and each revision of the part (``INPUT_SETUP_REVISIONS``, ``base
+eco`` by default). Set the stage with ``INPUT_SETUP_STAGE`` (``6_final`` by
+default). ``INPUT_SETUP_SDC`` names constraints to read in place of the
+stage's own, for example the ECO's SDC on the part's unedited routed
+database. The inputs and outputs are grouped by interface:
 
 =================  ==================================================
 group              ports
 =================  ==================================================
-``rd_rsp_*``       read return
-``rd_req_ready``   read request ready
-``wr_ready``       write ready
-``cmd_*``          command
-``free_*``         free-frame push
-``cpl_ready``      completion ready
-``remap_ready``    remap ready
+``rd_rsp_*``       read return (``rd_rsp_ready`` among the outputs)
+``rd_req_ready``   read request ready (``rd_req_*`` among the outputs)
+``wr_ready``       write ready (``wr_*`` among the outputs)
+``cmd_*``          command (``cmd_ready`` among the outputs)
+``free_*``         free-frame push (``free_ready`` among the outputs)
+``cpl_ready``      completion ready (``cpl_*`` among the outputs)
+``remap_ready``    remap ready (``remap_*`` among the outputs)
 ``ahb_*``          AHB-Lite slave
 =================  ==================================================
 
-For each group the report gives the number of ports, the input delay as the
-timer applied it, the worst setup slack, and the start and end of that path.
-It ends with the worst group and lists any input outside the groups.
-``INPUT_SETUP_GROUPS`` replaces the groups. A routed stage is timed on its
-SPEF. The report fails when a routed stage has no SPEF or leaves more than 1%
-of its drivers without parasitics, when the worst path of a group passes such
-a driver, when a group matches no input or has no timed path, and when it
-cannot read the timer's own report of a path. On the databases of run 16 it
-gives the slacks of the table that was read by hand for that run to within
-0.1 ps. The reports go to
-``build/flow/reports/asap7/veena_ppe/REVISION/input_setup_STAGE_slow.rpt``.
+For each group the report gives the number of ports, the port delay as the
+timer applied it, the worst slack, and the start and end of that path. It
+ends each table with the worst group and lists any port outside the groups.
+``INPUT_SETUP_GROUPS`` and ``INPUT_SETUP_OUTPUT_GROUPS`` replace the groups.
+A routed stage is timed on its SPEF, and stages before the clock tree with
+ideal clocks. The report fails when a routed stage has no SPEF or leaves
+more than 1% of its drivers without parasitics, when the worst path of a
+group passes such a driver, when a group matches no port or has no timed
+path, when the SDC cannot be read, and when it cannot read the timer's own
+report of a path. On the databases of run 16 it gives the slacks of the
+table that was read by hand for that run to within 0.1 ps. The reports go to
+``build/flow/reports/asap7/veena_ppe/REVISION/input_setup_STAGE_slow.rpt``
+and ``input_hold_STAGE_fast.rpt``.
 
 Grid comparison
 ---------------
@@ -369,9 +375,11 @@ the miss, and the run record "Trace of the parser loop between releases 1.0
 and 1.1" traces release 1.1's loss of 30 ps on that loop to this cause.
 
 CI synthesizes the 1.2 GHz part in ``ci-layout`` but does not place it.
-``ci-early`` runs the early sign-off checks of the three levels side by
+``ci-early`` runs the early sign-off checks of the four levels side by
 side: the base on its globally placed DEF, the ECO revision on the base's
-synthesized netlist, and the 1.2 GHz part on its own synthesized netlist.
+synthesized netlist, and the 1.2 GHz part and its ECO revision on the
+faster part's synthesized netlist. An early run peaks at about 2.4 GiB
+(``veena_ppe_ddr4800_eco``, 188 s on 4 threads).
 
 Figures of the routed 1.2 GHz part (setup, hold, power, IR drop and cell
 counts) are given in the run record ``runs/r14_ddr4800_closure.rst``.

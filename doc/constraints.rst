@@ -199,6 +199,36 @@ synchronizer flops, because the request's fields lead the request by an
 whose period is 2.5 ns. The bound on ``hreset_n`` includes its 500 ps port
 delay as in the base.
 
+ECO revisions
+-------------
+
+Each part has an ECO revision for the revised top floorplan, whose memory
+controller adds an ECC status check of about 100 ps on its read return and
+the same to the write channel's output delay. Its SDC files read the part's
+file of the same mode and set only the two raised delays again:
+
+==========================================  ==============================  ================  =================
+file                                        raised delays                   read inputs       write outputs
+==========================================  ==============================  ================  =================
+``veena_ppe_eco_func.sdc``                  45% and 40% of 1,000 ps, plus   550 ps            500 ps
+                                            100 ps
+``veena_ppe_ddr4800_eco_func.sdc``          45% and 40% of 833 ps, plus     474.85 ps         433.2 ps
+                                            100 ps, computed from the       (57.0%)           (52.0%)
+                                            period
+==========================================  ==============================  ================  =================
+
+The check does not shrink with the clock, so the faster ECO adds 100 ps to
+its part's share rather than scaling the 1.0 GHz ECO's figures. Its 474.85
+and 433.2 ps cover the 55% and 50% of the period (458.15 and 416.5 ps) that
+a controller which scales its check with the clock would need, so that part
+also fits such a controller. At 833 ps a read input then keeps 328.15 ps
+inside the block after 30 ps of uncertainty, against 420 ps in the 1.0 GHz
+ECO, and a write output 369.8 ps. Every other budget is the part's own, and
+the shift files read the part's shift file unchanged. Sign-off holds an
+ECO level only to its part's locked budgets, so the project's ECO check
+compares these two delays with the figures computed from the level's
+period (Veena-PPE ECO revision, "Checks").
+
 Synthesis
 ---------
 

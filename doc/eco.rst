@@ -1,61 +1,111 @@
 Veena-PPE ECO revision
 ======================
 
-The ECO revision is the base block with two changes at its boundary. The
+The ECO revision is the routed block with two changes at its boundary. The
 memory controller adds an ECC status check on its read return and takes
-longer over the write channel, so the read-channel input delay rises to
-550 ps and the write-channel output delay to 500 ps. The translation block
-moves, so the 66 remap pins move from the north edge to the lower half of
-the east edge. The RTL, the clock tree and the ten macros stay as they are
-in the base, and both revisions are handed to chip integration.
+longer over the write channel, so the read-channel input delay and the
+write-channel output delay rise. The translation block moves, so the 66
+remap pins move from the north edge to the lower half of the east edge.
+The RTL, the clock tree and the ten macros stay as they are, and both
+revisions of each part are handed to chip integration.
 
-The ECO is a script on the routed base database, not a new run of the
-flow. It finds every port, net and cell by query, so it runs unchanged
-whenever the base is built again.
+Each part has its ECO revision: the 1.0 GHz revision on the base's routed
+database, and the DDR5-4800 revision on the faster part's. Both are made by
+the same script, not by a new run of the flow. It finds every port, net and
+cell by query, so it runs unchanged whenever a part is built again, and
+what differs between the parts is in that part's settings
+(``eco/settings_base.mk`` and ``eco/settings_ddr4800.mk``).
 
 What changes
 ------------
 
-========================================  ==============  ==============
-item                                      base            ECO
-========================================  ==============  ==============
-``rd_*`` input delay (``rd_req_ready``,   450 ps          550 ps
+========================================  ==============  ==============  ==============  ==============
+item                                      1.0 GHz base    1.0 GHz ECO     DDR5-4800       DDR5-4800 ECO
+========================================  ==============  ==============  ==============  ==============
+``rd_*`` input delay (``rd_req_ready``,   450 ps          550 ps          374.85 ps       474.85 ps
 ``rd_rsp_*``)
-``wr_*`` output delay                     400 ps          500 ps
-``remap_*`` pins                          north edge,     east edge,
-                                          east end        lower half
-========================================  ==============  ==============
+``wr_*`` output delay                     400 ps          500 ps          333.2 ps        433.2 ps
+``remap_*`` pins                          north edge,     east edge,      north edge,     east edge,
+                                          east end        lower half      east end        lower half
+========================================  ==============  ==============  ==============  ==============
 
-Every other budget is the base's: read-channel outputs and write-channel
-inputs 450 ps, north ports 500 ps, the AHB-Lite slave 1.0 ns, and the scan
-shift mode unchanged. The constraints of the ECO are files of their own,
-``constraints/veena_ppe_eco_func.sdc`` and
-``constraints/veena_ppe_eco_shift.sdc``. Each reads the base file of its
-mode and sets only the changed delays again, so a change to a base budget
-reaches both revisions.
+The controller's ECC status check is logic of about 100 ps, which does not
+shrink with the clock period, so each ECO adds 100 ps to the part's share:
+45% of the period for read inputs and 40% for write outputs. At 1.0 GHz
+that gives 550 and 500 ps. At 833 ps it gives 374.85 + 100 = 474.85 ps
+(57.0% of the period) and 333.2 + 100 = 433.2 ps (52.0%). These cover the
+55% and 50% shares (458.15 and 416.5 ps) that a controller scaling its
+check with the clock would need, so the faster ECO also fits such a
+controller. The faster part's SDC computes both figures from the period.
+
+Every other budget is the part's own: read-channel outputs and
+write-channel inputs at 45%, north ports at 50%, the AHB-Lite slave at
+1.0 ns, and the scan shift mode unchanged. The constraints of each ECO are
+files of their own (``constraints/veena_ppe_eco_*.sdc`` and
+``constraints/veena_ppe_ddr4800_eco_*.sdc``). Each reads its part's file of
+the same mode and sets only the raised delays again, so a change to a
+part's budget reaches both of its revisions.
 
 The order and place of the moved pins are given in the interface
 specification, section "ECO revision pin map", which the script reads.
-Every other pin keeps its base shape and place.
+One revised top floorplan takes either part, so both ECOs put the remap
+pins at the same places: the script places them by the same rule on the
+same die, and the faster part has no macro within reach of the east edge
+that would shorten the stretch. The ECO check compares the faster ECO's
+remap pins with the 1.0 GHz ECO's routed DEF. Every other pin keeps its
+place.
+
+Part settings
+-------------
+
+=======================  ===========================  ==============================================
+setting                  1.0 GHz                      DDR5-4800
+=======================  ===========================  ==============================================
+``ECO_FUNC_SDC``,        ``veena_ppe_eco_*.sdc``      ``veena_ppe_ddr4800_eco_*.sdc``
+``ECO_SHIFT_SDC``
+``ECO_REPAIR_GROUPS``    ``{rd_* wr_* remap_*}``      ``{rd_rsp_*} {rd_req_ready} {remap_*} {wr_*}``
+``ECO_ROUTED_HOLD``      not set                      1
+``ECO_CONFIG``           ``veena_ppe_eco.toml``       ``veena_ppe_ddr4800_eco.toml``
+=======================  ===========================  ==============================================
+
+The 1.0 GHz ECO repairs all its changed ports in one group, as it did when
+it was released. The faster part repairs the read data inputs first, then
+``rd_req_ready``, which drives the read request register's load enables
+in the same cycle, then the moved remap ports and the write channel. The
+script prints setup and hold of each group's ports after its repair,
+because the frozen clock tree leaves no clock to move for a hold miss.
+
+``ECO_ROUTED_HOLD`` adds a hold round on the routed ECO. Nets that ran
+beside the remap wires near the north edge lose coupling capacitance once
+those wires go east, and on the faster part that took ``cpl_ready`` from
++8.4 to +1.2 ps of hold at the fast corner, with its route unchanged (run
+24). The round is a setting of the faster part only, so that the 1.0 GHz
+ECO's layout stays the released one. A change to the script that alters
+the 1.0 GHz ECO's routed DEF makes that revision be built and signed off
+again.
 
 Running the ECO
 ---------------
 
-The base must be routed first (``make final``). Then run:
+``make eco`` builds the part's routed layout first if it is missing. Add
+``PART=ddr4800`` for the faster part, whose results are under
+``build/ddr4800``.
 
 ==========================  ============================================================
 make target                 result
 ==========================  ============================================================
 ``make eco``                ECO database, DEF, GDS and netlist in
                             ``build/flow/results/asap7/veena_ppe/eco``
-``make eco-report``         disturbed-cell share against the base
-``make eco-check-targets``  ECO budgets, pins and macros, with the base targets
+``make eco-report``         disturbed-cell share against the part's routed database
+``make eco-check-targets``  ECO budgets, pins and macros, with the part's targets
+``make eco-own-checks``     every own check of the ECO layout
+``make picture-eco``        picture of the routed ECO in the views folder
 ==========================  ============================================================
 
 ``make eco`` runs again only when the content of its inputs changes: the
-base database and DEF, the ECO scripts and constraints, the base
-constraints, the interface specification and the flow settings. The run
-takes about a minute. Its log is
+part's database and DEF, the ECO scripts, settings and constraints, the
+part's constraints, the interface specification and the flow settings.
+The run takes a few minutes. Its log is
 ``build/flow/logs/asap7/veena_ppe/eco/6_eco.log``.
 
 ``eco/eco.tcl`` takes these steps in the router:
@@ -73,19 +123,26 @@ takes about a minute. Its log is
    north band to the east edge, and with the base's ``BUFx2`` one of them
    was 10 ps over the slew limit at sign-off, which the router's estimate
    before routing did not show.
-#. It holds every cell and net that is not on a path between a changed
-   port (``rd_*``, ``wr_*``, ``remap_*``) and its register, and every
-   clock net, flop and macro. Repair can then not spend the allowance on
-   paths that the ECO leaves alone.
-#. It removes the fill, repairs slew, capacitance, setup and hold
-   (``repair_design`` with a fifth of each slew and capacitance limit in
-   hand, then ``repair_timing`` with the base flow's margins of 10 ps setup
-   and 5 ps hold), and releases the held objects.
+#. For each repair group in the part's order, it holds every cell and net
+   that is not on a path between one of the group's ports and its
+   register, and every clock net, flop and macro. Repair can then not
+   spend the allowance on paths that the ECO leaves alone.
+#. It removes the fill before the first group, repairs slew, capacitance,
+   setup and hold (``repair_design`` with a fifth of each slew and
+   capacitance limit in hand, then ``repair_timing`` with the base flow's
+   margins of 10 ps setup and 5 ps hold), releases the held objects and
+   prints the group's timing.
 #. It locks every unchanged cell, legalizes the new and resized ones, and
    sets the locked cells back to placed.
 #. It takes up the wires of every net whose pins changed or moved, routes
    them incrementally (``global_route -start_incremental`` and
-   ``-end_incremental``, then ``detailed_route``), and fills the rows again.
+   ``-end_incremental``, then ``detailed_route``).
+#. With ``ECO_ROUTED_HOLD``, it extracts the routed wires, puts a
+   ``HOLD_FIX_BUFFER`` in front of each endpoint below the base flow's
+   routed-hold margin (``HOLD_SLACK_MARGIN`` plus ``HOLD_FIX_GUARD``, 7 ps)
+   that has at least 50 ps of setup slack, legalizes the new cells and
+   routes their nets.
+#. It fills the rows again.
 #. It times the result on fresh extraction, prints the worst setup and
    hold of each changed interface in every scene, and writes
    ``6_1_fill.odb`` with its constraints.
@@ -103,8 +160,10 @@ that takes up the changed nets, and run ``make eco`` again.
 Disturbed-cell share
 --------------------
 
-At most 2% of the base's logic cells may be added, resized, moved or
-removed. Fill, decap and tap cells and the macros are not counted.
+At most 2% of the logic cells of the database that the ECO starts from
+may be added, resized, moved or removed: 1,757 of 87,852 at 1.0 GHz and
+1,868 of 93,417 for the faster part (sign-off counts 92,897 there, without
+the 520 tie cells). Fill, decap and tap cells and the macros are not counted.
 ``eco/disturbed.py`` compares the final DEF of the ECO with the base's and
 prints each count, their sum and the share. ``make eco`` runs it after
 every ECO, and ``make eco-report`` runs it alone. It fails when the share
@@ -142,6 +201,11 @@ that meet hold by only a few picoseconds, so the ECO's repair padded 623
 such endpoints within the open part of the design. The raised budgets
 themselves left no setup miss before repair.
 
+On the faster part's base of release 1.2 the script added 249 cells,
+resized 212 and moved 10: 471 cells, 0.504% (run 25). 244 of the additions
+are hold buffers that the repair of ``rd_rsp_*`` put on endpoints within
+its hold margin, and 3 come from the routed hold round.
+
 To see the report fail, run it with a limit of zero::
 
     python3 eco/disturbed.py --limit 0 \
@@ -154,38 +218,49 @@ setting and runs the whole ECO again first.
 Checks
 ------
 
-The sign-off configuration ``signoff/veena_ppe_eco.toml`` takes the same
-limits as the base, the ECO's layout and constraints, and a ``[frozen]``
-table against the base's final DEF. That table holds the clock tree, the
-logic, the ports and the outline. It also bounds each kind of change to
-the 2% allowance, while the sum is held by the disturbed-share report.
+Each ECO level has its sign-off configuration:
+``signoff/veena_ppe_eco.toml`` includes the base's limits, and
+``signoff/veena_ppe_ddr4800_eco.toml`` the faster part's, unchanged. Each
+names the ECO's layout and constraints and a ``[frozen]`` table against
+its part's final DEF. That table holds the clock tree, the logic, the
+ports and the outline. It also bounds each kind of change to the 2%
+allowance, while the sum is held by the disturbed-share report.
 Sign-off's ``cells_moved`` includes resized cells that moved, as described
 under "Disturbed-cell share" above.
 
-``scripts/check_targets.py --revision eco`` (``make eco-check-targets``)
-runs the base targets on the ECO layout and adds these checks:
+Sign-off holds an ECO level only to its part's locked budgets, which any
+delay at or above 45% and 40% of the period passes, so the project's own
+ECO check carries each level's targets.
+``scripts/check_targets.py --revision eco`` (``make eco-check-targets``,
+with ``PART=ddr4800`` for the faster level) runs the part's targets on the
+ECO layout and adds these checks:
 
-=====================  ===============================================================
-check                  rule
-=====================  ===============================================================
-``eco_input_budget``   every ``rd_*`` input has a maximum input delay of 550 ps or
-                       more in the ECO's written constraints
-``eco_output_budget``  every ``wr_*`` output has a maximum output delay of 500 ps or
-                       more
-``remap_pins``         every remap pin is on the east edge, below half the die
-                       height, on M4, in the order of the pin map
-``other_pins``         every other pin has its base layer, shape and place
-``macros``             every macro has its base place and orientation
-=====================  ===============================================================
+=======================  =============================================================
+check                    rule
+=======================  =============================================================
+``eco_input_budget``     every ``rd_*`` input has a maximum input delay of 45% of the
+                         level's period plus 100 ps (550 or 474.85 ps)
+``eco_output_budget``    every ``wr_*`` output has 40% plus 100 ps (500 or 433.2 ps)
+``read_output_budget``   every ``rd_*`` output has 45% of the period
+``write_input_budget``   every ``wr_*`` input has 45% of the period
+``remap_pins``           every remap pin is on the east edge, below half the die
+                         height, on M4, in the order of the pin map
+``remap_shapes``         every remap pin has the layer, rectangle, place and
+                         orientation of the 1.0 GHz ECO's routed DEF
+``other_pins``           every other pin has its layer, shape and place in the start
+                         database
+``macros``               every macro has its place and orientation in the start
+                         database
+=======================  =============================================================
 
-The sign-off limits still hold the base budgets, which bind first, so the
-550 ps and 500 ps of the ECO are held by this script. It runs the floorplan
-check with ``--revision eco``, which expects the remap pins in the lower
-half of the east edge in the order of the pin map, and every other port on
-its base edge. A remap pin out of place therefore fails both the floorplan
-check's ``pins`` item and ``remap_pins``, and a passing run prints no
-``FAIL`` line. ``make eco-check-targets-selftest`` first runs the unchanged
-layout, which must pass, and then broken copies of the layout and the
-constraints, each of which must fail. Among them are a remap pin moved back
-to the north edge, one moved to the upper half of the east edge and two
-remap pins swapped.
+The period comes from the design description that the level's
+configuration names, and the delays from timing that configuration's
+functional SDC on the ECO database (``flow/eco_sdc_delays.tcl``), to
+0.01 ps. The check also runs the floorplan check with ``--revision eco``,
+which expects every other port on its base edge. ``make
+eco-check-targets-selftest`` first runs the unchanged layout, which must
+pass, and then 17 broken copies of the layout and the constraints, each of
+which must fail. Among them are a configuration that names the part's own
+SDC (no raised delays), a remap pin one M4 track off, one moved back to the
+north edge, one in the upper half of the east edge and two remap pins
+swapped.

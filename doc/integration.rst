@@ -1,11 +1,12 @@
 Veena-PPE integration notes
 ===========================
 
-Veena-PPE is handed off as a hardened block in two revisions, built from the
-same RTL. This page gives you, as the owner of the top level, what you need to
-place, connect, time and power the block. The port behaviour is specified in
-the interface specification (Veena-PPE interface), and the floorplan in the
-floorplan document (Veena-PPE floorplan and placement).
+Veena-PPE is handed off as a hardened block in two speed grades, each in
+two revisions, all four built from the same RTL. This page gives you, as
+the owner of the top level, what you need to place, connect, time and power
+the block. The port behaviour is specified in the interface specification
+(Veena-PPE interface), and the floorplan in the floorplan document
+(Veena-PPE floorplan and placement).
 
 Revisions
 ---------
@@ -16,48 +17,59 @@ revision    use it when                                                         
 base        the original top floorplan, with the translation block north of     ``make final``
             the engine and the controller's original port budgets
 ECO         the revised top floorplan is approved, with the translation block   ``make eco``, a script on
-            east of the engine and the controller's ECC status check on its     the base's routed database
+            east of the engine and the controller's ECC status check on its     the part's routed database
             read return
 ==========  ==================================================================  ===========================
 
+Each part fits either top floorplan through one of its revisions:
+
+==================================  ===================================  ===================================
+part                                original top floorplan               revised top floorplan
+==================================  ===================================  ===================================
+1.0 GHz (DDR5-4000)                 base revision, ``veena_ppe``         ECO revision, ``veena_ppe_eco``
+1.2 GHz (DDR5-4800)                 base revision, ``veena_ppe_ddr4800`` ECO revision,
+                                                                         ``veena_ppe_ddr4800_eco``
+==================================  ===================================  ===================================
+
 The ECO revision moves the 66 remap pins to the lower half of the east edge,
-raises the read channel's input delay to 550 ps and the write channel's output
-delay to 500 ps, and repairs only the paths between those ports and their
-registers. Its clock tree, macros, logic, cell places and every other pin are
-those of the base, which its sign-off configuration holds with a frozen
-table. On the base of release 1.1 the ECO adds 233 cells, most of them hold
-padding that its repair gives endpoints meeting hold by only a few
-picoseconds, resizes 287 (the 65 moved outputs get stronger port buffers)
-and moves 3: 523 of the base's 87,852 logic cells (0.595%, run 16).
+raises the read channel's input delay by the check's 100 ps to 45% of the
+period plus 100 ps (550 ps at 1.0 GHz, 474.85 ps at 1.2 GHz) and the write
+channel's output delay to 40% plus 100 ps (500 ps and 433.2 ps), and
+repairs only the paths between those ports and their registers. The 1.2 GHz
+figures are 57.0% and 52.0% of its period, so they also cover a controller
+that scales its check with the clock and needs 55% and 50%. The remap pins
+of both ECO revisions are at the same places, so one revised top floorplan
+takes either part. Each ECO revision's clock tree, macros, logic and every
+other pin are those of its part's base revision, which its sign-off
+configuration holds with a frozen table. On the base of release 1.1 the
+1.0 GHz ECO adds 233 cells, most of them hold padding that its repair gives
+endpoints meeting hold by only a few picoseconds, resizes 287 (the 65 moved
+outputs get stronger port buffers) and moves 3: 523 of the base's 87,852
+logic cells (0.595%, run 16). On the 1.2 GHz part of release 1.2 its ECO
+adds 249, resizes 212 and moves 10: 471 of 93,417 (0.504%, run 25).
 
 Speed grades
 ------------
 
-The block comes in two speed grades from the same RTL. The 1.0 GHz parts are
-the two revisions above. The 1.2 GHz part serves a DDR5-4800 channel, with
-1 KiB input buffers on the 128x64 macro so that each lane holds 34 beats of
-credit. Its ports, pin places and order, die, macro places and orientations,
-M7 straps and scan ports are those of the base revision, so you can place
-either part in the slot of the base revision's top floorplan.
+The 1.0 GHz parts are the base and ECO revisions of the DDR5-4000 speed
+grade. The 1.2 GHz parts serve a DDR5-4800 channel, with 1 KiB input
+buffers on the 128x64 macro so that each lane holds 34 beats of credit.
+Their ports, pin places and order, die, macro places and orientations, M7
+straps and scan ports are those of the 1.0 GHz revision of the same kind,
+so you can place either speed grade in either slot.
 
 =====================  ============================  ===================================
-figure                 1.0 GHz parts                 1.2 GHz part
+figure                 1.0 GHz parts                 1.2 GHz parts
 =====================  ============================  ===================================
 channel                DDR5-4000                     DDR5-4800
 ``clk``                1.0 GHz (1.000 ns)            1.2 GHz (833 ps)
-revisions              base and ECO                  base only
-top floorplan served   original or revised           original only
+revisions              base and ECO                  base and ECO
+top floorplan served   original or revised           original or revised
 read latency bound     74 cycles = 74 ns             89 cycles = 74 ns
 reads outstanding      up to 72                      up to 136
-sign-off level         ``veena_ppe``,                ``veena_ppe_ddr4800``
-                       ``veena_ppe_eco``
+sign-off level         ``veena_ppe``,                ``veena_ppe_ddr4800``,
+                       ``veena_ppe_eco``             ``veena_ppe_ddr4800_eco``
 =====================  ============================  ===================================
-
-The 1.2 GHz part serves the base revision's top floorplan only. Its ECO
-revision, the ECO script on its own routed database with read inputs at 55%
-and write outputs at 50% of the period and the remap pins on the east edge,
-is a later release (design review D4). If the revised top floorplan is
-approved before then, only the 1.0 GHz ECO revision fits it.
 
 The 1.2 GHz part's port budgets are the 1.0 GHz shares of its 833 ps period
 (read channel 374.85 ps, write outputs 333.2 ps, north ports 416.5 ps), and
@@ -83,9 +95,9 @@ block's IR drop limit per rail                3%                  2.1%
 share left to the top's grid                  0.77%               0.9%
 ============================================  ==================  ==================
 
-The 1.2 GHz part's hand-off views are written by ``make views`` into
-``build/ddr4800/flow/handoff/ddr4800``, each corner's Liberty and SPEF in a
-session of its own, as for the other parts.
+The 1.2 GHz parts' hand-off views are written by ``make views`` into
+``build/ddr4800/flow/handoff/ddr4800`` and ``ddr4800_eco``, each corner's
+Liberty and SPEF in a session of its own, as for the other parts.
 
 Outline, pins and layers
 ------------------------
@@ -228,9 +240,10 @@ Exceptions and conditions
 Rebuilding the views
 --------------------
 
-``make views`` builds both revisions and writes their views into
-``build/flow/handoff/base`` and ``build/flow/handoff/eco``. The ECO's folder
-also holds its script (``eco/``). Each Liberty view is written in a session
+``make views`` builds the four parts and writes their views into
+``build/flow/handoff/base`` and ``eco``, and
+``build/ddr4800/flow/handoff/ddr4800`` and ``ddr4800_eco``. Each ECO folder
+also holds the ECO script and its part's settings (``eco/``). Each Liberty view is written in a session
 that loads its corner alone, so that no view takes another corner's delays.
 
 ==============================  ==================================================

@@ -112,6 +112,16 @@ first edge where its ready input is high, and so hides its missing reset
 after the port clear. This covers review finding R9, since a clock gate whose
 enable is unknown in reset leaves its registers unknown.
 
+``clk`` runs at the period of ``clk`` in the part's design description,
+which the script gives the bench as ``+clk_period_ns``, and ``hclk`` at
+2.5 ns. The bench splits the period into whole picoseconds (417 ps high and
+416 ps low at 833 ps), because the simulator would round each half of
+0.833 ns up to 417 ps. It reports both periods as measured between its first
+and last rising edges, and a seed fails when the report is missing or a
+period differs from the description's by more than 0.5 ps. The self-test
+adds one run of the unchanged RTL with ``clk`` 0.1 ns longer than the
+description's, which must fail on its period.
+
 Random start check
 ------------------
 
@@ -139,6 +149,40 @@ is random at the first ``clk`` edges after power-up, and an assertion gated by
 it alone can fire before the reset has acted. The self-test takes ``rst_n``
 out of that condition in a copy of every RTL file that has it, and expects at
 least one seed to fail.
+
+With ``--netlist`` the script runs the same 12 seeds on a gate-level netlist
+after the RTL, with the same bench run and pass conditions. The netlist runs
+with the cell models of the scan shift simulation, except that the
+testbench's clock gate model stands in for the kit's, as in the RTL run,
+because the testbench counts the edges that each gate passes. Fill, decap and
+tap cells are empty models. The simulator's two-state mode for ``veena_ppe``
+also reaches the cells: a flop's state is the sequential table of its cell
+model, which two-state mode draws from the seed like any register, and every
+word of the SRAM models is drawn as well. The same seed gives the same start
+state in every run.
+
+The script shows this on every run. It wraps the testbench in a module
+(``random_start_top``) that reads the output of every flop and every register
+of the SRAM and clock gate models 0.1 ns after time zero, which is after the
+20 ps output delay of the cell models and before the first clock edge. A
+seed fails when one of these bits is unknown (the wrapper then ends the run),
+when every flop starts at one value, or when every bit of a RAM does. After
+the last seed, each two consecutive seeds must differ in 25% to 75% of the
+flops and of the model bits, no RAM may start the same in every seed, and at
+most three times the number of flops expected by chance (2\ :sup:`1-n` of
+them over n seeds) plus 10 may keep one value over every seed. The script
+prints each seed's share of ones and the values of 16 flops spread over the
+netlist.
+
+A netlist seed takes about 16 minutes, because the simulator runs two-state
+mode at its plain pace (a four-state run of the same netlist takes under a
+minute). ``--jobs 4`` runs four seeds at once, and the 12 seeds then take
+about 50 minutes. With ``--netlist`` the self-test adds three netlist cases:
+seeds 1 to 4 on the unchanged netlist, which must pass, a copy in which the
+write port's valid flop (``u_write.wr_valid``) holds its value through the
+port reset instead of clearing, where a seed must fail in the testbench, and
+seed 1 in four states, where every flop starts unknown, which must fail on
+the start state.
 
 Reset sweep
 -----------
@@ -207,12 +251,42 @@ by about 0.4 points. Failures of the floorplan check's other items (macro
 plan, keep-outs, chains, scan enable) are printed as notes here, because the
 floorplan check holds them itself on the placed design.
 
-For the ECO revision (``make eco-check-targets``) the script passes
-``--revision eco`` to the floorplan check, which then expects the remap pins
-in the lower half of the east edge, from north to south in the order of the
-interface specification's ECO pin map, and every other port on its base
-edge. The pin target is held on the ECO layout as on the base, so a remap
-pin out of place fails it.
+For an ECO level (``make eco-check-targets``, with ``PART=ddr4800`` for the
+faster part) the script takes the level's sign-off configuration
+(``--config``) and passes ``--revision eco`` to the floorplan check, which
+then expects the remap pins in the lower half of the east edge, from north
+to south in the order of the interface specification's ECO pin map, and
+every other port on its base edge. The script adds these checks.
+
+======================  ============================================================
+check                   pass condition
+======================  ============================================================
+``eco_input_budget``    every ``rd_*`` input at 45% of the period plus 100 ps
+``eco_output_budget``   every ``wr_*`` output at 40% of the period plus 100 ps
+``read_output_budget``  every ``rd_*`` output at 45% of the period
+``write_input_budget``  every ``wr_*`` input at 45% of the period
+``remap_pins``          the remap pins on M4 in the lower half of the east edge, in
+                        the order of the pin map
+``remap_shapes``        the 66 remap pins with the layer, rectangle, place and
+                        orientation of the 1.0 GHz ECO's routed DEF
+                        (``--reference-def``)
+``other_pins``          every other pin as in the DEF of the database that the ECO
+                        starts from (``--base-def``)
+``macros``              every macro with its place and orientation in that DEF
+======================  ============================================================
+
+The period is that of ``clk`` in the design description that the
+configuration names, so the raised delays are 550 and 500 ps at 1.0 GHz and
+474.85 and 433.2 ps at 833 ps. Each delay must match to 0.01 ps. The
+functional SDC of the configuration's ``func`` mode sources the part's SDC
+and the sign-off command's helper, so the timer evaluates it.
+``flow/eco_sdc_delays.tcl`` reads it on the ECO's routed database (``--odb``)
+and writes the constraints as the timer holds them, and the script runs that
+step in the flow at the slow corner (``--timer``). A port without a delay, a
+delay line that can't be read, a group with no ports, a ``clk`` period that
+differs from the design description and a failed timer run all fail. One
+revised top floorplan takes either part, so the faster part's remap pins are
+compared with the 1.0 GHz ECO, which must be built first.
 
 ``make check-targets`` passes the part to the script (``--part base`` or
 ``--part ddr4800``), and the script passes it on to the floorplan check.
@@ -226,7 +300,7 @@ item                                        ``--part base``        ``--part ddr4
 input buffer macro                          ``fakeregfile_64x64``  ``fakeregfile_128x64``
 utilization                                 51% to 53%             reported, no target
 flops, latches, clock gates, clock buffers  reported only          must all be LVT
-``--revision eco``                          ECO targets as above   refused, exit 1
+``--revision eco``                          ECO targets at 1.0 ns  ECO targets at 833 ps
 ==========================================  =====================  ======================
 
 The 1.2 GHz part keeps the base outline with larger input buffers and
@@ -246,7 +320,13 @@ The self-test of the target check adds a copy with one scan flop made SLVT,
 which runs on the 1.2 GHz part only. On that part it leaves out the copy
 with every second logic cell removed, because its utilization has no
 target. The floorplan check's self-test adds an input buffer on the other
-part's macro.
+part's macro. On an ECO level the self-test adds broken copies of the
+constraints and the layout: a copy of the configuration whose ``func`` mode
+names the part's own functional SDC, which the timer evaluates again, a read
+input and a write output delay at the part's share, a read output delay
+removed, a write input delay that can't be read, a remap pin out of place or
+order, a remap pin moved by one M4 track, a command pin moved, and a macro
+moved or flipped.
 
 DDR5-4800 speed grade
 ---------------------
@@ -265,20 +345,17 @@ check with ``--part ddr4800``. The reset sweep is added for this part only.
 check                       result on the 1.2 GHz part
 ==========================  ===================================================
 ``reset-random-start``      12 of 12 seeds pass on the RTL
-``reset-xcheck``            PASS on the RTL and the synthesized netlist
+``reset-xcheck``            PASS on the RTL and the synthesized netlist at 833 ps
 ``reset-sweep``             420 cases in 12 simulations, all pass
 ``scan-sim``,               on the routed layout, see the run record
 ``check-targets``           ``runs/r14_ddr4800_closure.rst``
 ==========================  ===================================================
 
-Note two limits of these runs. The testbench makes each half period of
-``clk`` from ``+period_ns``, and at its 1 ps resolution 0.4165 ns rounds to
-417 ps, so the random start runs see an 834 ps ``clk`` in the simulator of
-the own checks. The reset sweep sets its clock in picoseconds and runs at
-833 ps. The four-state bench keeps its own clocks for every part (``clk`` at
-1.0 ns and ``hclk`` at 2.5 ns), so it checks the 1.2 GHz part's RTL and
-netlist for unknown outputs at 1.0 ns, where its reset of 16 ``clk`` cycles
-lasts 16 ns.
+Note that the testbench makes each half period of ``clk`` from
+``+period_ns``, and at its 1 ps resolution 0.4165 ns rounds to 417 ps, so the
+random start runs see an 834 ps ``clk`` in the simulator of the own checks.
+The reset sweep and the four-state check set their clock in picoseconds and
+run at 833 ps.
 
 Seen to fail
 ------------
