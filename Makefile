@@ -339,7 +339,7 @@ SIGNOFF_PARALLEL ?= 2
 SIGNOFF_STAGGER ?= 600
 SIGNOFF_ARGS ?=
 signoff:
-	@status=0; \
+	@status=0; mkdir -p $(BUILD_DIR); \
 	echo "Layouts of both parts"; \
 	$(MAKE) --no-print-directory -j1 PART=base final eco >$(BUILD_DIR)/layout_base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory -j1 PART=ddr4800 eco >$(BUILD_DIR)/layout_ddr4800.log 2>&1 & ddr=$$!; \
