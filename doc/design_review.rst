@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it by reading and arithmetic, and ran no flow. A second reading of the
-plan added cases S1 to S3, a review of the changes made during the first implementation added C1 to C4, and a review of the one-beat read pacing, given the interface and the change, added C5 to C9. The DDR5-4800 speed grade was reviewed once before its design work, against the requirements, the rest of the plan and the released figures, which added D1 to D6. Each row gives the failing case, its severity, the
+plan added cases S1 to S3, a review of the changes made during the first implementation added C1 to C4, and a review of the one-beat read pacing, given the interface and the change, added C5 to C9. The DDR5-4800 speed grade was reviewed once before its design work, against the requirements, the rest of the plan and the released figures, which added D1 to D6, and its ECO revision likewise, which added E1 to E4. Each row gives the failing case, its severity, the
 fix or the reason for none, and the test or run that covers it. A cover
 marked *open* has not passed yet, and the test plan (Veena-PPE verification)
 lists its state. Figures of the speed grade's runs that have not been made yet
@@ -152,8 +152,8 @@ will come from that grade's run record, and no row gives one before it.
    * - D4
      - If the revised top floorplan is approved, no 1.2 GHz part fits it. Read inputs need 55% of the period (458.15 ps) against 374.85 ps, write outputs 50% (416.5 ps) against 333.2 ps, and the remap pins must be on the east edge.
      - medium
-     - The 1.2 GHz part serves the base revision's top floorplan only. Its ECO revision (the ECO script on its routed database, read inputs at 55% and write outputs at 50% of the period, remap pins on the east edge) is a later release. The integration notes and the README state this.
-     - the README's open list and the integration notes (Veena-PPE integration notes, "Speed grades"). The ECO revision itself is left to the later release.
+     - The 1.2 GHz part served the base revision's top floorplan only in release 1.2. Release 1.3 adds its ECO revision, the ECO script on its routed database with read inputs at 45% of the period plus the controller's 100 ps check (474.85 ps, 57.0%) and write outputs at 40% plus 100 ps (433.2 ps, 52.0%), which cover the 55% and 50% shares, and the remap pins on the east edge at the 1.0 GHz ECO's places.
+     - sign-off of ``veena_ppe_ddr4800_eco`` (run 26, SIGNOFF PASS, 29 passed) and the integration notes (Veena-PPE integration notes, "Revisions"), which give the part for each top floorplan.
    * - D5
      - Figures were rounded up past what is checked. The port register window is 41.65 ps (5% of 833 ps), not 41.7. 74 cycles at 833 ps is 61.64 ns. 40% of 833 ps is 333.2 ps, so an SDC that writes 333 ps fails the budget.
      - low
@@ -164,3 +164,23 @@ will come from that grade's run record, and no row gives one before it.
      - medium
      - The locked limit of the new level is 2.1% (3% less 0.9%). The M5 and M6 straps are made denser from the start and the M7 straps stay. The integration notes give each part's supply current and IR share.
      - sign-off ``ir`` of ``veena_ppe_ddr4800``: 1.21% (8.5 mV) at 154.5 mW (run 22), and the integration notes, "Speed grades", with each part's supply current.
+   * - E1
+     - The plan took the read inputs' slack before repair as the faster part's figure less 100 ps, but only the worst interface had been recorded (+111.5 ps, ``wr_ready``), and in the 1.0 GHz ECO ``rd_rsp_*`` lost 127.4 ps for the 100 ps rise. From that bound ``rd_req_ready`` would start between +16.8 and -10.7 ps, with 1,341 input hold buffers and +6.5 ps of hold at FF to trade on a frozen tree.
+     - medium
+     - The faster part's routed database is timed with the ECO's SDC before any edit, by interface, setup at SS and hold at FF. ``rd_rsp_*`` and ``rd_req_ready`` are repaired as groups of their own, and the script prints setup and hold of each group's ports after its repair.
+     - ``make input-setup-report`` with ``INPUT_SETUP_SDC`` on the unedited database (``rd_req_ready`` +56.8 ps, ``rd_rsp_*`` +135.7 ps at SS) and on the ECO (+54.7 and +119.1 ps; hold +18.1 and +17.2 ps at FF), runs 24 and 25; sign-off ``slack`` of ``veena_ppe_ddr4800_eco`` (setup +30.3 ps, hold +7.0 ps, run 26).
+   * - E2
+     - A repair step that only the faster part needs, added to the shared ECO script, also runs on the 1.0 GHz base and changes its released layout. Sign-off's record check allows 2% on each figure and the goals are maxima, so nothing would show it.
+     - medium
+     - What differs between the parts (constraints, repair groups and their order, the routed hold round) is in each part's ECO settings, which the one script reads. The 1.0 GHz ECO's routed DEF checksum is compared in the release record.
+     - the 1.0 GHz ECO rebuilt with the changed script to the released DEF (MD5 ``3e76e001``, run 25), and the release record's checksums; ``make signoff`` of ``veena_ppe_eco``.
+   * - E3
+     - The plan gave the remap outputs and ``remap_ready`` 416.5 ps inside, leaving out the 30 ps of uncertainty. They keep 386.5 ps against 470 ps in the 1.0 GHz ECO, over a path up to about 120 um longer, and ``remap_ready`` drives 65 load enables.
+     - low
+     - The documents quote 386.5 ps. The remap ports' slack was read under the ECO's SDC before repair, and they are a repair group of their own.
+     - sign-off ``slack`` of ``veena_ppe_ddr4800_eco``: worst output setup +61.9 ps at ``remap_data[47]`` at SS (run 26); the flow's ``remap_ready`` +163.3 ps setup and +37.6 ps hold, run 25.
+   * - E4
+     - Sign-off holds an ECO level only to the locked entries, so an ECO SDC that falls back to the faster part's own delays passes with the part 100 ps short. The project's ECO check held the SDC to the fixed 550 and 500 ps, which a correct faster ECO fails, and the remap pins only to the lower half of the east edge, which a pin a track off passes.
+     - medium
+     - The ECO check computes the raised delays from the level's period, times the SDC that the level's configuration names, compares the 66 remap pin shapes with the 1.0 GHz ECO's routed DEF and every other pin and macro with the start database.
+     - ``make eco-check-targets`` of both ECO levels in ``make signoff``, and its self-test: 17 of 17 broken copies caught on the faster ECO, among them the configuration naming the part's own SDC and a remap pin one M4 track off (run 26).

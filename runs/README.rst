@@ -9,7 +9,7 @@ One row per run that decided something. Figures are at the slow corner
 ideal. Figures that rest on the SRAMs' typical-only timing views are
 estimates. Each run has a short record beside this file. Runs 18 onwards
 are of the DDR5-4800 speed grade at 833 ps, built with ``make PART=ddr4800``
-on 8 threads. Runs 10 to 15 were read from the flow's own reports, and from sign-off's ``slack`` check
+on 8 threads, and runs 24 to 26 of its ECO revision. Runs 10 to 15 were read from the flow's own reports, and from sign-off's ``slack`` check
 where marked; "n/r" marks a figure that was not read in that run, and
 their utilization is the project's count, without taps.
 
@@ -280,3 +280,36 @@ their utilization is the project's count, without taps.
      - 13,763, 13,788, 14,237
      - 53.1%, 53.2%, 55.2% (with taps)
      - ``r16_release_1_2.rst``
+   * - 24
+     - working tree before 3618a4d (DDR5-4800 ECO, no routed hold round)
+     - ECO routed
+     - +25.4 (flow)
+     - 0
+     - +1.2 (flow, FF)
+     - n/r
+     - 0
+     - n/r
+     - n/r
+     - ``r17_ddr4800_eco_closure.rst``
+   * - 25
+     - 3618a4d (DDR5-4800 ECO)
+     - ECO routed
+     - +25.4 (flow)
+     - 0
+     - +7.1 (flow, FF)
+     - n/r
+     - 0
+     - n/r
+     - n/r
+     - ``r17_ddr4800_eco_closure.rst``
+   * - 26
+     - c782a81 (DDR5-4800 ECO layout of run 25)
+     - sign-off with ``--record``
+     - +30.3
+     - 0
+     - +7.0
+     - n/r
+     - 0
+     - 14,262
+     - 55.3% (with taps)
+     - ``r18_ddr4800_eco_signed_off.rst``

@@ -40,7 +40,9 @@ move. Hold does not depend on the raised maximum delays.
 Run 24: the groups repaired in order
 ------------------------------------
 
-The settings name four repair groups in this order: ``rd_rsp_*``,
+Run 24 was made from the working tree before commit 3618a4d, with the
+script of that commit less its routed hold round. The settings name four
+repair groups in this order: ``rd_rsp_*``,
 ``rd_req_ready``, ``remap_*`` and ``wr_*``. Each group's repair may change
 only the cells between its ports and their registers, and the script
 prints setup and hold of the group after its repair. The remap pins were
@@ -75,7 +77,8 @@ work on the routed wires rather than on the one path.
 Run 25: hold mended on the routed ECO
 -------------------------------------
 
-The faster part's settings now set ``ECO_ROUTED_HOLD = 1``. After the
+Run 25 is commit 3618a4d (routed DEF MD5 ``ecb397d0``). The faster part's
+settings now set ``ECO_ROUTED_HOLD = 1``. After the
 ECO's routing, the script extracts the wires and puts a ``BUFx2`` in front
 of each endpoint below the routed-hold margin of the base flow
 (``HOLD_SLACK_MARGIN`` plus ``HOLD_FIX_GUARD``, 7 ps), where the endpoint
