@@ -71,29 +71,51 @@ sign-off level         ``veena_ppe``,                ``veena_ppe_ddr4800``,
                        ``veena_ppe_eco``             ``veena_ppe_ddr4800_eco``
 =====================  ============================  ===================================
 
-The 1.2 GHz part's port budgets are the 1.0 GHz shares of its 833 ps period
-(read channel 374.85 ps, write outputs 333.2 ps, north ports 416.5 ps), and
-its reset minimums are stated in nanoseconds. Both are given in the
-interface specification (Veena-PPE interface, "Clocks, resets and test
-ports" and "Resets").
+The 1.2 GHz parts' port budgets are the 1.0 GHz shares of their 833 ps
+period (read channel 374.85 ps, write outputs 333.2 ps, north ports
+416.5 ps), and the ECO revision raises the read inputs to 474.85 ps and the
+write outputs to 433.2 ps. Their reset minimums are stated in nanoseconds.
+Both are given in the interface specification (Veena-PPE interface, "Clocks,
+resets and test ports" and "Resets"). At 833 ps the ECO's read inputs keep
+328.15 ps inside the block after 30 ps of uncertainty and its write outputs
+369.8 ps. The 1.2 GHz ECO times as follows at sign-off (run 26), against its
+base revision (run 22):
+
+=====  ======  ==================  =================  =================  ================
+mode   corner  1.2 GHz base setup  1.2 GHz base hold  1.2 GHz ECO setup  1.2 GHz ECO hold
+=====  ======  ==================  =================  =================  ================
+func   SS      +30.3               +22.8              +30.3              +22.6
+func   TT      +142.0              +13.6              +140.8             +13.9
+func   FF      +171.1              +6.5               +169.5             +7.0
+shift  SS      +205.9              +22.8              +205.9             +22.6
+shift  TT      +435.9              +13.6              +435.9             +13.9
+shift  FF      +561.3              +6.5               +561.3             +7.0
+=====  ======  ==================  =================  =================  ================
+
+Slacks are in picoseconds. By interface, the 1.2 GHz ECO's worst input is
+``rd_req_ready`` at +54.7 ps and its worst output ``remap_data[47]`` at
++61.9 ps at SS (sign-off), and its port registers stand within 33.3 ps of the
+mean clock arrival, against sign-off's window of 41.6 ps.
 
 The specification's 3% per rail is shared between the block and your grid
 down to the M7 straps, and the table gives each part's supply current and
-share. In the same slot the 1.2 GHz part draws 1.20 times the base part's
-current, which sets your share at 0.9% and the block's limit at 2.1%. Its
-grid has denser M5 and M6 straps and M6 straps of its own over the reclaim
-queue, and its M7 straps, which you connect to, are the base's.
+share. In the same slot a 1.2 GHz part draws 1.20 times the 1.0 GHz part's
+current, which sets your share at 0.9% and the block's limit at 2.1%. The
+1.2 GHz grid has denser M5 and M6 straps and M6 straps of its own over the
+reclaim queue, and its M7 straps, which you connect to, are the base's.
 
-============================================  ==================  ==================
-supply current and IR share                   1.0 GHz base        1.2 GHz part
-                                              (run 16)            (run 22)
-============================================  ==================  ==================
-power, workload                               128.4 mW            154.5 mW
-supply current at 0.70 V                      183 mA              221 mA
-block's static IR drop, worst rail            2.23% (15.6 mV)     1.21% (8.5 mV)
-block's IR drop limit per rail                3%                  2.1%
-share left to the top's grid                  0.77%               0.9%
-============================================  ==================  ==================
+============================================  ==================  ==================  ==================
+supply current and IR share                   1.0 GHz base        1.2 GHz base        1.2 GHz ECO
+                                              (run 16)            (run 22)            (run 26)
+============================================  ==================  ==================  ==================
+power, workload                               128.4 mW            154.5 mW            154.6 mW
+supply current at 0.70 V                      183 mA              221 mA              221 mA
+block's static IR drop, worst rail            2.23% (15.6 mV)     1.21% (8.5 mV)      1.21% (8.5 mV)
+block's IR drop limit per rail                3%                  2.1%                2.1%
+share left to the top's grid                  0.77%               0.9%                0.9%
+============================================  ==================  ==================  ==================
+
+The 1.0 GHz ECO draws 128.5 mW (184 mA) with the same drop as its base.
 
 The 1.2 GHz parts' hand-off views are written by ``make views`` into
 ``build/ddr4800/flow/handoff/ddr4800`` and ``ddr4800_eco``, each corner's

@@ -39,8 +39,11 @@ parallel lanes, writes the 4 KiB page into a free frame over the 256-bit write
 channel, publishes the new mapping (host page to frame) to the translation
 block, returns a completion and queues the old compressed slot for reclaim.
 A second part, built from the same RTL, serves one DDR5-4800 channel at
-1.2 GHz with the same ports and behaviour. Where a figure differs by part,
-this document gives it for both.
+1.2 GHz with the same ports and behaviour. Each part has an ECO revision for
+the revised top floorplan, with the remap port on the east edge (see "ECO
+revision pin map") and the read inputs and write outputs raised by the
+controller's 100 ps ECC status check. Where a figure differs by part, this
+document gives it for both.
 
 Every data port is registered next to its pin. No logic stands before an
 input flop or after an output flop. Each ready input (``rd_req_ready``,
@@ -84,6 +87,8 @@ figure                                                     1.0 GHz parts  1.2 GH
 ``rd_*`` input and output delay (45%)                      450 ps         374.85 ps
 ``wr_*`` input delay (45%)                                 450 ps         374.85 ps
 ``wr_*`` output delay (40%)                                400 ps         333.2 ps
+ECO revisions: ``rd_*`` input delay (45% plus 100 ps)      550 ps         474.85 ps
+ECO revisions: ``wr_*`` output delay (40% plus 100 ps)     500 ps         433.2 ps
 ``cmd_*``, ``cpl_*``, ``remap_*``, ``free_*`` delay (50%)  500 ps         416.5 ps
 ``ahb_*`` delay, on ``hclk``                               1.0 ns         1.0 ns
 every other port's delay                                   0.5 ns         0.5 ns
