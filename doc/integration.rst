@@ -23,13 +23,12 @@ ECO         the revised top floorplan is approved, with the translation block   
 
 Each part fits either top floorplan through one of its revisions:
 
-==================================  ===================================  ===================================
-part                                original top floorplan               revised top floorplan
-==================================  ===================================  ===================================
-1.0 GHz (DDR5-4000)                 base revision, ``veena_ppe``         ECO revision, ``veena_ppe_eco``
-1.2 GHz (DDR5-4800)                 base revision, ``veena_ppe_ddr4800`` ECO revision,
-                                                                         ``veena_ppe_ddr4800_eco``
-==================================  ===================================  ===================================
+====================  =====================================  =========================================
+part                  original top floorplan                 revised top floorplan
+====================  =====================================  =========================================
+1.0 GHz (DDR5-4000)   base revision, ``veena_ppe``           ECO revision, ``veena_ppe_eco``
+1.2 GHz (DDR5-4800)   base revision, ``veena_ppe_ddr4800``   ECO revision, ``veena_ppe_ddr4800_eco``
+====================  =====================================  =========================================
 
 The ECO revision moves the 66 remap pins to the lower half of the east edge,
 raises the read channel's input delay by the check's 100 ps to 45% of the

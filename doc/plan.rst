@@ -241,18 +241,22 @@ Speed grades
 
 The block is built in two speed grades from the same RTL and testbench. The
 1.0 GHz parts serve DDR5-4000 channels in two revisions, the base and the ECO
-revision. The 1.2 GHz part serves DDR5-4800 channels, whose 38.4 GB/s the
-256-bit port matches at that clock. It is signed off as a level of its own
-(``veena_ppe_ddr4800``), with its own constraints, synthesis and layout, on
-the base revision's die, pin places and order, macro places and
-orientations, M7 supply straps and scan ports, so the top level can place
-either part in the slot of the base revision's top floorplan. Modes, clock
+revision. The 1.2 GHz parts serve DDR5-4800 channels, whose 38.4 GB/s the
+256-bit port matches at that clock. The 1.2 GHz base revision is signed off
+as a level of its own (``veena_ppe_ddr4800``), with its own constraints,
+synthesis and layout, on the 1.0 GHz base revision's die, pin places and
+order, macro places and orientations, M7 supply straps and scan ports, so
+the top level can place either part in the slot of the base revision's top
+floorplan. Its ECO revision (``veena_ppe_ddr4800_eco``) is the same ECO
+script on its routed database, with the remap pins at the 1.0 GHz ECO's
+places, so either speed grade also fits the revised top floorplan. Modes, clock
 names and port prefixes are the same in every part.
 
 ==============================  ======================================  ========================================
 figure                          1.0 GHz parts                           1.2 GHz part
 ==============================  ======================================  ========================================
-sign-off level                  ``veena_ppe``, ``veena_ppe_eco``        ``veena_ppe_ddr4800``
+sign-off levels                 ``veena_ppe``, ``veena_ppe_eco``        ``veena_ppe_ddr4800``,
+                                                                        ``veena_ppe_ddr4800_eco``
 ``clk`` period                  1.000 ns                                833 ps (the exact period rounded down)
 ``hclk`` period                 2.5 ns                                  2.5 ns
 both clocks in scan shift       10 ns                                   10 ns

@@ -384,8 +384,9 @@ when word 1 drains instead of word 0                    count rises one cycle la
 DDR5-4800 speed grade
 ---------------------
 
-The same testbench and case sets run on the 1.2 GHz part through its own
-design description, ``design_ddr4800.json``. The RTL is compiled with the
+The same testbench and case sets run on the 1.2 GHz parts through their own
+design descriptions, ``design_ddr4800.json`` and ``design_ddr4800_eco.json``,
+which differ only in their flow constraints. The RTL is compiled with the
 define ``PPE_INPUT_BUFFER_1K``, so ``dut`` has 1 KiB input buffers, and
 sign-off gives every run ``+period_ns=0.833``. The bench counts read
 latency in ``clk`` cycles, so each latency stands for less time at 833 ps. The ``raw``
@@ -420,11 +421,11 @@ earlier only to overtake an older one. The larger input buffers give each
 lane 34 beats of credit, which carries the rate at 89 cycles. The bench fails
 each of the three measured runs above 160 cycles a page, and the level's
 goals hold ``bench_cycles_per_page``, ``bench_raw_cycles_per_page`` and
-``bench_order_cycles_per_page`` to the same 160. Of the level's function
-checks only ``design`` and ``bench`` have been run so far. Its ``goals``,
-``coverage``, ``mutants`` and gate-level runs (``gatesim``) follow with the
-routed part, whose figures are given in the run record
-``runs/r14_ddr4800_closure.rst``.
+``bench_order_cycles_per_page`` to the same 160. The level's ``goals``, ``coverage``, ``mutants`` and
+gate-level runs (``gatesim``) ran with the routed part (runs 22 and 26, run
+records ``runs/r15_ddr4800_signed_off.rst`` and
+``runs/r18_ddr4800_eco_signed_off.rst``), with the same figures on both
+revisions, since their RTL and bench are the same.
 
 Reset sweep at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~
