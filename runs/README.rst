@@ -313,3 +313,14 @@ their utilization is the project's count, without taps.
      - 14,262
      - 55.3% (with taps)
      - ``r18_ddr4800_eco_signed_off.rst``
+   * - 27
+     - 9237549
+     - release 1.3, the four configurations with ``--release``
+     - +48.7 (base), +48.6 (ECO), +30.3 (DDR5-4800), +30.3 (DDR5-4800 ECO)
+     - 0
+     - +6.4, +6.5, +6.5, +7.0
+     - as in runs 16, 21 and 25
+     - 0
+     - 13,763, 13,788, 14,237, 14,262
+     - 53.1%, 53.2%, 55.2%, 55.3% (with taps)
+     - ``r19_release_1_3.rst``
