@@ -15,3 +15,6 @@ RANDOM_START_SIM_COMMAND ?= $(SIMULATOR) sim -f {files} --top {top} --seed {seed
 # design description is passed as one option with {name} and {value} filled in
 RESET_SWEEP_SIM_COMMAND ?= $(SIMULATOR) sim --threads 4 --build-threads 4 -f {files} --top {top} --seed {seed}
 RESET_SWEEP_DEFINE ?= -D{name}={value}
+
+# Netlist runs from a random start state: two-state mode draws the cells' flop state and the RAM words of {dut}; one thread a run, since the script runs seeds side by side
+RANDOM_START_GATE_SIM_COMMAND ?= $(SIMULATOR) sim -nospecify --threads 1 -f {files} --top {top} --seed {seed} --two-state=random:{seed} --two-state-module {dut}
