@@ -174,10 +174,28 @@ them over n seeds) plus 10 may keep one value over every seed. The script
 prints each seed's share of ones and the values of 16 flops spread over the
 netlist.
 
-A netlist seed takes about 16 minutes, because the simulator runs two-state
+A netlist seed takes 13 to 22 minutes, because the simulator runs two-state
 mode at its plain pace (a four-state run of the same netlist takes under a
-minute). ``--jobs 4`` runs four seeds at once, and the 12 seeds then take
-about 50 minutes. With ``--netlist`` the self-test adds three netlist cases:
+minute). ``--jobs 4`` runs four seeds at once.
+
+==============================================  ======  ============  ===========
+routed netlist                                  flops   seeds passed  wall time
+==============================================  ======  ============  ===========
+1.2 GHz part                                    18,781  12 of 12      45 min
+1.2 GHz part, with fill, decap and tap cells    18,781  12 of 12      52 min
+1.2 GHz part, ECO revision                      18,781  12 of 12      55 min
+1.0 GHz ECO revision                            18,765  12 of 12      54 min
+==============================================  ======  ============  ===========
+
+In every run each seed starts with 49% to 51% of the flops at 1, two
+consecutive seeds differ in 49% to 51% of the flops, and 12 flops keep one
+value over the 12 seeds, against 9.2 expected by chance. Note that the
+simulator draws each value from the seed, the instance name and the cell,
+so the same 12 flops keep their value in every netlist, a flop on the same
+cell starts at the same value in every netlist that has it, and the fill,
+decap and tap cells leave the start state unchanged.
+
+With ``--netlist`` the self-test adds three netlist cases:
 seeds 1 to 4 on the unchanged netlist, which must pass, a copy in which the
 write port's valid flop (``u_write.wr_valid``) holds its value through the
 port reset instead of clearing, where a seed must fail in the testbench, and

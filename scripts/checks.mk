@@ -8,7 +8,7 @@ FINAL_DEF ?= $(RESULTS)/6_final.def
 LAYOUT_SETTINGS ?= $(VIEWS)/3_place.settings.json
 
 .PHONY: scan-sim reset-xcheck reset-random-start check-targets own-checks own-checks-selftest eco-own-checks eco-scan-sim \
-  eco-reset-xcheck eco-clock-report \
+  eco-reset-xcheck eco-clock-report eco-reset-random-start eco-reset-random-start-selftest \
   reset-sweep reset-sweep-selftest
 
 # The faster part also sweeps its resets over every clk cycle at 833 ps
@@ -66,10 +66,11 @@ own-checks-selftest: $(STAMPS)/final.done $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_targets.py --selftest --part $(PART) --def $(FINAL_DEF) \
 	  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
 
-# The ECO revision's own checks: scan shift and the four-state reset
-# check on its routed netlist, its targets, its clock report with the hold
-# buffers by class, and its disturbed share
-eco-own-checks: eco-scan-sim eco-reset-xcheck eco-check-targets eco-clock-report eco-report
+# The ECO revision's own checks: scan shift, the four-state reset check
+# and reset_both from random start states on its routed netlist, its
+# targets, its clock report with the hold buffers by class, and its
+# disturbed share
+eco-own-checks: eco-scan-sim eco-reset-xcheck eco-reset-random-start eco-check-targets eco-clock-report eco-report
 
 eco-reset-xcheck: $(STAMPS)/eco.done
 	@echo "Reset X check of the RTL and $(ECO_RESULTS)/6_final.v"
@@ -82,3 +83,17 @@ eco-scan-sim: $(STAMPS)/eco.done
 	GATE_SIM_COMMAND='$(GATE_SIM_COMMAND)' $(PYTHON) scripts/scan_shift_sim.py \
 	  --netlist $(ECO_RESULTS)/6_final.v --chains $(SCAN_CHAINS_FILE) \
 	  --platform-dir $(PLATFORM_DIR) --work $(OWN_CHECKS_DIR)/eco_scan_sim
+
+# reset_both on the RTL and the ECO revision's routed netlist from random start states
+eco-reset-random-start: $(STAMPS)/eco.done
+	@echo "Random start check of reset_both on the RTL and $(ECO_RESULTS)/6_final.v"
+	RANDOM_START_SIM_COMMAND='$(RANDOM_START_SIM_COMMAND)' RANDOM_START_GATE_SIM_COMMAND='$(RANDOM_START_GATE_SIM_COMMAND)' \
+	  $(PYTHON) scripts/reset_random_start.py --netlist $(ECO_RESULTS)/6_final.v --jobs 4 \
+	  --platform-dir $(PLATFORM_DIR) --work $(OWN_CHECKS_DIR)/eco_reset_random_start
+
+# Random start self-test with its netlist cases on the ECO revision's routed netlist
+eco-reset-random-start-selftest: $(STAMPS)/eco.done
+	RANDOM_START_SIM_COMMAND='$(RANDOM_START_SIM_COMMAND)' RANDOM_START_GATE_SIM_COMMAND='$(RANDOM_START_GATE_SIM_COMMAND)' \
+	  GATE_SIM_COMMAND='$(GATE_SIM_COMMAND)' $(PYTHON) scripts/reset_random_start.py --selftest \
+	  --netlist $(ECO_RESULTS)/6_final.v --jobs 4 --platform-dir $(PLATFORM_DIR) \
+	  --work $(OWN_CHECKS_DIR)/eco_reset_random_start_selftest
