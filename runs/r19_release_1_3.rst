@@ -89,4 +89,11 @@ DDR5-4800 ECO              scan shift, four-state reset check at 833 ps on the r
 
 Not run by the target: ``reset_both`` from random start states on the ECO
 revisions' routed netlists, and the self-tests of the checks, which were
-run apart (runs 25 and 26). CI is recorded in the README with its commit.
+run apart (runs 25 and 26). The netlist form of the random-start check was
+added after the release (commit 896f43d). Run apart on 4 cores, it passed
+12 of 12 seeds on the release's routed netlists of both ECO revisions (MD5
+``97633630`` and ``c255f393``, the files of this run): 54 and 55 minutes.
+
+CI (``.ci/run``) passed in a fresh clone of commit 2602047, which differs
+from 9237549 in documents and records only, with an empty ``HOME`` on 4
+cores: 6 of 6 steps in 2,530 s.

@@ -101,7 +101,7 @@ drop) are estimates.
 | ECO: clock buffers and macros | unchanged | n/a | clock tree, logic, ports and outline as in the base; every macro in its base place and orientation | n/a | the same against run 22 | sign-off `frozen`; `make eco-check-targets` |
 | ECO: disturbed cells | at most 2% | n/a | 523 cells, 0.595% (233 added, 287 resized, 3 moved) | n/a | 471 cells, 0.504% (249 added, 212 resized, 10 moved) | `make eco-report` |
 | full scan | eight chains, `hclk` flops apart | 18,765 scan flops in 8 chains, shift simulated | shift simulated | 18,781 scan flops in 8 chains, shift simulated | shift simulated | `make scan-sim`, `make eco-scan-sim` |
-| control outputs after reset | never unknown | none unknown, RTL and netlist; `reset_both` from 12 random start states on the RTL | the same, and on the routed ECO netlist | the same at 833 ps | the same at 833 ps, and on the routed ECO netlist | `make reset-xcheck`, `make eco-reset-xcheck`, `make reset-random-start` |
+| control outputs after reset | never unknown | none unknown, RTL and netlist; `reset_both` from 12 random start states on the RTL | the same, and both checks on the routed ECO netlist | the same at 833 ps | the same at 833 ps, and both checks on the routed ECO netlist | `make reset-xcheck`, `make eco-reset-xcheck`, `make reset-random-start`, `make eco-reset-random-start` (after the release) |
 | resets at their minimum in every `clk` cycle | as in `doc/interface.rst` | n/a | n/a | 420 cases at 833 ps pass | same RTL | `make reset-sweep` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same RTL | 27 of 30, 17 of 20 | same RTL, 27 and 17 | sign-off `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | same RTL | 99.5% lines, 98.7% branches | the same | sign-off `coverage` |
@@ -113,15 +113,24 @@ All four configurations are signed off. `signoff run` gave SIGNOFF PASS on
 the base and ECO layouts of run 16, on the faster part's layout of run 21
 (run 22) and on its ECO layout of run 25 (run 26) with `--record`, the
 project's own checks passed on all four, and the release run repeated all
-of it with the release bars (run 27). `runs/signoff.csv` holds
+of it with the release bars (run 27). CI (`.ci/run`, which calls `make
+ci`) passed in a fresh clone of commit 2602047 with an empty `HOME` on 4
+cores: 6 of 6 steps in 2,530 s, the early runs of the four levels among
+them (650 s in an earlier clone of eb0650f). Commits after 2602047 change
+records, documents and the own checks' random-start step, which CI does not
+run. `runs/signoff.csv` holds
 the recorded figures and `runs/signoff_excerpt.txt` the report lines of each
 part's recorded run.
 
 Open and known weaknesses:
 
-* `reset_both` from random start states runs on each part's RTL only; it
-  does not run on the ECO revisions' routed netlists, which the four-state
-  reset check and the scan shift do cover.
+* In the release run, `reset_both` from random start states ran on each
+  part's RTL only. Its netlist form was added after the release (commit
+  896f43d) and ran apart on the release's routed netlists of both ECO
+  revisions, 12 of 12 seeds each (about 55 minutes each on 4 cores), and on
+  the faster part's. `make signoff` now runs it in `eco-own-checks`; that
+  order has not been run end to end, and adds about two hours to a release
+  run.
 * A sign-off run peaks at 18 to 20 GiB on 4 threads (23.2 GiB on 6), so the
   release runs two at a time and takes 3 h 18 min from a clean checkout.
 * The rate of one page per 160 cycles holds only within the interface's
