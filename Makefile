@@ -36,6 +36,7 @@ FLOW_SDC ?= $(SYNTH_SDC)
 # Synthesis and equivalence
 include tools/synth.mk
 include tools/flow.mk
+include tools/route.mk
 
 FLOW_BUILD = $(abspath $(BUILD_DIR))/flow
 RESULTS = $(FLOW_BUILD)/results/asap7/veena_ppe/base
@@ -94,11 +95,11 @@ $(ECO_PIN_MAP): FORCE | $(STAMPS)
 FLOW_FILES = flow/config.mk flow/part_$(PART).mk tools/flow.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_FILES) $(PORT_ORDER) \
   flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
-GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl flow/scan_common.tcl flow/write_views.tcl
+GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl flow/spare_cells.tcl flow/scan_common.tcl flow/write_views.tcl
 PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_FILES) flow/write_views.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_FILES) $(MODE_SDCS) flow/cts_prepare.tcl flow/cts_repair.tcl \
   flow/scan_common.tcl flow/port_clocks.tcl flow/scan_reorder.tcl flow/flop_vt.tcl
-GLOBAL_ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_FILES) flow/route_prepare.tcl flow/flop_vt.tcl
+GLOBAL_ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_FILES) tools/route.mk flow/route_prepare.tcl flow/flop_vt.tcl
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_FILES) flow/hold_fix.tcl
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(FLOW_FILES) flow/clock_report.tcl
 

@@ -73,6 +73,20 @@ export TEST_INPUTS = scan_en test_mode
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Spare cells, placed after the first global placement and before
+# stitching: islands on a grid over the rows, at half pitch over the
+# register unit, of the small cells that the control logic uses most
+export SPARE_PITCH = 20
+export SPARE_DENSE_UNIT = u_regs.*
+export SPARE_CLOCK_PORT = clk
+export SPARE_PREFIX = spare_
+export SPARE_CELLS = nand2:NAND2x1_ASAP7_75t_L nor2:NOR2x1_ASAP7_75t_L \
+  inverter_a:INVx1_ASAP7_75t_L inverter_b:INVx1_ASAP7_75t_L and_or:AO21x1_ASAP7_75t_L \
+  or_and:OA21x2_ASAP7_75t_L xor2:XOR2x1_ASAP7_75t_L buffer:BUFx2_ASAP7_75t_L \
+  flop:SDFHx1_ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

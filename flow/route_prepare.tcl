@@ -50,6 +50,9 @@ puts "Blocked $::env(MACRO_PIN_COVER_LAYER) over the pins of $covered macros"
 # routing instead (flow/hold_fix.tcl).
 source [file join [file dirname [info script]] flop_vt.tcl]
 proc ::repair_timing_helper {args} {
+  if {[env_var_exists_and_non_empty GLOBAL_ROUTE_REPAIR_ARGS]} {
+    lappend args {*}$::env(GLOBAL_ROUTE_REPAIR_ARGS)
+  }
   set keep_lvt [env_var_equals KEEP_FLOPS_LVT 1]
   if {$keep_lvt} {
     hold_flops 1

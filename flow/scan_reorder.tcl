@@ -260,11 +260,34 @@ proc tail_input {port_name} {
   return $cut
 }
 
+# Where repair shared the tail's repeaters with the logic so that no cut
+# keeps the inversions even, drive the port from a buffer of its own and
+# leave the old repeaters to the logic or to the cleanup below
 set tails {}
+set tail_nets {}
 dict for {chain flops} $stitched {
-  set cut [tail_input "scan_out\[$chain\]"]
+  set port "scan_out\[$chain\]"
+  set cut [tail_input $port]
   if {$cut eq "NULL"} {
-    utl::error FLW 863 "No buffer on the way to scan_out\[$chain\] serves it alone."
+    set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+    set old_driver [$port_net getFirstOutput]
+    if {$old_driver eq "NULL"} {
+      utl::error FLW 863 "Nothing drives $port."
+    }
+    $old_driver disconnect
+    set buffer [odb::dbInst_create [ord::get_db_block] \
+      [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_tail_buffer_$chain"]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $port_net
+    set cut [$buffer findITerm A]
+    set old_inst [$old_driver getInst]
+    foreach iterm [$old_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend tail_nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $old_inst
+    puts "Chain $chain: $port driven by a new buffer, since repair shared its repeaters"
   }
   dict set tails $chain $cut
 }
@@ -304,7 +327,7 @@ close $chain_file
 
 # Remove buffers and inverters that fed scan inputs alone
 set removed 0
-set pending [lsort -unique $old_nets]
+set pending [lsort -unique [concat $old_nets $tail_nets]]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]

@@ -8,6 +8,9 @@ global_placement -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
+# Add the spare cells, so that their flops join the chains
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 source [file join [file dirname [info script]] scan_common.tcl]
 
 # Sort the scan flops by the clock port behind them
