@@ -43,7 +43,10 @@ A second part, built from the same RTL, serves one DDR5-4800 channel at
 the revised top floorplan, with the remap port on the east edge (see "ECO
 revision pin map") and the read inputs and write outputs raised by the
 controller's 100 ps ECC status check. Where a figure differs by part, this
-document gives it for both.
+document gives it for both. The 1.0 GHz base revision also has a metal ECO,
+``veena_ppe_metal_eco``, which adds a hold of the last error to the register
+map (see "Holding the last error"). Every other part and revision keeps the
+released registers.
 
 Every data port is registered next to its pin. No logic stands before an
 input flop or after an output flop. Each ready input (``rd_req_ready``,
@@ -322,11 +325,12 @@ reached through a request and acknowledge bridge, so an access takes several
 ``hclk`` cycles of wait state. While the core domain is in reset, every access
 to a core register ends with an ERROR response.
 
-======  ===============  ====  =====  ==================================================
+======  ===============  ====  =====  ==========================================================================
 offset  name             type  reset  fields
-======  ===============  ====  =====  ==================================================
+======  ===============  ====  =====  ==========================================================================
 0x00    ID               RO    —      0x5050_4501
-0x04    CONTROL          RW    0      [0] enable: commands are accepted only while set
+0x04    CONTROL          RW    0      [0] enable: commands are accepted only while set, [1] ``hold_error`` on the
+                                      metal ECO, zero elsewhere, [31:2] zero
 0x08    REGION_BASE_LO   RW    0      [31:6] region base address bits [31:6], [5:0] read zero
 0x0C    REGION_BASE_HI   RW    0      [11:0] region base address bits [43:32]
 0x10    STATUS           RO    0      [3:0] pages in flight (0 to 8)
@@ -335,14 +339,89 @@ offset  name             type  reset  fields
 0x1C    RECLAIM_POP      RO    0      [31] valid, [27:0] slot; a read pops the oldest entry, and an empty queue reads zero
 0x20    PAGES_DONE       RO    0      number of completions with status OK, wraps
 0x24    PAGES_FAILED     RO    0      number of completions with another status, wraps
-0x28    LAST_ERROR       RO    0      [1:0] status of the last failed completion, [31:2] zero
+0x28    LAST_ERROR       RO    0      [1:0] status of the last failed completion, [31] ``held`` on the metal
+                                      ECO (write 1 to clear), zero elsewhere, [30:2] zero
 0x2C    LAST_ERROR_PAGE  RO    0      host page of the last failed completion
-======  ===============  ====  =====  ==================================================
+======  ===============  ====  =====  ==========================================================================
 
 ``REGION_BASE_LO``, ``REGION_BASE_HI`` and ``CONTROL`` are sampled when a
 command is accepted. A write while pages are in flight affects only later
 commands. Counters count completions when they are accepted on the
-completion port.
+completion port. Write ``CONTROL`` bits [31:2] as zero, and bit 1 as zero
+unless you use the hold described below.
+
+Holding the last error
+~~~~~~~~~~~~~~~~~~~~~~
+
+``LAST_ERROR`` and ``LAST_ERROR_PAGE`` are read by two accesses, which the
+core performs at least 17 ``clk`` cycles apart. On the released registers a
+failed completion between them gives you the status of one failure with the
+host page of another. The metal ECO of the 1.0 GHz base revision
+(``veena_ppe_metal_eco``) can hold the pair until you release it. The base
+revision, its ECO revision and both revisions of the 1.2 GHz part do not
+have the hold. There ``CONTROL`` bit 1 and ``LAST_ERROR`` bit 31 read zero
+and ignore writes.
+
+The hold is enabled by ``CONTROL`` bit 1 (``hold_error``), which a core
+reset clears. With ``hold_error`` clear the metal ECO behaves exactly as the
+released parts, and ``held`` reads 0. To find out whether a part has the
+hold, write ``CONTROL`` with bit 1 set and read it back. Bit 1 reads 1 only
+on the metal ECO. Keep bit 0 at the ``enable`` value that you want in the
+same write. ``hold_error`` takes effect at the ``clk`` edge that performs
+the write, not at the next command. Because a core reset clears it, set it
+again together with ``enable`` after every core reset.
+
+While ``hold_error`` is set, the failed completion that loads
+``LAST_ERROR`` and ``LAST_ERROR_PAGE`` also sets ``held`` (``LAST_ERROR``
+bit 31). While ``held`` is set, a failed completion is counted in
+``PAGES_FAILED`` and changes nothing else. A write of ``LAST_ERROR`` with
+bit 31 set clears ``held``, and the next failed completion loads the pair
+again. A write with bit 31 clear does nothing, and reads have no side
+effect. Clearing ``hold_error`` also clears ``held``.
+
+To read a failure with the hold enabled:
+
+#. Read ``LAST_ERROR``. If ``held`` is clear, no pair is held.
+#. Read ``LAST_ERROR_PAGE``.
+#. Read ``LAST_ERROR`` again. Take the pair only if ``held`` is still set
+   and the status is the same as in the first read. Otherwise discard it
+   and start again at step 1.
+#. Write ``LAST_ERROR`` with bit 31 set to release the pair.
+
+The second read of ``LAST_ERROR`` catches a core reset between the first
+two reads. Such a reset clears ``held`` and both registers while the AHB
+front end keeps answering, so ``LAST_ERROR_PAGE`` can read 0 with an OKAY
+response. The rise of ``PAGES_FAILED`` tells you how many failures were
+counted while the pair was held.
+
+The 34 flops of the two registers are loaded by a failed completion while
+``held`` is clear, or while ``held`` is set and the same ``clk`` cycle
+performs a write of ``LAST_ERROR`` with bit 31 set. A ``CONTROL`` write
+takes effect at the edge that performs it, and a failed completion at that
+edge sees the setting from before the write. The table gives the outcome
+where a failed completion (a failure below) meets an access in one ``clk``
+cycle, and the effect of the resets.
+
+==============================================================  ============================================================
+case                                                            outcome
+==============================================================  ============================================================
+failure with the releasing write (``LAST_ERROR`` bit 31 set)    the pair is loaded and ``held`` stays set, so no failure
+                                                                after the release is lost
+failure with a ``LAST_ERROR`` write of bit 31 clear             with ``held`` set, counted only, and the pair and ``held``
+                                                                are kept
+failure with the ``CONTROL`` write that sets ``hold_error``     the pair is loaded and ``held`` stays clear. The next
+                                                                failure is loaded and sets ``held``
+failure with the ``CONTROL`` write that clears ``hold_error``   counted only if ``held`` was set, loaded otherwise.
+                                                                ``held`` is clear after the write
+``CONTROL`` write of bit 1 set while ``hold_error`` is set      the write leaves ``held`` and the pair as they are, and a
+                                                                failure in its cycle is handled as without the write
+``LAST_ERROR`` read with a failure                              the read returns the values from before the failure,
+                                                                ``held`` included
+core reset between the reads                                    ``hold_error``, ``held`` and both registers clear. Accesses
+                                                                during the reset end with ERROR and have no effect
+AHB reset alone                                                 ``hold_error``, ``held`` and the pair are kept. A cut
+                                                                releasing write takes effect once or not at all
+==============================================================  ============================================================
 
 Resets
 ------
@@ -412,6 +491,7 @@ a register write while the engine is busy          takes effect for commands acc
 a decode error while the chunk's input arrives     the lane stops its output at once, discards the rest of the chunk's input as it arrives, and reports the chunk failed after its last input beat
 a read error on a beat                             the page completes with READ_ERROR. The lane decodes the beat as it is
 ``enable`` cleared while pages are in flight       they complete normally, and no new command is accepted
+a failed completion with a register write          independent, except on the metal ECO (see "Holding the last error")
 =================================================  ==========================================================
 
 ECO revision pin map
