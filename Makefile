@@ -406,3 +406,6 @@ model:
 include scripts/checks.mk
 include ci.mk
 include tools/eco.mk
+include eco/metal_patch.mk
+include tools/held_route.mk
+include tools/metal_eco.mk
