@@ -86,16 +86,21 @@ PARTS = {
     },
 }
 
-# Sign-off levels: design description, part and functional flow SDC
+# Folder of the patched RTL and bench copies that make writes for the metal ECO
+METAL_ECO_SOURCES = "build/metal_eco"
+
+# Sign-off levels: design description, part, functional flow SDC and the
+# folder that holds the level's rtl/ and tb/, None for the released ones
 LEVELS = [
-    ("design.json", "base", "constraints/veena_ppe_func.sdc"),
-    ("design_eco.json", "base", "constraints/veena_ppe_eco_func.sdc"),
-    ("design_ddr4800.json", "ddr4800", "constraints/veena_ppe_ddr4800_func.sdc"),
-    ("design_ddr4800_eco.json", "ddr4800", "constraints/veena_ppe_ddr4800_eco_func.sdc"),
+    ("design.json", "base", "constraints/veena_ppe_func.sdc", None),
+    ("design_eco.json", "base", "constraints/veena_ppe_eco_func.sdc", None),
+    ("design_ddr4800.json", "ddr4800", "constraints/veena_ppe_ddr4800_func.sdc", None),
+    ("design_ddr4800_eco.json", "ddr4800", "constraints/veena_ppe_ddr4800_eco_func.sdc", None),
+    ("design_metal_eco.json", "base", "constraints/veena_ppe_func.sdc", METAL_ECO_SOURCES),
 ]
 
 
-def describe(part_name, sdc):
+def describe(part_name, sdc, sources=None):
     """Return the design description of one level as a dict in file order."""
     part = PARTS[part_name]
     period = part["period_ns"]
@@ -103,6 +108,12 @@ def describe(part_name, sdc):
     # leave the small input buffer out of the faster part
     files = [path for path in RTL_FILES if part["small_buffer"] or path != SMALL_BUFFER_FILE]
     macros = [name for name in MACROS if part["small_buffer"] or name != SMALL_BUFFER_MACRO]
+
+    # take the RTL and the bench from the patched copies
+    bench_files = BENCH_FILES
+    if sources:
+        files = [f"{sources}/{path}" for path in files]
+        bench_files = [f"{sources}/{path}" for path in bench_files]
 
     # add the part's options to their runs
     runs = []
@@ -123,7 +134,7 @@ def describe(part_name, sdc):
         "more_resets": [{"port": "hreset_n", "active": "low", "sync": True}],
         "bench": {
             "top": "veena_ppe_tb",
-            "files": BENCH_FILES,
+            "files": bench_files,
             "inc": [],
             "data": ["tests/cases"],
             "seconds": 40,
@@ -149,9 +160,9 @@ def render(design):
 def check(folder):
     """Compare every committed description with the generated text."""
     stale = []
-    for name, part, sdc in LEVELS:
+    for name, part, sdc, sources in LEVELS:
         path = os.path.join(folder, name)
-        expected = render(describe(part, sdc))
+        expected = render(describe(part, sdc, sources))
         try:
             with open(path) as committed:
                 actual = committed.read()
@@ -176,9 +187,9 @@ def check(folder):
 
 def write(folder):
     """Write every description whose text has changed, so that make sees no new date otherwise."""
-    for name, part, sdc in LEVELS:
+    for name, part, sdc, sources in LEVELS:
         path = os.path.join(folder, name)
-        text = render(describe(part, sdc))
+        text = render(describe(part, sdc, sources))
         if os.path.isfile(path):
             with open(path) as committed:
                 if committed.read() == text:

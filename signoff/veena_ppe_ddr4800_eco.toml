@@ -38,26 +38,26 @@ start = "$base_results/6_final.def"
 keep = ["clock_tree", "logic", "ports", "outline"]
 reason = "the ECO revision moves the remap pins and repairs only the paths at the changed ports"
 
-# Each kind of change within 2% of the speed grade's 93,417 logic cells on
-# its routed database (release 1.2, fill, decap and taps excluded, as the
-# ECO's disturbed-cell report counts them), 1,868 cells, rounded down.
-# Sign-off's count of 92,897 leaves out the 520 tie cells. The sum of the
-# four kinds is held by the disturbed-cell report.
+# Each kind of change within 2% of the faster part's 94,074 cells as the
+# ECO's disturbed-cell report counts them on the release 1.4 part (fill,
+# decap and taps excluded, tie cells and its 891 spare cells included),
+# 1,881 cells, rounded down. The sum of the four kinds is held by the
+# disturbed-cell report.
 [[goal]]
 figure = "cells_added"
-max = 1868
+max = 1881
 
 [[goal]]
 figure = "cells_resized"
-max = 1868
+max = 1881
 
 [[goal]]
 figure = "cells_moved"
-max = 1868
+max = 1881
 
 [[goal]]
 figure = "cells_removed"
-max = 1868
+max = 1881
 
 # SRAM macros of the platform, with the project's own simulation models; the
 # input buffers are 128x64 in this part
