@@ -54,7 +54,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SCAN_STITCH_FILE=$(SCAN_STITCH_FILE) SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE)
 
 .PHONY: all floorplan global_place place cts global_route route final clock-report views views-base views-eco views-ddr4800 views-ddr4800-eco ddr4800-final ddr4800-eco ci-flow check-place \
-  picture picture-placed picture-routed picture-eco signoff clean-flow FORCE
+  picture picture-placed picture-routed picture-eco picture-metal-eco signoff clean-flow FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -322,6 +322,13 @@ picture-routed: $(STAMPS)/final.done
 	  PICTURE_SETTINGS=$(VIEWS)/3_place.settings.json PICTURE_PNG=$(VIEWS)/veena_ppe_routed.png \
 	  $(PICTURE_EXE) -no_init -no_splash -gui flow/views_picture.tcl
 	@test -s $(VIEWS)/veena_ppe_routed.png && echo "Picture: $(VIEWS)/veena_ppe_routed.png"
+
+picture-metal-eco: $(STAMPS)/metal_eco.done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(METAL_RESULTS)/6_final.def \
+	  PICTURE_SETTINGS=$(VIEWS)/3_place.settings.json PICTURE_NETS=$(METAL_REPORTS)/metal_nets.txt \
+	  PICTURE_PNG=$(VIEWS)/veena_ppe_metal_eco_routed.png \
+	  $(PICTURE_EXE) -no_init -no_splash -gui flow/metal_picture.tcl
+	@test -s $(VIEWS)/veena_ppe_metal_eco_routed.png && echo "Picture: $(VIEWS)/veena_ppe_metal_eco_routed.png"
 
 # Sign-off of the four configurations: the command's checks on each
 # routed layout, then the project's own. Every step runs, and the target
