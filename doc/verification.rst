@@ -511,6 +511,179 @@ reset sweep at 833 ps                               D3 (every cycle)      420 of
 four-state reset check                              R9                    PASS on the RTL and the synthesized netlist
 ==================================================  ====================  ===========================================
 
+Error hold of the metal ECO
+---------------------------
+
+The metal ECO (``veena_ppe_metal_eco``) adds ``CONTROL.hold_error`` and
+``LAST_ERROR.held`` to the register file (Veena-PPE interface, "Holding the
+last error"). Its bench is this testbench with
+``eco/veena_ppe_tb_hold_error.patch`` applied. ``make metal-tb`` copies
+``tb/`` to ``build/metal_eco/tb`` and applies the patch there, so ``tb/``
+stays the released bench of the other parts.
+
+Sign-off takes at most twelve runs, and the metal ECO's design description
+keeps the twelve released ones, so the error hold runs inside ``errors``. In
+the patched bench ``errors`` first makes all of its released checks, on the
+same traffic as the released bench. It then applies both resets together at
+their minimum length to the idle engine, loads the errors set again without
+its planted read errors and its two appended pages, returns the manager and
+the memory to the settings of a new run, and programs the engine with a new
+region base. Every phase of ``hold_error`` follows. A failure in the hold
+phases therefore fails the metal ECO's sign-off, and the other parts never
+run them.
+
+The patch also adds the runs ``hold_error`` and ``hold_error_pair``, which
+are not in any design description. You select them like the others, for
+example ``+test=hold_error +seed=3``, on the patched copies of the RTL and
+the bench, to work on the register file without the released traffic.
+
+In the patched bench the scoreboard also keeps ``hold_error`` as last written
+and the ``held`` bit that it expects. A failed completion loads the bench's
+last error only while no error is held, and sets ``held`` when
+``hold_error`` is set. The writes that program the engine keep
+``hold_error``, and a core reset clears it with ``held``. Every run reads
+``LAST_ERROR`` with bit 31 at its end. With ``hold_error`` clear, each of
+the twelve released runs therefore expects exactly the released values. The
+manager can also hold a completion at the port and take it at one planned
+``clk`` edge.
+
+Each failure is a copy of a command of the ``errors`` set under a new host
+page. There are three kinds: a decode error, a command error, and a clean
+page with a read error planted in one of its blocks. A status and a host page
+therefore name exactly one failure.
+
+=====================  ==========  ============================================================
+run                    case set    what it does
+=====================  ==========  ============================================================
+``errors``             errors      the released run, then both resets and every phase of
+                                   ``hold_error``
+``hold_error``         errors      every phase in the table below, with 93 failures
+``hold_error_pair``    errors      the failure between the two reads of the driver's sequence
+                                   alone, four times. It fails on the released RTL.
+=====================  ==========  ============================================================
+
+======================  =====================================================================  ======
+phase                   checks                                                                 review
+======================  =====================================================================  ======
+CONTROL read-back       ``CONTROL`` reads 1 after the reset and the ``enable`` write, then     S4
+                        reads back exactly each of 3, 1, 2, 0 and 3 written to it
+released driver         with ``hold_error`` clear, a failure of each status loads both         S4
+                        registers and ``held`` reads 0. A failure between the reads of
+                        ``LAST_ERROR`` and ``LAST_ERROR_PAGE`` gives the released values,
+                        the page of the later failure
+hold rules              a release write with ``hold_error`` clear does nothing. The first
+                        failure after ``hold_error`` is set is held. Reads, a ``LAST_ERROR``
+                        write with bit 31 clear and two later failures leave the pair, and
+                        ``PAGES_FAILED`` counts every failure. Clearing ``hold_error`` clears
+                        ``held``. Pages taken before ``hold_error`` is set and failing after
+                        it are held
+fault case              four times: a held read or decode error, the first read of
+                        ``LAST_ERROR``, a command error taken 2 to 12 cycles after that read
+                        ends, then ``LAST_ERROR_PAGE`` and ``LAST_ERROR`` again. The pair
+                        must be the held one, and the driver must take it
+back to back            four failures held at the port and then taken at once, with            S3
+                        ``hold_error`` set, clear, and set with an error already held
+sweeps                  a read and four kinds of write, each swept over a failed completion
+                        one ``clk`` edge at a time (see below)
+core reset              ``rst_n`` between the first two reads, once before the read of         S5
+                        ``LAST_ERROR_PAGE`` (OKAY, zero) and once during it (ERROR). The
+                        second read of ``LAST_ERROR`` reads zero, so the driver rejects the
+                        pair. ``CONTROL`` reads zero after the reset
+AHB reset               ``hreset_n`` alone between the first two reads keeps
+                        ``hold_error``, ``held`` and the pair
+======================  =====================================================================  ======
+
+The completion port carries at most one transfer every other cycle, so two
+failed completions are never closer than two cycles. The back-to-back phase
+fails unless some failures were taken exactly two cycles apart.
+
+Sweeps over a failed completion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench sees only the ports, so it first finds the ``clk`` edge that
+performs a register access. Each step of the read sweep holds a command
+error at the completion port and starts a read of ``PAGES_FAILED`` from an
+``hclk`` edge that lies a fixed time after a ``clk`` edge. It then takes the
+completion a chosen number of ``clk`` edges after that ``clk`` edge, one more
+in each step. The first step whose read no longer counts the failure is the
+boundary. Its failure is counted at the edge that performs the read, because
+a read in the cycle of a failure returns the values from before it. Every
+later transfer starts at the same time after a ``clk`` edge, so the bridge
+performs it at the same edge. The read sweep fails if a read counts a
+failure that was taken later than one it missed.
+
+The writes are then swept over the boundary, each step with a freshly
+loaded pair. The outcome that the bench expects depends on where the
+failure lies against the write's cycle:
+
+===========================================  =========================  =========================  =========================  =====
+write                                        failure before             failure in the same cycle  failure after              steps
+===========================================  =========================  =========================  =========================  =====
+``LAST_ERROR``, bit 31 set (0x8000_0000      held pair kept, ``held``   new pair, ``held`` set     new pair, ``held`` set     2 x 5
+and 0xFFFF_FFFF)                             clear
+``LAST_ERROR``, bit 31 clear (0x7FFF_FFFF)   held pair, ``held`` set    held pair, ``held`` set    held pair, ``held`` set    3
+``CONTROL`` setting ``hold_error``           new pair, ``held`` clear   new pair, ``held`` clear   new pair, ``held`` set     3
+``CONTROL`` clearing ``hold_error``          held pair, ``held`` clear  held pair, ``held`` clear  new pair, ``held`` clear   3
+===========================================  =========================  =========================  =========================  =====
+
+A step at the boundary that passes is a failure in the ``clk`` cycle of the
+write. The run counts them and fails unless every kind of write met one.
+This rests on the register file performing a read and a write of the same
+timing at the same ``clk`` edge, as the bridge does (Register unit,
+"Bridge"). The bench cannot see that edge itself.
+
+Results
+~~~~~~~
+
+``errors``, ``hold_error`` and ``hold_error_pair`` pass on the patched RTL
+with bench seeds 1 to 12 in Verilator, built as sign-off builds the bench,
+and with seed 1 in the four-state simulator. Sign-off's bench check passes
+the twelve runs of the metal ECO's design description on the patched RTL.
+The patched ``errors`` simulates about 28 us against the released run's 6 us
+and takes well under a second, against the 40 s that the design description
+allows a run. At the specification's clocks the boundary is 17 ``clk`` edges after the
+``clk`` edge before the sweep's ``hclk`` edge, at every phase that the seeds
+give (60 to 960 ps after a ``clk`` edge). Each pass through the phases meets
+two release writes, one write of bit 31 clear, one setting and one clearing
+of ``hold_error`` in the cycle of a failure, and nine pairs of failures two
+cycles apart.
+
+The eleven other released runs with the patched bench on the patched RTL
+print the same lines as the released bench on the released RTL with seeds 1
+to 5, and so does ``errors`` up to its resets before the error hold. On the
+released RTL ``errors`` passes its released part and fails in the error hold,
+and ``hold_error_pair`` fails with the page of the later failure in the pair
+(run record ``runs/r21_hold_error_fault_case.rst``).
+
+``errors`` and ``hold_error`` also fail on each of these broken copies of the
+patched register file, and ``hold_error_pair`` on two of them:
+
+=====================================================  ==================================================
+broken copy                                            first failing check
+=====================================================  ==================================================
+a failure with the release write is not loaded         release sweep, failure in the write's cycle
+a failure with the release write leaves ``held``       release sweep, failure in the write's cycle
+clear
+any ``LAST_ERROR`` write releases, bit 31 ignored      write with bit 31 clear
+a read of ``LAST_ERROR`` releases                      reads keep the pair
+clearing ``hold_error`` keeps ``held``                 hold rules
+``held`` set with ``hold_error`` clear                 released driver, in ``errors`` its released part
+a failure with the write that sets ``hold_error``      ``CONTROL`` sweep, failure in the write's cycle
+sees the new setting
+a failure with the write that clears ``hold_error``    ``CONTROL`` sweep, failure in the write's cycle
+is loaded while ``held``
+``LAST_ERROR_PAGE`` loaded while ``held``              hold rules, page of a later failure
+``CONTROL`` bit 1 not read back                        read-back
+``hold_error`` not cleared by a core reset             core reset, ``CONTROL`` reads 2
+=====================================================  ==================================================
+
+Not covered by these runs:
+
+* A releasing write cut by ``hreset_n``. The AHB reset is applied only with
+  no transfer in flight.
+* Wrap-around of ``PAGES_FAILED`` while a pair is held.
+* The sweeps at another ``clk`` period. The metal ECO exists only at 1.0 GHz.
+
 Not covered
 -----------
 
