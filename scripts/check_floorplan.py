@@ -54,6 +54,16 @@ LANE_PATTERN = re.compile(r"lane\\?(?:\[|_)([0-9]+)")
 BUFFER_MASTERS = ("BUF", "HB")
 INVERTER_MASTERS = ("INV", "CKINVDC")
 
+# Utilization counts every standard cell but fill, decap and taps, so tie
+# cells count, the spare islands' among them
+UNCOUNTED_CLASSES = ("CORE SPACER", "CORE WELLTAP")
+
+# Flow settings that the layout views do not record, read from the flow's
+# own files
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW_SETTINGS = [os.path.join(ROOT, "flow", "part_{part}.mk"), os.path.join(ROOT, "flow", "config.mk")]
+SPARE_SETTINGS = ["SPARE_PITCH", "SPARE_PREFIX", "SPARE_CELLS", "SPARE_TIE_LOW", "SPARE_TIE_HIGH", "SPARE_CLOCK_PORT"]
+
 
 def unescape(name):
     return name.replace("\\", "")
@@ -73,6 +83,73 @@ def matches(name, patterns):
         if name == pattern:
             return True
     return False
+
+
+def flow_settings(names, part, recorded=None):
+    """Values of flow settings, from the views' record where it has them, else from the flow's make files.
+
+    The part's file is read first and config.mk after it, as config.mk
+    includes it at its top, so that ?= keeps the part's value.
+    """
+    values = {}
+    for path in (template.format(part=part) for template in FLOW_SETTINGS):
+        with open(path) as make_file:
+            text = re.sub(r"\\\n", " ", make_file.read())
+        for line in text.splitlines():
+            found = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*([?:]?)=\s*(.*?)\s*$", line)
+            if not found or found.group(1) not in names:
+                continue
+            name, kind, value = found.groups()
+            if kind == "?" and name in values:
+                continue
+            values[name] = " ".join(value.split("#")[0].split())
+    for name in names:
+        if recorded and name in recorded:
+            values[name] = recorded[name]
+        if name not in values:
+            files = ", ".join(os.path.relpath(template.format(part=part), ROOT) for template in FLOW_SETTINGS)
+            raise ValueError(f"no flow setting {name} in {files}")
+        if "$" in values[name]:
+            raise ValueError(f"the flow setting {name} = {values[name]} needs make to be read")
+    return values
+
+
+def spare_plan(settings):
+    """The spare cells' name pattern and the master of each kind, from the flow settings."""
+    kinds = {}
+    for entry in settings["SPARE_CELLS"].split():
+        kind, _, master = entry.partition(":")
+        kinds[kind] = master
+    kinds["tie_low"] = settings["SPARE_TIE_LOW"]
+    kinds["tie_high"] = settings["SPARE_TIE_HIGH"]
+    pattern = re.compile(rf"^{re.escape(settings['SPARE_PREFIX'])}(\d+)_(\w+)$")
+    return pattern, kinds
+
+
+def spare_islands(names_masters, settings):
+    """Group spare cells by island; return the islands, as {index: {kind: (name, master)}}, and problems."""
+    pattern, kinds = spare_plan(settings)
+    islands = {}
+    problems = []
+    for name, master in names_masters:
+        found = pattern.match(name)
+        if not found:
+            continue
+        island, kind = found.groups()
+        if kind not in kinds:
+            problems.append(f"{name} is of no spare kind of the settings")
+            continue
+        if master != kinds[kind]:
+            problems.append(f"{name} is {master}, not the settings' {kinds[kind]}")
+        cells = islands.setdefault(island, {})
+        if kind in cells:
+            problems.append(f"island {island} has two cells of kind {kind}")
+        cells[kind] = (name, master)
+    for island, cells in sorted(islands.items()):
+        missing = [kind for kind in kinds if kind not in cells]
+        if missing:
+            problems.append(f"island {island} has no {', '.join(missing)}")
+    return islands, problems
 
 
 # Library views
@@ -102,6 +179,7 @@ def read_lefs(paths):
                 "class": (kind.group(1) + (kind.group(2) or "")).strip(),
                 "pin": None,
                 "obstructions": [],
+                "directions": dict(re.findall(r"^\s*PIN\s+(\S+)\s*\n\s*DIRECTION\s+(\w+)", body, re.M)),
             }
             blocked = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", body, re.M | re.S)
             if blocked:
@@ -290,6 +368,7 @@ class Checker:
 
     def check_utilization(self):
         cell_area = 0.0
+        tie_area = 0.0
         slvt = 0
         standard = 0
         for comp in self.design["components"].values():
@@ -298,29 +377,86 @@ class Checker:
                 continue
             if cell["class"] == "BLOCK":
                 cell_area += cell["width"] * cell["height"]
-            elif cell["class"] == "CORE":
+            elif cell["class"].startswith("CORE") and cell["class"] not in UNCOUNTED_CLASSES:
                 cell_area += cell["width"] * cell["height"]
+                if cell["class"] != "CORE":
+                    tie_area += cell["width"] * cell["height"]
+                    continue
                 standard += 1
                 if comp["master"].endswith("_SL"):
                     slvt += 1
         cx0, cy0, cx1, cy1 = self.core
         core_area = (cx1 - cx0) * (cy1 - cy0) / self.units ** 2
         utilization = 100 * cell_area / core_area
-        figure = f"{utilization:.1f}% of {core_area:.0f} um2"
+        spare_area = self.spare_area()
+        figure = (f"{utilization:.2f}% of {core_area:.0f} um2, spare cells {100 * spare_area / core_area:.2f}%, "
+                  f"tie cells {100 * tie_area / core_area:.2f}%")
         if self.args.part in UTILIZATION_TARGET_PARTS:
             if self.args.stage == "final":
                 low, high = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT, UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
             else:
-                low, high = UTILIZATION_PCT - PLACED_GROWTH_ALLOWANCE_PCT, UTILIZATION_PCT
+                # Before repair the cells must already fit under the routed
+                # ceiling. The spare islands are fixed cells that take 0.3
+                # points of it from the start, so the bound is the ceiling
+                # and not the target.
+                low = UTILIZATION_PCT - PLACED_GROWTH_ALLOWANCE_PCT
+                high = UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
             problems = []
             if not low <= utilization <= high:
-                problems.append(f"utilization {utilization:.1f}% is outside {low:.0f} to {high:.0f}% at this stage")
+                problems.append(f"utilization {figure}, outside {low:.0f} to {high:.0f}% at this stage")
             self.report("utilization", problems, figure)
         else:
             self.report("utilization", [], figure, judged=False)
         share = 100 * slvt / max(standard, 1)
         problems = [f"{share:.1f}% of cells are SLVT"] if share > SLVT_MAX_PCT else []
         self.report("slvt_share", problems, f"{share:.1f}% of {standard} cells")
+
+    def spare_settings(self):
+        if not hasattr(self, "spares"):
+            self.spares = flow_settings(SPARE_SETTINGS, self.args.part, self.settings)
+        return self.spares
+
+    def spare_area(self):
+        """Area of the spare cells, or 0 where the settings can't be read (check_spares then fails)."""
+        try:
+            pattern, _ = spare_plan(self.spare_settings())
+        except (OSError, ValueError, KeyError):
+            return 0.0
+        return sum(self.cells[comp["master"]]["width"] * self.cells[comp["master"]]["height"]
+                   for name, comp in self.design["components"].items()
+                   if pattern.match(name) and comp["master"] in self.cells)
+
+    def check_spares(self):
+        try:
+            settings = self.spare_settings()
+            pitch = float(settings["SPARE_PITCH"])
+            _, kinds = spare_plan(settings)
+        except (OSError, ValueError, KeyError) as error:
+            self.report("spares", [f"the spare settings can't be read: {error}"])
+            return
+        components = self.design["components"]
+        islands, problems = spare_islands(((name, comp["master"]) for name, comp in components.items()), settings)
+
+        # Ask for one island for each pitch square of rows, which keeps every
+        # point of the rows within about half a pitch of an island. The base's
+        # rows give 69, and the denser grid over the register unit adds more.
+        height = self.cells[kinds["tie_low"]]["height"] if kinds["tie_low"] in self.cells else 0.0
+        row_area = sum((x1 - x0) / self.units * height for x0, _, x1 in self.design["rows"])
+        minimum = int(row_area / pitch ** 2)
+        names = [name for cells in islands.values() for name, _ in cells.values()]
+        unplaced = [name for name in names if components[name]["status"] == "UNPLACED"]
+        if unplaced:
+            problems.append(f"{len(unplaced)} spare cells are not placed, such as {unplaced[0]}")
+        if not islands:
+            problems.insert(0, "the layout has no spare cells")
+        elif len(islands) < minimum:
+            problems.insert(0, f"{len(islands)} spare islands, fewer than the {minimum} that "
+                               f"{row_area:.0f} um2 of rows need at a pitch of {pitch:g} um")
+        area = sum(self.cells[master]["width"] * self.cells[master]["height"]
+                   for cells in islands.values() for _, master in cells.values() if master in self.cells)
+        counts = {kind: sum(1 for cells in islands.values() if kind in cells) for kind in kinds}
+        self.report("spares", problems, f"{len(islands)} islands (at least {minimum}), {len(names)} cells, {area:.1f} um2")
+        self.report("spare_kinds", [], ", ".join(f"{kind} {count}" for kind, count in counts.items()), judged=False)
 
     def check_macros(self):
         problems = []
@@ -668,6 +804,7 @@ class Checker:
         print(f"Checking {self.args.def_file} of the {self.args.part} part at the {self.args.stage} stage{revision}")
         self.check_outline()
         self.check_utilization()
+        self.check_spares()
         self.check_macros()
         self.check_macro_plan()
         self.check_keepouts()
@@ -787,7 +924,50 @@ def swap_remap_pins(def_text, settings, chains):
     return move_pin(def_text, "remap_data[1]", lambda x, y: (x, first)), settings, chains
 
 
+def spare_components(def_text, settings, keep):
+    """Remove the spare cells for which keep(island, kind) is false from the COMPONENTS section."""
+    spare = flow_settings(SPARE_SETTINGS, "base", settings)
+    pattern, _ = spare_plan(spare)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", def_text, re.M | re.S)
+
+    def drop(found):
+        spare_name = pattern.match(unescape(found.group(1)))
+        if spare_name and not keep(int(spare_name.group(1)), spare_name.group(2)):
+            return ""
+        return found.group(0)
+    body, count = re.subn(r"^\s*-\s+(\S+)\s+\S+.*?;\s*\n", drop, section.group(1), flags=re.M | re.S)
+    if body == section.group(1):
+        raise ValueError("the DEF has no spare cells to remove")
+    return def_text[:section.start(1)] + body + def_text[section.end(1):]
+
+
+def no_spares(def_text, settings, chains):
+    return spare_components(def_text, settings, lambda island, kind: False), settings, chains
+
+
+def half_the_islands(def_text, settings, chains):
+    return spare_components(def_text, settings, lambda island, kind: island % 2 == 0), settings, chains
+
+
+def island_without_flop(def_text, settings, chains):
+    return spare_components(def_text, settings, lambda island, kind: island != 0 or kind != "flop"), settings, chains
+
+
+def other_spare_master(def_text, settings, chains):
+    spare = flow_settings(SPARE_SETTINGS, "base", settings)
+    pattern, kinds = spare_plan(spare)
+    name = f"{spare['SPARE_PREFIX']}000_nand2"
+    found = re.search(rf"^(\s*-\s+{re.escape(name)}\s+){re.escape(kinds['nand2'])}(\s)", def_text, re.M)
+    if not found:
+        raise ValueError(f"the DEF has no {name}")
+    return def_text[:found.start()] + found.group(1) + "NAND2x2_ASAP7_75t_L" + def_text[found.end() - 1:], settings, chains
+
+
 MUTATIONS = [
+    ("every spare cell removed", no_spares, "spares"),
+    ("every second spare island removed", half_the_islands, "spares"),
+    ("the flop of island 0 removed", island_without_flop, "spares"),
+    ("a spare NAND of another master", other_spare_master, "spares"),
     ("a history RAM flipped", flip_macro, "macro_plan"),
     ("an input buffer of the other part's master", other_input_buffer, "macro_plan"),
     ("a history RAM moved onto its input buffer", overlap_macros, "macro_legality"),

@@ -12,6 +12,8 @@ import sys
 import tempfile
 import tomllib
 
+from check_floorplan import SPARE_SETTINGS, flow_settings, read_lefs, spare_plan
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOORPLAN_CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 
@@ -22,6 +24,7 @@ TARGET_CHECKS = {
     "slvt_share": "SLVT at most 28% of standard cells",
     "pins": "pin edges and the controller's port order",
     "layers": "signals on M1 to M7",
+    "spares": "spare cell islands, at least one for each pitch square of rows",
 }
 
 # The DDR5-4800 part keeps the base outline with larger input buffers,
@@ -41,7 +44,8 @@ CLOCK_BUFFER_NAMES = ("clkbuf_", "macro_clock_buffer", "port_clock_buffer")
 # Floorplan script, run on the same layout
 
 def run_floorplan_check(args, def_path, settings_path, chains_path):
-    command = [sys.executable, FLOORPLAN_CHECK, "--stage", args.stage, "--revision", args.revision,
+    revision = "eco" if args.revision == "eco" else "base"
+    command = [sys.executable, FLOORPLAN_CHECK, "--stage", args.stage, "--revision", revision,
                "--part", args.part, "--def", def_path, "--settings", settings_path, "--chains", chains_path]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     results = {}
@@ -517,10 +521,353 @@ def eco_constraints(args, config_path, scratch):
         return f"constraints: {error}"
 
 
+# Metal-only ECO against the base
+
+METAL_CHECKS = {
+    "metal_outline": "die and rows as in the base",
+    "metal_pins": "every pin as in the base",
+    "metal_cells": "no cell or macro added, removed or resized",
+    "metal_placement": "every cell and macro in its base place and orientation",
+    "metal_fill": "fill, decap and taps as in the base",
+    "metal_nets": "only the listed nets reconnected or rewired",
+    "metal_spares": "new logic only in spare cells",
+    "metal_masks": "changed masks within the allowed layers",
+}
+FILL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
+WIRING_STARTS = ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW")
+WIRING_ATTRIBUTES = ("SHAPE", "MASK", "STYLE")
+
+
+def def_section(text, name):
+    found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+    return found.group(1) if found else ""
+
+
+def def_statements(section):
+    """Yield (name, body) of each '- name ... ;' statement of a DEF section."""
+    for found in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section, re.M | re.S):
+        yield unescape(found.group(1)), found.group(2)
+
+
+def read_metal_layout(text):
+    """Die, rows, components, pins, vias, nets and special nets of a DEF, each normalized for comparison."""
+    die = re.search(r"^DIEAREA\s+.*?;", text, re.M)
+    layout = {"die": " ".join(die.group(0).split()) if die else "",
+              "rows": sorted(" ".join(line.split()) for line in re.findall(r"^ROW\s.*?;", text, re.M))}
+    components = {}
+    for name, body in def_statements(def_section(text, "COMPONENTS")):
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", body)
+        components[name] = (body.split()[0], place.groups() if place else None)
+    layout["components"] = components
+    layout["pins"] = {name: " ".join(body.split()) for name, body in def_statements(def_section(text, "PINS"))}
+    layout["vias"] = {name: " ".join(body.split()) for name, body in def_statements(def_section(text, "VIAS"))}
+    for key, section in (("nets", "NETS"), ("special", "SPECIALNETS")):
+        nets = {}
+        for name, body in def_statements(def_section(text, section)):
+            head, plus, tail = body.partition("+")
+            members = tuple(sorted((unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)))
+            nets[name] = (members, " ".join((plus + tail).split()))
+        layout[key] = nets
+    layout["fills"] = sorted(" ".join(line.split()) for line in re.findall(r"^\s*-\s+LAYER.*?;", def_section(text, "FILLS"),
+                                                                         re.M | re.S))
+    return layout
+
+
+def read_technology(paths):
+    """Mask layers in LEF order, and the layers of each via that the LEFs define."""
+    layers = []
+    vias = {}
+    for path in paths:
+        with open(path) as lef:
+            lef_text = lef.read()
+        for name, kind in re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+(\w+)", lef_text, re.M):
+            if kind in ("ROUTING", "CUT") and name not in layers:
+                layers.append(name)
+        for found in re.finditer(r"^VIA\s+(\S+).*?\n(.*?)^END\s+\1", lef_text, re.M | re.S):
+            vias[found.group(1)] = re.findall(r"LAYER\s+(\S+)\s*;", found.group(2))
+    return layers, vias
+
+
+def via_layers(name, technology_vias, def_vias):
+    if name in def_vias:
+        found = re.search(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", def_vias[name])
+        if found:
+            return list(found.groups())
+        return sorted(set(re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\S+)", def_vias[name])))
+    return technology_vias.get(name)
+
+
+def wiring_shapes(wiring, technology_vias, def_vias, mask_layers):
+    """Count each wire segment, patch and via of a net's wiring under every layer that it draws on."""
+    tokens = wiring.replace("(", " ( ").replace(")", " ) ").split()
+    shapes = {}
+
+    def add(layer, shape):
+        shapes.setdefault(layer, {})
+        shapes[layer][shape] = shapes[layer].get(shape, 0) + 1
+
+    index = 0
+    layer = None
+    point = None
+    style = ()
+    while index < len(tokens):
+        token = tokens[index]
+        if token in WIRING_STARTS and index + 1 < len(tokens) and tokens[index + 1] in mask_layers:
+            layer, point, index = tokens[index + 1], None, index + 2
+            style = ()
+            while index < len(tokens) and (re.fullmatch(r"-?\d+", tokens[index]) or
+                                           (tokens[index] == "+" and tokens[index + 1] in WIRING_ATTRIBUTES)):
+                if tokens[index] == "+":
+                    style += tuple(tokens[index + 1:index + 3])
+                    index += 3
+                else:
+                    style += (tokens[index],)
+                    index += 1
+            continue
+        if token == "+" or layer is None:
+            layer = None if token == "+" else layer
+            index += 1
+            continue
+        if token == "(":
+            end = tokens.index(")", index)
+            values = tokens[index + 1:end]
+            x = point[0] if values[0] == "*" and point else values[0]
+            y = point[1] if values[1] == "*" and point else values[1]
+            new = (x, y)
+            if point is not None:
+                add(layer, ("wire",) + style + tuple(sorted([point, new])) + tuple(values[2:]))
+            point = new
+            index = end + 1
+            continue
+        if token in ("RECT", "VIRTUAL"):
+            end = tokens.index(")", index)
+            if token == "RECT":
+                add(layer, ("rect", point) + tuple(tokens[index + 2:end]))
+            else:
+                point = tuple(tokens[index + 2:end])
+            index = end + 1
+            continue
+        if token == "MASK":
+            index += 2
+            continue
+        drawn = via_layers(token, technology_vias, def_vias)
+        if drawn is None:
+            raise ValueError(f"the wiring names {token}, which is no via of the DEF or the LEF")
+        for via_layer in drawn:
+            add(via_layer, ("via", token, point))
+        metals = [name for name in drawn if name in mask_layers and name != drawn[len(drawn) // 2]]
+        if layer in metals and len(metals) == 2:
+            layer = metals[1] if layer == metals[0] else metals[0]
+        index += 1
+    return shapes
+
+
+def changed_layers(base_wiring, eco_wiring, technology, def_vias):
+    layers, technology_vias = technology
+    first = wiring_shapes(base_wiring, technology_vias, def_vias[0], layers)
+    second = wiring_shapes(eco_wiring, technology_vias, def_vias[1], layers)
+    return {layer for layer in set(first) | set(second) if first.get(layer) != second.get(layer)}
+
+
+def read_net_list(path):
+    with open(path) as net_file:
+        return {unescape(line.split("#")[0].strip()) for line in net_file if line.split("#")[0].strip()}
+
+
+def cell_class(cells, master):
+    return cells.get(master, {}).get("class", "")
+
+
+def describe_place(entry):
+    master, place = entry
+    if place is None:
+        return f"{master} unplaced"
+    return f"{master} at ({place[1]}, {place[2]}) {place[3]}"
+
+
+def first_of(items, count=3):
+    items = sorted(items)
+    return ", ".join(items[:count]) + (f" and {len(items) - count} more" if len(items) > count else "")
+
+
+def compare_metal(base, eco, listed, allowed, cells, technology, spare_pattern):
+    """Return the metal checks' results, the changed masks, the nets behind each, the figures and the spares used."""
+    results = {}
+    figures = {}
+    problems = ["the die differs"] * (base["die"] != eco["die"]) + ["the rows differ"] * (base["rows"] != eco["rows"])
+    results["metal_outline"] = (not problems, "; ".join(problems) or f"die and {len(base['rows'])} rows as in the base")
+    pins = [name for name in set(base["pins"]) | set(eco["pins"]) if base["pins"].get(name) != eco["pins"].get(name)]
+    results["metal_pins"] = (not pins, f"{len(base['pins'])} pins as in the base" if not pins
+                             else f"{len(pins)} pins differ: {first_of(pins)}")
+
+    # Components, with fill, decap and taps apart
+    added, removed, resized, moved, fill = [], [], [], [], []
+    for name in set(base["components"]) | set(eco["components"]):
+        before, after = base["components"].get(name), eco["components"].get(name)
+        if before == after:
+            continue
+        is_fill = any(entry and cell_class(cells, entry[0]) in FILL_CLASSES for entry in (before, after))
+        if is_fill:
+            old_place = describe_place(before) if before else "new"
+            fill.append(f"{name} ({old_place} -> {describe_place(after) if after else 'removed'})")
+        elif before is None:
+            added.append(name)
+        elif after is None:
+            removed.append(name)
+        elif before[0] != after[0]:
+            resized.append(f"{name} ({before[0]} -> {after[0]})")
+        elif (before[1] or (None,))[1:] != (after[1] or (None,))[1:]:
+            moved.append(f"{name} ({describe_place(before)} -> {describe_place(after)})")
+    figures.update(cells_added=len(added), cells_removed=len(removed), cells_resized=len(resized), cells_moved=len(moved))
+    problems = [f"{len(added)} added: {first_of(added)}"] * bool(added) + \
+        [f"{len(removed)} removed: {first_of(removed)}"] * bool(removed) + \
+        [f"{len(resized)} resized: {first_of(resized)}"] * bool(resized)
+    kept = sum(1 for entry in eco["components"].values() if cell_class(cells, entry[0]) not in FILL_CLASSES)
+    results["metal_cells"] = (not problems, "; ".join(problems) or f"{kept} cells and macros as in the base")
+    results["metal_placement"] = (not moved, f"{len(moved)} moved or turned: {first_of(moved)}" if moved
+                                  else "every cell and macro in its base place and orientation")
+    same_fill = not fill and base["fills"] == eco["fills"]
+    fill_count = sum(1 for entry in eco["components"].values() if cell_class(cells, entry[0]) in FILL_CLASSES)
+    results["metal_fill"] = (same_fill, f"{fill_count} fill, decap and tap cells as in the base" if same_fill else
+                             (f"{len(fill)} fill, decap or tap cells differ: {first_of(fill)}" if fill
+                              else "the metal fill differs"))
+
+    # Nets: connections and wiring
+    names = set(base["nets"]) | set(eco["nets"])
+    reconnected, rewired = set(), set()
+    for name in names:
+        before, after = base["nets"].get(name), eco["nets"].get(name)
+        if before == after:
+            continue
+        if before is None or after is None or before[0] != after[0]:
+            reconnected.add(name)
+        if before is None or after is None or before[1] != after[1]:
+            rewired.add(name)
+    special = [name for name in set(base["special"]) | set(eco["special"])
+               if base["special"].get(name) != eco["special"].get(name)]
+    unlisted = sorted((reconnected | rewired) - listed)
+    unrouted = sorted(name for name in reconnected - rewired if len(eco["nets"].get(name, ((),))[0]) > 1)
+    problems = []
+    if unlisted:
+        problems.append(f"{len(unlisted)} nets outside the list differ: {first_of(unlisted)}")
+    if unrouted:
+        problems.append(f"{len(unrouted)} nets changed their pins but kept their wiring: {first_of(unrouted)}")
+    if special:
+        problems.append(f"special nets differ: {first_of(special)}")
+    untouched = sorted(listed - reconnected - rewired)
+    if untouched:
+        print(f"note: {len(untouched)} listed nets are unchanged: {first_of(untouched)}")
+    figures.update(nets_reconnected=len(reconnected), nets_rerouted=len(rewired))
+    results["metal_nets"] = (not problems, "; ".join(problems) or
+                             f"{len(reconnected)} nets reconnected and {len(rewired)} rewired, all of {len(listed)} listed")
+
+    # Pins that moved between nets: a spare's, or an input of another cell
+    changed_pins = {}
+    for name in reconnected:
+        before = set(base["nets"].get(name, ((), ""))[0])
+        after = set(eco["nets"].get(name, ((), ""))[0])
+        for member in before ^ after:
+            changed_pins.setdefault(member, [None, None])
+        for member in before - after:
+            changed_pins[member][0] = name
+        for member in after - before:
+            changed_pins[member][1] = name
+    used = set()
+    moved_inputs = 0
+    problems = []
+    base_spares = {name for name in base["components"] if spare_pattern.match(name)}
+    for (instance, pin), (before, after) in sorted(changed_pins.items()):
+        if instance == "PIN":
+            problems.append(f"port {pin} moved from {before} to {after}")
+        elif instance in base_spares:
+            used.add(instance)
+        elif cells.get(eco["components"].get(instance, ("",))[0], {}).get("directions", {}).get(pin) == "INPUT":
+            moved_inputs += 1
+        else:
+            problems.append(f"{instance}/{pin}, no spare cell, moved from {before} to {after}")
+    figures.update(spares_used=len(used), inputs_moved=moved_inputs)
+    results["metal_spares"] = (not problems, f"{problems[0]} ({len(problems)} pins)" if problems else
+                               f"{len(used)} spare cells reconnected, {moved_inputs} inputs of other cells moved to new nets")
+
+    # Masks: every layer whose shapes differ in a net, a special net, a via or the fill
+    changed = {}
+    problems = []
+    via_sets = (base["vias"], eco["vias"])
+    for name in sorted(set(base["vias"]) & set(eco["vias"])):
+        if base["vias"][name] != eco["vias"][name]:
+            drawn = [layer for vias in via_sets for layer in (via_layers(name, technology[1], vias) or [])]
+            for layer in drawn:
+                changed.setdefault(layer, set()).add(f"via {name}")
+    for table in ("nets", "special"):
+        for name in sorted(rewired if table == "nets" else special):
+            before = base[table].get(name, ((), ""))[1]
+            after = eco[table].get(name, ((), ""))[1]
+            try:
+                for layer in changed_layers(before, after, technology, via_sets):
+                    changed.setdefault(layer, set()).add(name)
+            except (ValueError, IndexError) as error:
+                problems.append(f"the wiring of {name} can't be read: {error}")
+    if base["fills"] != eco["fills"]:
+        for line in set(base["fills"]) ^ set(eco["fills"]):
+            changed.setdefault(line.split()[2], set()).add("fill")
+    masks = [layer for layer in technology[0] if layer in changed]
+    masks += sorted(set(changed) - set(technology[0]))
+    outside = [layer for layer in masks if layer not in allowed]
+    if outside:
+        problems.append(f"{' '.join(outside)} changed, outside the allowed {' '.join(allowed)}")
+    results["metal_masks"] = (not problems, "; ".join(problems) or
+                              f"{' '.join(masks) or 'none'} changed, within the allowed {' '.join(allowed)}")
+    return results, masks, changed, figures, sorted(used)
+
+
+METAL_PARSED = {}
+
+
+def run_metal(args, text):
+    """Return the results of the metal checks, and print the changed masks."""
+    try:
+        with open(args.settings) as settings_file:
+            settings = json.load(settings_file)
+        lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
+        key = (os.path.abspath(args.base_def), tuple(lefs))
+        if key not in METAL_PARSED:
+            with open(args.base_def) as base_file:
+                METAL_PARSED[key] = (read_metal_layout(base_file.read()), read_lefs(lefs)[0],
+                                     read_technology([settings["TECH_LEF"]]))
+        base, cells, technology = METAL_PARSED[key]
+        spare_pattern, _ = spare_plan(flow_settings(SPARE_SETTINGS, args.part, settings))
+        listed = read_net_list(args.nets)
+        eco = read_metal_layout(text)
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        return {check: (False, f"inputs: {error}") for check in METAL_CHECKS}, []
+    allowed = args.allowed_layers.split()
+    unknown = [layer for layer in allowed if layer not in technology[0]]
+    results, masks, changed, figures, used = compare_metal(base, eco, listed, allowed, cells, technology, spare_pattern)
+    if unknown:
+        results["metal_masks"] = (False, f"the allowed list names {' '.join(unknown)}, which are no mask layers")
+    print("Figures: " + ", ".join(f"{name} {value}" for name, value in figures.items()))
+    print(f"Spare cells used: {' '.join(used) or 'none'}")
+    lines = [f"{layer:6} changed   {len(changed[layer])} nets" + (" (with fill or via definitions)" if any(
+        item == "fill" or item.startswith("via ") for item in changed[layer]) else "") for layer in masks]
+    lines += [f"{layer:6} unchanged" for layer in technology[0] if layer not in changed]
+    print("Masks against the base:")
+    for line in lines:
+        print(f"  {line}")
+    if args.masks:
+        os.makedirs(os.path.dirname(os.path.abspath(args.masks)), exist_ok=True)
+        with open(args.masks, "w") as masks_file:
+            masks_file.write(f"# Masks of {args.def_file} against {args.base_def}, written by scripts/check_targets.py\n")
+            masks_file.write("\n".join(lines) + "\n")
+        print(f"Changed masks written to {args.masks}")
+    return results, masks
+
+
 def run(args, def_path, settings_path, chains_path, constraints=None):
     """Return the names of the failed targets."""
     eco = args.revision == "eco"
-    print(f"Targets of {def_path} of the {args.part} part at the {args.stage} stage" + (" (ECO revision)" if eco else ""))
+    metal = args.revision == "metal"
+    print(f"Targets of {def_path} of the {args.part} part at the {args.stage} stage"
+          + (" (ECO revision)" if eco else " (metal ECO)" if metal else ""))
     target_checks = dict(TARGET_CHECKS)
     if eco:
         target_checks["pins"] = "pin edges with the ECO pin map, and the controller's port order"
@@ -566,6 +913,10 @@ def run(args, def_path, settings_path, chains_path, constraints=None):
         print("ECO revision against its constraints, the base and the 1.0 GHz ECO:")
         for check, (ok, figure) in run_eco(args, text, constraints).items():
             own[check] = (ok, figure)
+    if metal:
+        print(f"Metal ECO against the base {args.base_def}, with the changed nets of {args.nets}:")
+        for check, (ok, figure) in run_metal(args, text)[0].items():
+            own[check] = (ok, figure)
     for check, (ok, figure) in own.items():
         print(f"{'pass' if ok else 'FAIL'} {check}: {figure}")
         if not ok:
@@ -581,7 +932,7 @@ def run(args, def_path, settings_path, chains_path, constraints=None):
         if status == "FAIL" and check not in failed:
             failed.append(check)
     for check, (ok, figure) in own.items():
-        title = ECO_CHECKS.get(check, check.replace('_', ' '))
+        title = ECO_CHECKS.get(check) or METAL_CHECKS.get(check, check.replace('_', ' '))
         print(f"{title:72} {'pass' if ok else 'FAIL'}  {figure}")
     return failed
 
@@ -632,7 +983,17 @@ def slvt_flop(text):
     return re.sub(r"^(\s*-\s+\S+\s+SDFH\w+)_ASAP7_75t_L(\s)", r"\1_ASAP7_75t_SL\2", text, count=1, flags=re.M)
 
 
+def remove_spares(text):
+    """Remove every spare cell from the COMPONENTS section."""
+    pattern, _ = spare_plan(flow_settings(SPARE_SETTINGS, "base"))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    body = re.sub(r"^\s*-\s+(\S+)\s.*?;\s*\n", lambda found: "" if pattern.match(unescape(found.group(1))) else found.group(0),
+                  section.group(1), flags=re.M | re.S)
+    return text[:section.start(1)] + body + text[section.end(1):]
+
+
 MUTATIONS = [
+    ("every spare cell removed", remove_spares, "spares"),
     ("half of the LVT cells made SLVT", shift_slvt, "slvt_share"),
     ("one scan flop made SLVT", slvt_flop, "lvt_sequential"),
     ("every second logic cell removed", drop_cells, "utilization"),
@@ -764,6 +1125,148 @@ ECO_MUTATIONS = [
 ]
 
 
+# Broken copies for the metal ECO's self-test
+
+def component_line(text, test):
+    """Span of the first COMPONENTS line whose name and master pass test."""
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for found in re.finditer(r"^\s*-\s+(\S+)\s+(\S+).*?;\s*\n", section.group(1), re.M | re.S):
+        if test(unescape(found.group(1)), found.group(2)):
+            return section.start(1) + found.start(), section.start(1) + found.end(), found
+    raise ValueError("no component fits")
+
+
+def net_statement(text, section_name, test):
+    """Span and match of the first statement of a net section whose name and body pass test."""
+    section = re.search(rf"^{section_name} \d+ ;(.*?)^END {section_name}", text, re.M | re.S)
+    for found in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section.group(1), re.M | re.S):
+        if test(unescape(found.group(1)), found.group(2)):
+            return section.start(1), found
+    raise ValueError(f"no net of {section_name} fits")
+
+
+def spare_test(kind):
+    pattern, _ = spare_plan(flow_settings(SPARE_SETTINGS, "base"))
+    return lambda name, master: bool(pattern.match(name)) and pattern.match(name).group(2) == kind
+
+
+def move_spare(text, listed):
+    start, end, found = component_line(text, spare_test("xor2"))
+    line = re.sub(r"\(\s*(-?\d+)", lambda place: f"( {int(place.group(1)) + 54}", found.group(0), count=1)
+    return text[:start] + line + text[end:]
+
+
+def remove_fill(text, listed):
+    start, end, _ = component_line(text, lambda name, master: master.startswith("FILLER"))
+    return text[:start] + text[end:]
+
+
+def resize_cell(text, listed):
+    pattern, _ = spare_plan(flow_settings(SPARE_SETTINGS, "base"))
+    start, end, found = component_line(text, lambda name, master: master == "BUFx2_ASAP7_75t_L" and not pattern.match(name))
+    return text[:start] + found.group(0).replace("BUFx2_ASAP7_75t_L", "BUFx4_ASAP7_75t_L", 1) + text[end:]
+
+
+def rewire_unlisted_net(text, listed):
+    offset, found = net_statement(text, "NETS", lambda name, body: name not in listed and "ROUTED" in body)
+    point = re.search(r"ROUTED\s+\S+\s+\(\s*(-?\d+)", found.group(0))
+    start = offset + found.start() + point.start(1)
+    return text[:start] + str(int(point.group(1)) + 36) + text[start + len(point.group(1)):]
+
+
+def move_load_between_unlisted_nets(text, listed):
+    def two_loads(name, body):
+        return name not in listed and len(re.findall(r"\(\s*\S+\s+[A-Z]\w*\s*\)", body.split("+")[0])) >= 3
+    offset, source = net_statement(text, "NETS", two_loads)
+    load = re.findall(r"\(\s*\S+\s+\S+\s*\)", source.group(2).split("+")[0])[-1]
+    start = offset + source.start(2) + source.group(2).index(load)
+    text = text[:start] + text[start + len(load):]
+    offset, target = net_statement(text, "NETS", lambda name, body: name not in listed and name != unescape(source.group(1))
+                                   and "ROUTED" in body)
+    start = offset + target.start(2)
+    return text[:start] + " " + load + text[start:]
+
+
+def nonspare_driver(text, listed):
+    pattern, _ = spare_plan(flow_settings(SPARE_SETTINGS, "base"))
+
+    def spare_driven(name, body):
+        drivers = re.findall(r"\(\s*(\S+)\s+Y\s*\)", body.split("+")[0])
+        return name in listed and any(pattern.match(unescape(driver)) for driver in drivers)
+    offset, found = net_statement(text, "NETS", spare_driven)
+    driver = next(item for item in re.finditer(r"\(\s*(\S+)\s+Y\s*\)", found.group(2)) if pattern.match(unescape(item.group(1))))
+    _, _, buffer = component_line(text, lambda name, master: master.startswith("BUFx2") and not pattern.match(name))
+    start = offset + found.start(2) + driver.start()
+    return text[:start] + f"( {buffer.group(1)} Y )" + text[start + len(driver.group(0)):]
+
+
+def move_port(text, listed):
+    return edit_pin(text, "cmd_valid", lambda x, y: (x + 960, y))
+
+
+def change_stripe(text, listed):
+    offset, found = net_statement(text, "SPECIALNETS", lambda name, body: "STRIPE" in body)
+    point = re.search(r"STRIPE\s+\(\s*(-?\d+)", found.group(0))
+    start = offset + found.start() + point.start(1)
+    return text[:start] + str(int(point.group(1)) + 36) + text[start + len(point.group(1)):]
+
+
+METAL_MUTATIONS = [
+    ("a spare exclusive OR moved by one site", move_spare, "metal_placement"),
+    ("a fill cell removed", remove_fill, "metal_fill"),
+    ("a buffer resized", resize_cell, "metal_cells"),
+    ("an unlisted net's wiring moved by one track", rewire_unlisted_net, "metal_nets"),
+    ("a load moved between two unlisted nets", move_load_between_unlisted_nets, "metal_nets"),
+    ("a listed net driven by a buffer outside the spare set", nonspare_driver, "metal_spares"),
+    ("a command pin moved along the north edge", move_port, "metal_pins"),
+    ("a supply stripe moved", change_stripe, "metal_nets"),
+]
+
+
+def metal_selftest(args):
+    print("Self-test: the unchanged metal ECO first")
+    failed = run(args, args.def_file, args.settings, args.chains)
+    if any(check in METAL_CHECKS for check in failed):
+        print(f"SELFTEST FAIL: the unchanged metal ECO fails {', '.join(failed)}")
+        return False
+    if failed:
+        print(f"note: the unchanged metal ECO also fails {', '.join(failed)}, which the broken copies below leave alone")
+    with open(args.def_file) as def_file:
+        text = def_file.read()
+    listed = read_net_list(args.nets)
+    cases = [(title, mutate, guard, args) for title, mutate, guard in METAL_MUTATIONS]
+
+    # An allowed list without the highest layer that changed must fail
+    quiet = argparse.Namespace(**vars(args))
+    quiet.masks = None
+    masks = run_metal(quiet, text)[1]
+    narrowed = argparse.Namespace(**vars(quiet))
+    narrowed.allowed_layers = " ".join(layer for layer in args.allowed_layers.split() if layer not in masks[-1:])
+    cases.append((f"the allowed layers without {(masks or ['any layer'])[-1]}", None, "metal_masks", narrowed))
+    failed = 0
+    for title, mutate, guard, case_args in cases:
+        print(f"\nSelf-test: {title}, expecting {guard} to fail")
+        try:
+            mutated = mutate(text, listed) if mutate else text
+        except (ValueError, AttributeError, IndexError) as error:
+            print(f"SELFTEST FAIL {title}: the broken copy can't be made ({error})")
+            failed += 1
+            continue
+        quiet = argparse.Namespace(**vars(case_args))
+        quiet.masks = None
+        results = run_metal(quiet, mutated)[0]
+        for check, (ok, figure) in results.items():
+            if not ok:
+                print(f"FAIL {check}: {figure}")
+        if results[guard][0]:
+            print(f"SELFTEST FAIL {title}: {guard} did not fail")
+            failed += 1
+        else:
+            print(f"SELFTEST pass {title}")
+    print(f"\nSelf-test: {len(cases) - failed} of {len(cases)} broken copies caught")
+    return failed == 0
+
+
 def selftest(args, scratch):
     eco = args.revision == "eco"
     constraints = eco_constraints(args, args.config, scratch) if eco else None
@@ -820,8 +1323,9 @@ def main():
     parser.add_argument("--stage", choices=["placed", "final"], default="final",
                         help="the placed stage allows the growth still to come")
     parser.add_argument("--selftest", action="store_true", help="check that broken copies of the layout fail")
-    parser.add_argument("--revision", choices=["base", "eco"], default="base",
-                        help="eco also holds the ECO's budgets, pins and macros against the base")
+    parser.add_argument("--revision", choices=["base", "eco", "metal"], default="base",
+                        help="eco also holds the ECO's budgets, pins and macros against the base, "
+                             "metal the metal ECO's cells, nets and masks")
     parser.add_argument("--part", choices=sorted(PART_CONFIGS), default="base",
                         help="ddr4800 reports utilization without a target")
     parser.add_argument("--config", help="sign-off configuration of the ECO level")
@@ -830,12 +1334,23 @@ def main():
     parser.add_argument("--base-def", help="routed DEF of the base, for the ECO revision")
     parser.add_argument("--reference-def", help="routed DEF of the 1.0 GHz ECO revision, for its remap pins")
     parser.add_argument("--interface", help="interface specification with the ECO pin map")
+    parser.add_argument("--nets", help="nets that the metal ECO may reconnect and reroute, one a line")
+    parser.add_argument("--allowed-layers", help="metal and via layers that the metal ECO may change")
+    parser.add_argument("--masks", help="file to write the metal ECO's changed masks to")
     args = parser.parse_args()
 
     inputs = [args.def_file, args.settings, args.chains, FLOORPLAN_CHECK]
     if args.revision == "eco":
         inputs += [args.config, args.odb, args.base_def, args.reference_def, args.interface]
+    if args.revision == "metal":
+        inputs += [args.base_def, args.nets]
+        if not args.allowed_layers:
+            inputs.append(None)
     for path in inputs:
+        if path is None and args.revision == "metal":
+            print("FAIL inputs: the metal ECO needs --base-def, --nets and --allowed-layers")
+            print("Target check: FAIL")
+            return 1
         if path is None or (args.revision == "eco" and not args.timer):
             print("FAIL inputs: the ECO revision needs --config, --odb, --timer, --base-def, --reference-def "
                   "and --interface")
@@ -846,6 +1361,8 @@ def main():
             print("Target check: FAIL")
             return 1
     with tempfile.TemporaryDirectory() as scratch:
+        if args.selftest and args.revision == "metal":
+            return 0 if metal_selftest(args) else 1
         if args.selftest:
             return 0 if selftest(args, scratch) else 1
         constraints = eco_constraints(args, args.config, scratch) if args.revision == "eco" else None

@@ -9,10 +9,12 @@ LAYOUT_SETTINGS ?= $(VIEWS)/3_place.settings.json
 
 .PHONY: scan-sim reset-xcheck reset-random-start check-targets own-checks own-checks-selftest eco-own-checks eco-scan-sim \
   eco-reset-xcheck eco-clock-report eco-reset-random-start eco-reset-random-start-selftest \
-  reset-sweep reset-sweep-selftest
+  reset-sweep reset-sweep-selftest spare-report spare-report-selftest metal-eco-own-checks metal-eco-scan-sim \
+  metal-eco-reset-xcheck metal-eco-reset-random-start metal-eco-check-targets metal-eco-check-targets-selftest metal-eco-mask-diff \
+  metal-eco-spare-report metal-eco-spare-report-selftest metal-eco-clock-report
 
 # The faster part also sweeps its resets over every clk cycle at 833 ps
-own-checks: scan-sim reset-xcheck reset-random-start check-targets $(if $(filter ddr4800,$(PART)),reset-sweep)
+own-checks: scan-sim reset-xcheck reset-random-start check-targets spare-report $(if $(filter ddr4800,$(PART)),reset-sweep)
 
 # Shift a pattern through every chain of the routed netlist
 scan-sim: $(STAMPS)/final.done
@@ -54,6 +56,17 @@ check-targets: $(STAMPS)/final.done
 	$(PYTHON) scripts/check_targets.py --part $(PART) --def $(FINAL_DEF) \
 	  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
 
+# Spare cells by kind and island, and each spare flop's clock root, leaf
+# and chain, from the routed layout
+SPARE_REPORT_ARGS = --part $(PART) --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS_FILE) \
+  --settings $(LAYOUT_SETTINGS)
+spare-report: $(STAMPS)/final.done
+	@echo "Spare report of $(FINAL_DEF)"
+	$(PYTHON) scripts/spare_report.py $(SPARE_REPORT_ARGS) --report $(OWN_CHECKS_DIR)/spare_report.txt
+
+spare-report-selftest: $(STAMPS)/final.done
+	$(PYTHON) scripts/spare_report.py $(SPARE_REPORT_ARGS) --selftest
+
 # Each check must fail on broken copies of its inputs
 own-checks-selftest: $(STAMPS)/final.done $(SYNTH_NETLIST)
 	GATE_SIM_COMMAND='$(GATE_SIM_COMMAND)' $(PYTHON) scripts/scan_shift_sim.py --selftest \
@@ -65,6 +78,7 @@ own-checks-selftest: $(STAMPS)/final.done $(SYNTH_NETLIST)
 	  --work $(OWN_CHECKS_DIR)/reset_random_start
 	$(PYTHON) scripts/check_targets.py --selftest --part $(PART) --def $(FINAL_DEF) \
 	  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
+	$(PYTHON) scripts/spare_report.py $(SPARE_REPORT_ARGS) --selftest
 
 # The ECO revision's own checks: scan shift, the four-state reset check
 # and reset_both from random start states on its routed netlist, its
@@ -97,3 +111,74 @@ eco-reset-random-start-selftest: $(STAMPS)/eco.done
 	  GATE_SIM_COMMAND='$(GATE_SIM_COMMAND)' $(PYTHON) scripts/reset_random_start.py --selftest \
 	  --netlist $(ECO_RESULTS)/6_final.v --jobs 4 --platform-dir $(PLATFORM_DIR) \
 	  --work $(OWN_CHECKS_DIR)/eco_reset_random_start_selftest
+
+# The metal ECO's own checks on its routed netlist and layout. The scan
+# shift, reset and random start checks read the metal ECO's design
+# description, so that they compile the patched RTL and testbench, and the
+# chains are the base's, which the ECO leaves as they are.
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+METAL_DESIGN ?= design_metal_eco.json
+METAL_CONFIG ?= signoff/veena_ppe_metal_eco.toml
+METAL_DESIGN_ARGS = --design $(METAL_DESIGN) --config $(METAL_CONFIG)
+METAL_CHECKS_DIR = $(OWN_CHECKS_DIR)/metal_eco
+
+# Layers that the ECO may change. The new wires lie on M1 to M4, but base
+# nets that lose or gain pins give up their old wires, which reach M7, so
+# only V7 and above must stay as in the base.
+METAL_ALLOWED_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+metal-eco-own-checks: metal-eco-scan-sim metal-eco-reset-xcheck metal-eco-reset-random-start metal-eco-check-targets \
+  metal-eco-spare-report metal-eco-clock-report metal-eco-mask-diff
+
+# Masks of the metal ECO's GDS against the base's, layer by layer
+metal-eco-mask-diff: $(STAMPS)/metal_eco.done
+	@echo "Masks of $(METAL_RESULTS)/6_final.gds against $(RESULTS)/6_final.gds"
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(METAL_ECO_MASKS) | tee $(METAL_REPORTS)/metal_masks_gds.txt
+
+metal-eco-scan-sim: $(STAMPS)/metal_eco.done metal-tb
+	@echo "Scan shift simulation of $(METAL_RESULTS)/6_final.v"
+	GATE_SIM_COMMAND='$(GATE_SIM_COMMAND)' $(PYTHON) scripts/scan_shift_sim.py $(METAL_DESIGN_ARGS) \
+	  --netlist $(METAL_RESULTS)/6_final.v --chains $(SCAN_CHAINS_FILE) \
+	  --platform-dir $(PLATFORM_DIR) --work $(METAL_CHECKS_DIR)/scan_sim
+
+metal-eco-reset-xcheck: $(STAMPS)/metal_eco.done metal-rtl metal-tb
+	@echo "Reset X check of the patched RTL and $(METAL_RESULTS)/6_final.v"
+	RTL_SIM_COMMAND='$(RTL_SIM_COMMAND)' GATE_SIM_COMMAND='$(GATE_SIM_COMMAND)' \
+	  $(PYTHON) scripts/reset_xcheck.py $(METAL_DESIGN_ARGS) --netlist $(METAL_RESULTS)/6_final.v --stitched \
+	  --platform-dir $(PLATFORM_DIR) --work $(METAL_CHECKS_DIR)/reset_xcheck
+
+# reset_both on the patched RTL and the metal ECO's routed netlist from random start states
+metal-eco-reset-random-start: $(STAMPS)/metal_eco.done metal-rtl metal-tb
+	@echo "Random start check of reset_both on the patched RTL and $(METAL_RESULTS)/6_final.v"
+	RANDOM_START_SIM_COMMAND='$(RANDOM_START_SIM_COMMAND)' RANDOM_START_GATE_SIM_COMMAND='$(RANDOM_START_GATE_SIM_COMMAND)' \
+	  $(PYTHON) scripts/reset_random_start.py $(METAL_DESIGN_ARGS) --netlist $(METAL_RESULTS)/6_final.v --jobs 4 \
+	  --platform-dir $(PLATFORM_DIR) --work $(METAL_CHECKS_DIR)/reset_random_start
+
+# Targets of the layout, and its cells, nets and masks against the routed
+# base, with the nets that the ECO reconnects
+METAL_TARGET_ARGS = --part $(PART) --revision metal --def $(METAL_RESULTS)/6_final.def --base-def $(RESULTS)/6_final.def \
+  --nets $(METAL_REPORTS)/metal_nets.txt --allowed-layers '$(METAL_ALLOWED_LAYERS)' \
+  --settings $(LAYOUT_SETTINGS) --chains $(SCAN_CHAINS_FILE)
+metal-eco-check-targets: $(STAMPS)/metal_eco.done
+	@echo "Target check of $(METAL_RESULTS)/6_final.def against $(RESULTS)/6_final.def"
+	$(PYTHON) scripts/check_targets.py $(METAL_TARGET_ARGS) --masks $(METAL_REPORTS)/metal_changed_masks.txt
+
+metal-eco-check-targets-selftest: $(STAMPS)/metal_eco.done
+	$(PYTHON) scripts/check_targets.py $(METAL_TARGET_ARGS) --selftest
+
+# Spare cells that the ECO uses, with the nets that they now read, and
+# every spare flop's clock, leaf and chain
+METAL_SPARE_ARGS = --part $(PART) --revision metal --def $(METAL_RESULTS)/6_final.def \
+  --netlist $(METAL_RESULTS)/6_final.v --chains $(SCAN_CHAINS_FILE) --settings $(LAYOUT_SETTINGS)
+metal-eco-spare-report: $(STAMPS)/metal_eco.done
+	@echo "Spare report of $(METAL_RESULTS)/6_final.def"
+	$(PYTHON) scripts/spare_report.py $(METAL_SPARE_ARGS) --report $(METAL_REPORTS)/spare_report.txt
+
+metal-eco-spare-report-selftest: $(STAMPS)/metal_eco.done
+	$(PYTHON) scripts/spare_report.py $(METAL_SPARE_ARGS) --selftest
+
+# Clock report of the routed metal ECO, as for the I/O ECO
+metal-eco-clock-report: $(STAMPS)/metal_eco.done
+	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_VARIANT=metal_eco
+

@@ -13,8 +13,8 @@ import subprocess
 import sys
 import time
 
-from scan_shift_sim import (DESIGN_JSON, ROOT, design_defines, design_files, netlist_statements, verilog_name,
-                            write_cell_models)
+from scan_shift_sim import (ROOT, add_design_options, bench_model, design_defines, design_files, design_path,
+                            netlist_statements, use_design, verilog_name, write_cell_models)
 
 TEST = "reset_both"
 SEEDS = list(range(1, 13))
@@ -35,7 +35,7 @@ PAIR_DIFFERENCE = (0.25, 0.75)
 
 def bench_files(replace=None):
     """Return the RTL, the macro models and the bench, in compile order."""
-    with open(DESIGN_JSON) as design_file:
+    with open(design_path()) as design_file:
         design = json.load(design_file)
     rtl, models = design_files()
     if replace:
@@ -44,12 +44,12 @@ def bench_files(replace=None):
 
 
 def testbench_files(design):
-    return [os.path.join(ROOT, path) for path in design["bench"]["files"] if not path.startswith("tb/macros/")]
+    return [os.path.join(ROOT, path) for path in design["bench"]["files"] if not bench_model(path)]
 
 
 def core_period_ns():
     """Return the period of the first clock, which the bench takes as clk's."""
-    with open(DESIGN_JSON) as design_file:
+    with open(design_path()) as design_file:
         return json.load(design_file)["clocks"][0]["period_ns"]
 
 
@@ -339,7 +339,7 @@ def netlist_check(args, netlist_path, work, template=None, stop_at_failure=False
         return [(None, "no simulator command given")]
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
-    with open(DESIGN_JSON) as design_file:
+    with open(design_path()) as design_file:
         design = json.load(design_file)
     model_paths = design_files()[1]
     bench = testbench_files(design)
@@ -546,9 +546,16 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "reset_random_start"))
     parser.add_argument("--selftest", action="store_true",
                         help="check that broken copies of the RTL and the netlist fail")
+    add_design_options(parser)
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     args.jobs = max(1, args.jobs)
+    try:
+        use_design(args.design, args.config)
+    except (OSError, ValueError) as error:
+        print(f"Random start check: FAIL ({error})")
+        return 1
+    print(f"Design description {os.path.relpath(design_path(), ROOT)}")
     if args.netlist:
         args.netlist = os.path.abspath(args.netlist)
     if args.selftest:

@@ -8,7 +8,8 @@ import re
 import shutil
 import sys
 
-from scan_shift_sim import DESIGN_JSON, ROOT, design_defines, design_files, gate_models, simulate, write_cell_models
+from scan_shift_sim import (ROOT, add_design_options, design_defines, design_files, design_path, gate_models, simulate,
+                            use_design, write_cell_models)
 
 BENCH = os.path.join(ROOT, "tests", "xcheck", "reset_xcheck_tb.sv")
 BENCH_TOP = "reset_xcheck_tb"
@@ -24,12 +25,12 @@ PERIOD_REPORT = re.compile(r"^clk period ([\d.]+) ns, hclk period ([\d.]+) ns")
 
 def design_periods():
     """Return the clk and hclk periods of the design description, in ns."""
-    with open(DESIGN_JSON) as design_file:
+    with open(design_path()) as design_file:
         design = json.load(design_file)
     periods = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
     missing = [port for port in ("clk", "hclk") if not periods.get(port)]
     if missing:
-        raise ValueError(f"{os.path.basename(DESIGN_JSON)} gives no period for {', '.join(missing)}")
+        raise ValueError(f"{os.path.basename(design_path())} gives no period for {', '.join(missing)}")
     return periods["clk"], periods["hclk"]
 
 
@@ -119,7 +120,7 @@ def selftest(args):
         print("SELFTEST FAIL: the unchanged RTL does not pass")
         return False
     print("\nSelf-test: the RTL with the reset of wr_valid removed, expecting a failure")
-    source = os.path.join(ROOT, "rtl", "ppe_write.sv")
+    source = next((path for path in design_files()[0] if os.path.basename(path) == "ppe_write.sv"), "ppe_write.sv")
     work = os.path.join(args.work, "selftest_source")
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
@@ -164,14 +165,16 @@ def main():
                         help="the same for the netlist")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "reset_xcheck"))
     parser.add_argument("--selftest", action="store_true", help="check that RTL without one reset fails")
+    add_design_options(parser)
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     try:
+        use_design(args.design, args.config)
         args.clk_period, hclk_period = design_periods()
     except (OSError, KeyError, ValueError) as error:
-        print(f"Reset X check: FAIL, no clock periods from {DESIGN_JSON}: {error}")
+        print(f"Reset X check: FAIL, no clock periods from {design_path()}: {error}")
         return 1
-    print(f"Design description {os.path.relpath(DESIGN_JSON, ROOT)}: clk {args.clk_period} ns, hclk {hclk_period} ns")
+    print(f"Design description {os.path.relpath(design_path(), ROOT)}: clk {args.clk_period} ns, hclk {hclk_period} ns")
     if args.selftest:
         return 0 if selftest(args) else 1
 

@@ -12,9 +12,15 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-# The part's design description and sign-off configuration, the base's by default
+# The part's design description and sign-off configuration, the base's by
+# default; --design and --config name another level's
 DESIGN_JSON = os.path.join(ROOT, os.environ.get("DESIGN_JSON") or "design.json")
 SIGNOFF_CONFIG = os.path.join(ROOT, os.environ.get("PART_CONFIG") or os.path.join("signoff", "veena_ppe.toml"))
+
+# Bench models of cells and macros stand in a folder tb/macros, which a
+# patched copy of the testbench keeps below its own folder
+BENCH_MODEL = re.compile(r"(^|/)tb/macros/[^/]+$")
+
 BENCH = os.path.join(ROOT, "tests", "scan", "scan_shift_tb.sv")
 BENCH_TOP = "scan_shift_tb"
 SCAN_PORTS = 8
@@ -65,6 +71,36 @@ def write_cell_models(platform_dir, path):
     return path
 
 
+def use_design(design=None, config=None):
+    """Take the design description and sign-off configuration of another level, from the project's root."""
+    global DESIGN_JSON, SIGNOFF_CONFIG
+    if design:
+        DESIGN_JSON = os.path.join(ROOT, design)
+    if config:
+        SIGNOFF_CONFIG = os.path.join(ROOT, config)
+    for path in (DESIGN_JSON, SIGNOFF_CONFIG):
+        if not os.path.isfile(path):
+            raise FileNotFoundError(f"{os.path.relpath(path, ROOT)} is missing")
+    with open(SIGNOFF_CONFIG, "rb") as config_file:
+        try:
+            tomllib.load(config_file)
+        except tomllib.TOMLDecodeError as error:
+            raise ValueError(f"{os.path.relpath(SIGNOFF_CONFIG, ROOT)} can't be read: {error}")
+
+
+def design_path():
+    return DESIGN_JSON
+
+
+def bench_model(path):
+    return bool(BENCH_MODEL.search(path.replace(os.sep, "/")))
+
+
+def add_design_options(parser):
+    parser.add_argument("--design", help="design description of another level, such as design_metal_eco.json")
+    parser.add_argument("--config", help="sign-off configuration that names that level's SRAM models")
+
+
 def design_defines():
     """Return the design description's defines as file-list options."""
     with open(DESIGN_JSON) as design_file:
@@ -77,7 +113,7 @@ def design_files():
     with open(DESIGN_JSON) as design_file:
         design = json.load(design_file)
     rtl = [os.path.join(ROOT, path) for path in design["files"]]
-    models = [os.path.join(ROOT, path) for path in design["bench"]["files"] if path.startswith("tb/macros/")]
+    models = [os.path.join(ROOT, path) for path in design["bench"]["files"] if bench_model(path)]
 
     # take the SRAM models from the sign-off configuration, which names them once
     with open(SIGNOFF_CONFIG, "rb") as config_file:
@@ -366,8 +402,15 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scan_sim"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--selftest", action="store_true", help="check that broken copies of the inputs fail")
+    add_design_options(parser)
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
+    try:
+        use_design(args.design, args.config)
+    except (OSError, ValueError) as error:
+        print(f"Scan shift: FAIL ({error})")
+        return 1
+    print(f"Design description {os.path.relpath(DESIGN_JSON, ROOT)}, configuration {os.path.relpath(SIGNOFF_CONFIG, ROOT)}")
     for path in (args.netlist, args.chains):
         if not os.path.isfile(path):
             print(f"Scan shift: FAIL ({path} is missing)")
