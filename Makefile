@@ -53,7 +53,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SHIFT_CONSTRAINTS_SDC=$(abspath $(filter %_shift.sdc,$(MODE_SDCS))) \
   SCAN_STITCH_FILE=$(SCAN_STITCH_FILE) SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE)
 
-.PHONY: all floorplan global_place place cts global_route route final clock-report views views-base views-eco views-ddr4800 views-ddr4800-eco ddr4800-final ddr4800-eco ci-flow check-place \
+.PHONY: all floorplan global_place place cts global_route route final clock-report views views-base views-eco views-ddr4800 views-ddr4800-eco views-metal-eco ddr4800-final ddr4800-eco ci-flow check-place \
   picture picture-placed picture-routed picture-eco picture-metal-eco signoff clean-flow FORCE
 .DEFAULT_GOAL := all
 all: place
@@ -264,7 +264,7 @@ cp $(2)/6_final.v $(1)/veena_ppe.v
 	done
 endef
 
-views: views-base views-eco views-ddr4800 views-ddr4800-eco
+views: views-base views-eco views-ddr4800 views-ddr4800-eco views-metal-eco
 
 # Views of the part's own layout, in build/ddr4800 for the faster part
 views-base: $(STAMPS)/final.done
@@ -282,6 +282,12 @@ views-eco: $(STAMPS)/eco.done
 	@mkdir -p $(HANDOFF)/$(ECO_NAME)/eco
 	cp eco/*.tcl eco/*.py $(ECO_SETTINGS) $(HANDOFF)/$(ECO_NAME)/eco/
 	@ls -l $(HANDOFF)/$(ECO_NAME) $(HANDOFF)/$(ECO_NAME)/eco
+
+# The metal ECO's views, with its list of changed masks and spare cells used
+views-metal-eco: $(STAMPS)/metal_eco.done
+	$(call revision_views,$(HANDOFF)/veena_ppe_metal_eco,$(METAL_RESULTS),$(METAL_ORFS),$(MODE_SDCS))
+	cp $(METAL_REPORTS)/metal_masks.txt $(METAL_REPORTS)/metal_spares.txt $(HANDOFF)/veena_ppe_metal_eco/
+	@ls -l $(HANDOFF)/veena_ppe_metal_eco
 
 # Checks on the globally placed design, as run in CI
 ci-flow: $(addprefix check-mode-,$(MODES))
@@ -330,62 +336,18 @@ picture-metal-eco: $(STAMPS)/metal_eco.done
 	  $(PICTURE_EXE) -no_init -no_splash -gui flow/metal_picture.tcl
 	@test -s $(VIEWS)/veena_ppe_metal_eco_routed.png && echo "Picture: $(VIEWS)/veena_ppe_metal_eco_routed.png"
 
-# Sign-off of the four configurations: the command's checks on each
-# routed layout, then the project's own. Every step runs, and the target
-# fails if any of them failed. The two parts' layouts are built side by
-# side, each in a make of its own so that the flow's steps keep their
-# order. Each run's peak memory is written beside its log. A run on 6
-# threads peaked at 23.2 GiB about 9 minutes in (the command's own process
-# 9.4 GiB and six timer sessions of 2.1 to 2.8 GiB), and three at once ran
-# out of 47 GB, so at most two runs go at once, on 4 threads each, and a
-# run starts at least SIGNOFF_STAGGER seconds after the one before it so
-# that their peaks do not meet.
-SIGNOFF_LEVELS = veena_ppe veena_ppe_eco veena_ppe_ddr4800 veena_ppe_ddr4800_eco
+# Sign-off of the five configurations with the own checks of every layout,
+# as steps of the release schedule (see "Release run schedule" in the
+# backend guide). RELEASE_SCHEDULE_ARGS=--dry-run prints the planned
+# schedule and runs nothing.
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
-SIGNOFF_JOBS ?= 4
-SIGNOFF_PARALLEL ?= 2
-SIGNOFF_STAGGER ?= 600
 SIGNOFF_ARGS ?=
+RELEASE_DIR ?= $(BUILD_DIR)/release
+RELEASE_SCHEDULE_ARGS ?=
 signoff:
-	@status=0; mkdir -p $(BUILD_DIR); \
-	echo "Layouts of both parts"; \
-	$(MAKE) --no-print-directory -j1 PART=base final eco >$(BUILD_DIR)/layout_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory -j1 PART=ddr4800 eco >$(BUILD_DIR)/layout_ddr4800.log 2>&1 & ddr=$$!; \
-	wait $$base || { tail -n 30 $(BUILD_DIR)/layout_base.log; status=1; }; \
-	wait $$ddr || { tail -n 30 $(BUILD_DIR)/layout_ddr4800.log; status=1; }; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAIL, a layout was not built"; exit 1; fi; \
-	mkdir -p $(SIGNOFF_DIR); \
-	run_level() { \
-	  signoff run signoff/$$1.toml --out $(SIGNOFF_DIR)/$$1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >$(SIGNOFF_DIR)/$$1.log 2>&1 & \
-	  local run=$$!; \
-	  $(PYTHON) scripts/peak_memory.py --pid $$run --out $(SIGNOFF_DIR)/$$1.memory >/dev/null & \
-	  local sampler=$$!; \
-	  wait $$run; local result=$$?; wait $$sampler; return $$result; \
-	}; \
-	running=0; started=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
-	  pause=$$((started + $(SIGNOFF_STAGGER) - $$(date +%s))); \
-	  if [ $$running -gt 0 ] && [ $$pause -gt 0 ]; then sleep $$pause; fi; \
-	  echo "Sign-off run of signoff/$$level.toml started at $$(date +%T), reports in $(SIGNOFF_DIR)/$$level"; \
-	  run_level $$level & running=$$((running + 1)); started=$$(date +%s); \
-	done; \
-	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "Sign-off run of signoff/$$level.toml"; cat $(SIGNOFF_DIR)/$$level.log; \
-	  echo "Peak memory: $$(cat $(SIGNOFF_DIR)/$$level.memory 2>/dev/null || echo 'not measured')"; \
-	  grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/$$level.log || status=1; \
-	done; \
-	echo "Own checks of the base revision"; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	echo "Own checks of the ECO revision"; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	echo "Own checks of the DDR5-4800 speed grade"; \
-	$(MAKE) --no-print-directory PART=ddr4800 own-checks || status=1; \
-	echo "Own checks of the DDR5-4800 ECO revision"; \
-	$(MAKE) --no-print-directory PART=ddr4800 eco-own-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
-	exit $$status
+	@mkdir -p $(BUILD_DIR) $(SIGNOFF_DIR)
+	$(PYTHON) scripts/release_schedule.py run --record $(RELEASE_DIR) $(RELEASE_SCHEDULE_ARGS) \
+	  --set build=$(abspath $(BUILD_DIR)) --set signoff_dir=$(abspath $(SIGNOFF_DIR)) --set signoff_args='$(SIGNOFF_ARGS)'
 
 # The faster part's layout and ECO revision, in their own build folder
 ddr4800-final:

@@ -383,3 +383,176 @@ faster part's synthesized netlist. An early run peaks at about 2.4 GiB
 
 Figures of the routed 1.2 GHz part (setup, hold, power, IR drop and cell
 counts) are given in the run record ``runs/r14_ddr4800_closure.rst``.
+
+Release run schedule
+--------------------
+
+``make signoff`` builds the layouts of both parts and of their ECO
+revisions, runs the sign-off command on the five levels and runs the
+project's own checks of every layout, all as steps of one schedule. The
+steps, what each waits for and its thread count are listed in
+``scripts/release_steps.toml``, and ``scripts/release_schedule.py`` runs
+them. A step starts once the steps that it waits for have passed and it fits
+on the machine. It fits when the threads of the running steps and its own
+stay at or below 15 and their forecast memory stays within 44 GiB for the
+whole time that it is expected to run. Every step runs even if another one
+failed. A step that waits for a failed one is not run, and so is a step that
+could never fit. The target fails if any step failed or was not run. A
+sign-off run passes only if its log holds a line that starts with
+``SIGNOFF PASS``.
+
+===============================  ==========================  =======  ===================
+steps                            wait for                    threads  expected minutes
+===============================  ==========================  =======  ===================
+base and 1.2 GHz layouts         nothing                     8        13 and 15
+I/O ECO of each part             that part's layout          8        2
+metal ECO                        the base's I/O ECO          8        10 (estimate)
+sign-off run of each level       its layout                  4        79 to 88
+random-start netlist run of      its layout (the metal       4        56
+each ECO revision                ECO's also its testbench)
+other own checks                 their layout, or nothing    1        1 to 2
+                                 for the RTL checks
+===============================  ==========================  =======  ===================
+
+The reset sweep of the 1.2 GHz part takes 4 threads. The expected minutes
+are release 1.3's (run 27), and the layouts keep the 8 threads with which
+the released layouts were built. The metal ECO waits for the base's I/O ECO
+only because both run make in the base part's folder. Each step after a
+layout passes that layout's stamps to make with ``-o``, so that it reads the
+layout and never walks its stages. Two makes that walk the same stages at
+once can both rewrite a stage's input list, and each then rebuilds the
+layout under the steps that read it. The ECO target check and the clock
+report of one part both run the router's timer in the part's ECO folder, so
+they never run at the same time.
+
+Memory profiles
+~~~~~~~~~~~~~~~
+
+The forecasts come from ``scripts/release_profiles.json``, which
+``scripts/release_schedule.py profile`` writes from traces of
+``scripts/peak_memory.py``. The sampler adds up the proportional set size of
+a process tree every 5 s, so that shared pages count once. Two steps were
+measured side by side on the layouts of release 1.3:
+``signoff run signoff/veena_ppe_eco.toml -j 4`` and the random-start check
+of the ECO revision as ``make eco-reset-random-start`` runs it (4 jobs).
+
+===============================  ================  ================
+figure                           sign-off run      random start
+===============================  ================  ================
+time                             104.5 min         71.5 min
+peak                             20.8 GiB          5.3 GiB
+peak reached at                  61 min            47 min
+time above 10 GiB                65 min            never
+time above 15 GiB                12.8 min          never
+time above 18 GiB                3.2 min           never
+mean                             11.9 GiB          5.1 GiB
+mean busy cores                  3.4               3.4
+===============================  ================  ================
+
+The sign-off command's own process grows to 8 GiB over its first 12 minutes
+and holds it to the end, and the timer sessions come and go above it. The
+run therefore has no single peak. It stays under 10 GiB for about 8 minutes,
+rises to 18.5 GiB between its 10th and 17th minutes, stays between 8 and 21
+GiB up to about 70% of its time and under 11 GiB over its last 20 minutes.
+The random-start check holds four simulator processes of 1.3 GiB each (5.3
+GiB) from its first minute to its last round. Both ran on a machine that
+other work kept at a load of 15 to 24, and each took 1.3 times its release
+1.3 time.
+
+The profile of the sign-off run is raised to the peaks of release 1.3's four
+runs (18.3 to 20.3 GiB, at 10% to 48% of their time), because three of them
+peaked within the first 14% of their time, where the measured run stayed
+lower. The layouts are taken at 6 GiB (the clock tree step's 5.6 GiB in
+release 1.3), and the other own checks at 1 to 3 GiB (a simulator process on
+the routed netlist takes 1.3 GiB, the router's timer 1.6 GiB).
+
+Two copies of the measured sign-off trace started 2 to 56 minutes apart
+reach 34 to 39 GiB together, 41.5 GiB if they start at once, and at most
+31.4 GiB from 58 minutes apart on. Three runs at once ran out of memory in
+release 1.2.
+
+Admission
+~~~~~~~~~
+
+A step's forecast is its profile stretched to its expected time. Each minute
+of the forecast takes the highest value of the profile within 15% of that
+minute's share of the run, widened by 3 minutes. Release 1.3's runs lasted
+79 to 87 minutes, so a run that goes 15% faster or slower than expected
+still stays under its forecast. The 3 minutes keep a short spike of the
+timer sessions from slipping past the forecast by a small shift in time.
+With this forecast a sign-off run of 82 minutes counts 9 to 12 GiB over its
+first 4 minutes, 16 to 21 GiB from then to about three quarters of its time
+and 11 to 14 GiB after that.
+
+The budget is 44 GiB of the machine's 47.2 GiB. The rest is left to the
+kernel, the page cache and the make and scheduler processes. Two sign-off
+runs in their middle parts take 42 GiB and leave room only for the short own
+checks. A random-start check (5.3 GiB) therefore runs beside one sign-off
+run at any time, and beside two only while one of them is in its first
+minutes or its last quarter. A running step that uses more than its forecast
+is counted with the excess for the rest of its run. Memory that other
+processes hold (the machine's total, less what is available and less what
+the steps use) is taken off the budget, with 1 GiB to spare, so a step that
+fits its forecast can still wait for work outside the release run. A step
+that waits so for 10 minutes while no step of the run is running is not run.
+
+A step that does not fit reserves the earliest time at which it fits, and a
+later step starts only if it leaves that reservation intact. The order of
+the long steps (4 threads or more, or 10 minutes or more) decides much of
+the total time. The scheduler plans the rest of the run from the forecasts
+in the order of the longest remaining paths and in 24 fixed shuffled orders,
+keeps the order that ends first, and plans again whenever a long step ends.
+
+Planned time
+~~~~~~~~~~~~
+
+``make signoff RELEASE_SCHEDULE_ARGS=--dry-run`` plans the run from the
+profiles and the expected minutes and runs nothing. With release 1.3's step
+times it ends 4 h 33 min after the start:
+
+===============================  ======  ======
+long step                        start   end
+===============================  ======  ======
+base layout                      0:00    0:13
+base I/O ECO                     0:13    0:15
+1.2 GHz layout                   0:16    0:31
+metal ECO                        0:32    0:42
+``veena_ppe``                    0:14    1:33
+``veena_ppe_eco``                0:42    2:04
+random start, 1.0 GHz ECO        1:13    2:09
+``veena_ppe_metal_eco``          1:39    3:07
+1.2 GHz I/O ECO                  2:09    2:11
+``veena_ppe_ddr4800_eco``        2:11    3:37
+``veena_ppe_ddr4800``            3:04    4:32
+random start, 1.2 GHz ECO        3:15    4:11
+random start, metal ECO          3:37    4:33
+===============================  ======  ======
+
+Two sign-off runs go side by side for most of the run. The random-start
+checks take the third group of 4 threads whenever one of the two runs is in
+its first minutes or its last quarter, and the short own checks run on the
+remaining 3 threads as soon as their layout exists. With every step 10%
+slower than in release 1.3 the plan ends at 5 h 0 min, and 20% slower at 5 h
+28 min. The 5-hour limit therefore holds only while the steps take at most
+about 1.1 times release 1.3's times. On a machine shared with other work, as
+the measured runs were, it does not hold.
+
+Record and self-test
+~~~~~~~~~~~~~~~~~~~~
+
+The run writes ``build/release/record.tsv`` with each step's result, start,
+end, minutes, threads, peak memory and mean busy cores, and prints the same
+table after the sign-off logs and the own checks' logs. Each step's log is
+in ``build/release/logs``, except the sign-off runs', which stay in
+``build/signoff`` beside their reports. ``build/release/memory`` holds the
+memory trace of every step and one of the whole run, so you can write new
+profiles from a release run::
+
+    python3 scripts/release_schedule.py profile --name signoff \
+      --trace build/release/memory/signoff-veena_ppe.csv --source "release run, veena_ppe"
+
+``python3 scripts/release_schedule.py selftest`` runs short fake steps on a
+table of 8 cores and 1.2 GiB (dependencies, two memory bursts that must not
+peak together, two wide steps, a failing step, a missing verdict, a step too
+wide and one too large for the machine) and checks the record. It then plans
+the release table and fails if the plan ends later than 5 hours.
