@@ -25,8 +25,8 @@ target                       result
 ``make input-setup-report``  worst input setup slack of each input interface at the slow corner
                              (``INPUT_SETUP_STAGE=6_final``)
 ``make grid-compare``        static drop of other M5 and M6 strap settings on the placed design
-``make signoff``             the sign-off command on the base, the ECO revision and the 1.2 GHz part,
-                             then the project's own checks of each
+``make signoff``             every layout, the sign-off command on the five levels and the own checks of
+                             every layout, as one schedule (see "Release run schedule")
 ===========================  ==============================================================================
 
 Judge a change at global routing before you start detailed routing. The
@@ -374,11 +374,12 @@ starts with a miss gives slack away on the lane parser loop while it mends
 the miss, and the run record "Trace of the parser loop between releases 1.0
 and 1.1" traces release 1.1's loss of 30 ps on that loop to this cause.
 
-CI synthesizes the 1.2 GHz part in ``ci-layout`` but does not place it.
-``ci-early`` runs the early sign-off checks of the four levels side by
-side: the base on its globally placed DEF, the ECO revision on the base's
-synthesized netlist, and the 1.2 GHz part and its ECO revision on the
-faster part's synthesized netlist. An early run peaks at about 2.4 GiB
+CI synthesizes the 1.2 GHz part in ``ci-synth-ddr4800`` but does not place
+it. The ``ci-early-*`` steps run the early sign-off checks of four levels
+beside each other: the base on its globally placed DEF, the ECO revision on
+the base's synthesized netlist, and the 1.2 GHz part and its ECO revision on
+the faster part's synthesized netlist. The metal ECO has no early run in CI,
+since its reference is the patched RTL that ``make metal-rtl`` writes. An early run peaks at about 2.4 GiB
 (``veena_ppe_ddr4800_eco``, 188 s on 4 threads).
 
 Figures of the routed 1.2 GHz part (setup, hold, power, IR drop and cell
