@@ -184,3 +184,48 @@ will come from that grade's run record, and no row gives one before it.
      - medium
      - The ECO check computes the raised delays from the level's period, times the SDC that the level's configuration names, compares the 66 remap pin shapes with the 1.0 GHz ECO's routed DEF and every other pin and macro with the start database.
      - ``make eco-check-targets`` of both ECO levels in ``make signoff``, and its self-test: 17 of 17 broken copies caught on the faster ECO, among them the configuration naming the part's own SDC and a remap pin one M4 track off (run 26).
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The plan's section on spare cells and the metal-only ECO of the 1.0 GHz
+base was reviewed once before its design work, against the requirements,
+the rest of the plan, the register file's RTL and the released figures.
+That review numbered its findings S1 to S5 afresh, so they are listed here
+in a table of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Release 1.3's four sign-off runs, two at a time, took about 3 hours. A fifth cannot go beside them, and the own checks ran one after another after all of them, with the netlist runs from random start states (about 55 minutes each) never run inside the release command, so five levels would end past 6 hours.
+     - high
+     - The own checks run beside the sign-off runs on the cores that these leave free, as soon as their layout exists, and the schedule is set from each run's memory over time.
+     - the release schedule (``scripts/release_schedule.py``) with its self-test and the memory traces of runs 29 and 32; the release run of five levels is *open*.
+   * - S2
+     - Half pitch over both the tracker band and the register unit gives about 144 islands, 1,584 cells and 164 um2, and the routed base at 53.1%, outside the floorplan check's 51% to 53%.
+     - medium
+     - Half pitch over the register unit only, islands of the smallest cells: 81 islands, 891 cells and 93.3 um2 (0.30% of the core). Global routing's repair on the base changes only cells of failing paths, which it had not needed.
+     - the target check's spare count and utilization on the routed base: 81 islands, 53.0% (run 28); the 1.0 GHz ECO revision routes at 53.17%, listed open.
+   * - S3
+     - A spare flop clocked from its nearest leaf can join an ``hclk`` leaf and chain in the register unit's corner, and the ECO could take it for ``held``, which would then see the failure pulse only when an ``hclk`` edge falls in it.
+     - medium
+     - Each spare flop's clock pin is on the ungated ``clk`` net from its creation, and the ECO takes a spare flop only on ``clk``.
+     - ``make spare-report`` (every spare flop on ``clk``, with its leaf and chain); sign-off ``crossings`` of ``veena_ppe_metal_eco`` (run 30); sign-off ``gatesim`` of the patched ``errors`` run, with its back-to-back failures, on the routed ECO netlist (run 31).
+   * - S4
+     - ``LAST_ERROR`` is read-only in the released interface and ``ID`` stays the same, so a released driver never writes the release, and on a fixed part its first failure would be held until a core reset.
+     - medium
+     - The hold is enabled by ``CONTROL`` bit 1, which resets to 0 and reads back. With it clear the part behaves as released.
+     - the patched bench's ``hold_error`` test: the released driver's sequence with ``hold_error`` clear expecting the released values, and the read-back of ``CONTROL``, on the patched RTL (runs/r21) and in sign-off's ``bench`` (run 31).
+   * - S5
+     - Software reads ``LAST_ERROR`` with ``held`` set, the core alone is reset, and the ``LAST_ERROR_PAGE`` read returns 0 with OKAY, a valid host page.
+     - low
+     - The interface gives the sequence ``LAST_ERROR``, ``LAST_ERROR_PAGE``, ``LAST_ERROR`` again, taking the pair only if ``held`` is still set and the status unchanged, then the release write.
+     - the ``hold_error`` test's case with ``rst_n`` pulsed between the two reads, and ``hreset_n`` alone keeping the pair (runs/r21, run 31).
+

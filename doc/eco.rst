@@ -264,3 +264,90 @@ which must fail. Among them are a configuration that names the part's own
 SDC (no raised delays), a remap pin one M4 track off, one moved back to the
 north edge, one in the upper half of the east edge and two remap pins
 swapped.
+
+Metal-only functional ECO
+-------------------------
+
+The fifth sign-off level, ``veena_ppe_metal_eco``, is the 1.0 GHz base
+revision with a functional change made in metal alone: the hold of the
+last error pair (``CONTROL`` bit 1 ``hold_error`` and ``LAST_ERROR`` bit 31
+``held``, specified in the interface under "Holding the last error"). Every
+cell, fill cell and place stays as in the routed base. Spare cells (see the
+floorplan guide) are reconnected, and only the nets whose pins change are
+routed again, on M2 to M4, so that every mask from V4 up stays as in the
+base. The other parts keep the released behaviour.
+
+The change is made in three files under ``eco/``:
+
+=================================  ==========================================================
+file                               content
+=================================  ==========================================================
+``ppe_regs_file_hold_error.patch``  the RTL change, applied to a copy of ``rtl/``
+``veena_ppe_tb_hold_error.patch``   the testbench change, applied to a copy of ``tb/``
+``hold_error_patch.v``              the same change as 25 gates and 2 flops of the spare
+                                    masters, with ports named for the base signals it reads
+=================================  ==========================================================
+
+``make metal-rtl metal-tb`` write the patched copies into
+``build/metal_eco``, and ``make metal-synth`` synthesizes the patched RTL
+as the reference for equivalence. ``make metal-eco`` then runs these steps
+on the base's routed database:
+
+#. ``eco/metal_map.py`` reads the routed base's netlist and DEF. It finds
+   the base signals by query from the registers that the RTL names: the
+   select of the last-error flops, the CONTROL write select, the request
+   strobe, the core reset, and the bridge's address, write and data flops.
+   It checks the CONTROL write select's function over its inputs by
+   simulating its cone and that the failure select is low in reset, so a
+   base whose logic differs stops here. It places each patch cell on the
+   nearest free spare of its master, counting each base signal at its
+   repeater copy nearest the register unit, and takes a spare flop only on
+   the clock of the registers that it joins (``clk``). It writes the edit
+   list and the report of spare cells used by type and island.
+#. ``eco/metal_eco.tcl`` times the patched endpoints on the base with its
+   extracted wires, applies the edits, takes up the wires of every net
+   whose pins changed, times the endpoints again on estimates for those
+   nets, and writes the patched DEF and the list of changed nets.
+#. The held routing (``eco/held_route.py`` and ``eco/held_route.tcl``)
+   writes every other net of the patched DEF as a special net with its
+   own shapes, routes the changed nets around them on M2 to M4, checks
+   that the router kept every held shape, and splices the new wiring into
+   the patched DEF, whose other bytes stay as written.
+#. ``eco/metal_finish.tcl`` extracts and times the routed ECO in both modes
+   at both corners, stops on a hold miss at a patched endpoint, and writes
+   the database, netlist and SPEF. The flow's merge writes the GDS, and
+   the held routing's compare writes the list of changed masks
+   (``metal_masks.txt`` in the ECO's reports).
+
+The 34 last-error flops load through a mux in their ``D`` cone whose
+select is the failed-completion strobe. The patch gives them a new hold
+(``error_hold``, the old hold or ``held`` while no release is written, out
+of reset) through a spare AO21 and buffer, and its complement as the new
+load. It moves 68 select pins, since no repeater of the old select serves
+these flops alone. Read data bits 1 and 31 get an AO21 in front of their
+``acknowledge_data`` flops, which adds ``hold_error`` and ``held`` while
+CONTROL or LAST_ERROR is read.
+
+Nets rerouted
+~~~~~~~~~~~~~
+
+A net is routed again when one of its pins changes. The patch's nets are:
+
+========================================================  =====
+nets                                                      count
+========================================================  =====
+driven by the 25 patch gates (new nets)                   25
+spare flop outputs that gain the patch's loads            2
+island low ties that lose the inputs of used spares       8
+base nets read by the patch or losing pins to it          20
+total, the goal ``nets_rerouted``                         55
+========================================================  =====
+
+The base nets are the outputs of the bridge's address, write and data flops
+or their repeater copies, the request strobe, a copy of the core reset,
+both polarities of the CONTROL write select, the failure select and the
+repeater copies that fed the last-error flops, the handshake net from which
+the status bits load, and the old ``D`` nets of the two read data flops.
+The count holds for this base. A base built
+again maps anew, and ``make metal-eco`` prints the count, which the goal in
+``signoff/veena_ppe_metal_eco.toml`` must then follow.

@@ -291,6 +291,66 @@ without escapes::
 
 A bit shifted in at ``scan_in[i]`` is inverted once by each flop that it passes.
 
+Spare cells
+-----------
+
+Every part carries spare cells, so that a late functional change can be made
+in metal alone. ``flow/spare_cells.tcl`` places them after the first global
+placement, in the same hook as the scan stitching and ahead of it. It finds
+the rows, the taps, the macros and the placement blockages by query, lays a
+grid of ``SPARE_PITCH`` (20 um) over the core, and adds the points of a grid
+of half that pitch over the register unit, whose box it takes from the 5% and
+95% quantiles of the ``u_regs`` flops after that placement. Each point gets an
+island in the free row span nearest to it, within half its pitch, so a point
+over a macro with no row near it gets none. An island is one row of fixed
+cells, the smallest of each kind that the control logic uses most:
+
+===================  ====================  ===========
+kind                 cell                  width (um)
+===================  ====================  ===========
+``nand2``            NAND2x1               0.324
+``nor2``             NOR2x1                0.324
+``inverter_a``, _b   INVx1 (two)           0.324
+``and_or``           AO21x1                0.324
+``or_and``           OA21x2                0.378
+``xor2``             XOR2x1                0.648
+``buffer``           BUFx2                 0.270
+``flop``             SDFHx1                1.350
+``tie_low``, _high   TIELOx1, TIEHIx1      0.324
+island               11 cells              4.266
+===================  ====================  ===========
+
+An island is 4.266 um by one row (0.27 um), 1.152 um2. BUFx2 is the buffer
+that repair inserts most often (2,308 of the released base's buffers). The
+20 um grid over the 250.56 x 123.12 um core has 13 columns and 6 rows, 78
+points, and the half pitch adds 6 points over the register unit (8 points,
+2 of them on the coarse grid). Three points lie over macros, so the base gets
+81 islands, 891 cells and 93.3 um2, 0.30% of its 30,849 um2 core, and every
+point of the rows lies within about 14 um of an island.
+
+Cells are named ``spare_NNN_KIND`` after their island, and the island's tie
+nets ``spare_NNN_low`` and ``spare_NNN_high``, so that every report can count
+them. Every gate input and the flop's ``D`` are on the low tie, the high tie
+is left for a patch that needs a constant one, and gates and ties are
+``dont_touch``. The flop is left free, because a ``dont_touch`` flop stops the
+clock tree builder, and its clock pin is on the ungated ``clk`` net from the
+start. The tree then puts it on a ``clk`` leaf, and the stitcher into a
+``clk`` chain, even in the register unit's corner, where ``hclk`` flops stand
+among the ``clk`` ones. A spare flop that a patch takes has therefore already
+joined a leaf and a chain, and ``make spare-report`` lists each spare flop's
+clock, leaf and chain.
+
+The islands cost the routed base 0.3 points of utilization, which left
+little room for repair growth under the 53% ceiling. On the first layout
+with spares, global routing's repair resized 2,939 cells on paths that
+already met their margin, and the base routed at 53.2% with tie cells left
+out. That repair now changes only cells of failing paths on the base, and
+the base routes at 53.00% without tie cells and 53.09% with them, as the
+target check now counts (runs/r20). With ties counted the base is 0.09
+points over its ceiling. Before repair the floorplan check holds the
+utilization under the 53% ceiling, and not under the 52% target as before,
+because the islands take their 0.3 points from the start.
+
 Running the flow
 ----------------
 

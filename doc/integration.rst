@@ -2,7 +2,8 @@ Veena-PPE integration notes
 ===========================
 
 Veena-PPE is handed off as a hardened block in two speed grades, each in
-two revisions, all four built from the same RTL. This page gives you, as
+two revisions, all four built from the same RTL, and as a metal ECO of the
+1.0 GHz base revision with one functional change. This page gives you, as
 the owner of the top level, what you need to place, connect, time and power
 the block. The port behaviour is specified in the interface specification
 (Veena-PPE interface), and the floorplan in the floorplan document
@@ -46,6 +47,27 @@ endpoints meeting hold by only a few picoseconds, resizes 287 (the 65 moved
 outputs get stronger port buffers) and moves 3: 523 of the base's 87,852
 logic cells (0.595%, run 16). On the 1.2 GHz part of release 1.2 its ECO
 adds 249, resizes 212 and moves 10: 471 of 93,417 (0.504%, run 25).
+
+Metal ECO with the last-error hold
+----------------------------------
+
+A fifth part, ``veena_ppe_metal_eco``, is the 1.0 GHz base revision with
+the hold of the last error pair (``CONTROL`` bit 1 ``hold_error`` and
+``LAST_ERROR`` bit 31 ``held``, see the interface's "Holding the last
+error"). It fits the original top floorplan exactly as the base revision
+does: the same outline, pins, port budgets, macros, clock tree, cells and
+fill, and the same masks from V7 up. Only the wiring of 55 nets on M1 to M7
+differs, 27 spare cells of the base now carry the logic, and the netlist
+gains the new connections. ``make views-metal-eco`` writes its views with
+``metal_masks.txt`` (the masks that differ from the base) and
+``metal_spares.txt`` (the spare cells used).
+
+The base revision, the 1.0 GHz ECO revision and both 1.2 GHz revisions do
+not carry the hold. Their ``CONTROL`` bit 1 and ``LAST_ERROR`` bit 31 read
+0 and ignore writes, so software finds the hold by writing ``CONTROL`` bit
+1 and reading it back. The same patch on the other three parts is a later
+change. Every part carries spare cells for such a change (81 islands of 11
+cells on the 1.0 GHz base, see the floorplan document).
 
 Speed grades
 ------------

@@ -3,19 +3,19 @@ veena_ppe,bench_cycles,9982
 veena_ppe,bench_cycles_per_page,155.2
 veena_ppe,bench_order_cycles_per_page,157.7
 veena_ppe,bench_raw_cycles_per_page,158.4
-veena_ppe,cell_area_um2,13763.1
+veena_ppe,cell_area_um2,13880.1
 veena_ppe,core_area_um2,30848.9
 veena_ppe,die_area_um2,32481.9
 veena_ppe,excepted_endpoints,719
 veena_ppe,exceptions,17
-veena_ppe,hold_slack_ns,0.006448
+veena_ppe,hold_slack_ns,0.006301
 veena_ppe,max_delays_ns,1
 veena_ppe,period_ns,1
-veena_ppe,power_mw,128.373
-veena_ppe,setup_slack_ns,0.048677
+veena_ppe,power_mw,128.414
+veena_ppe,setup_slack_ns,0.048245
 veena_ppe,synth_cells,80727
-veena_ppe,timed_endpoints,77475
-veena_ppe,wire_length_um,591646
+veena_ppe,timed_endpoints,77637
+veena_ppe,wire_length_um,595062
 veena_ppe_ddr4800,bench_cycles,9706
 veena_ppe_ddr4800,bench_cycles_per_page,152.7
 veena_ppe_ddr4800,bench_order_cycles_per_page,156.9
