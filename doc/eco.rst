@@ -279,14 +279,14 @@ base. The other parts keep the released behaviour.
 
 The change is made in three files under ``eco/``:
 
-=================================  ==========================================================
-file                               content
-=================================  ==========================================================
+==================================  ==========================================================
+file                                content
+==================================  ==========================================================
 ``ppe_regs_file_hold_error.patch``  the RTL change, applied to a copy of ``rtl/``
 ``veena_ppe_tb_hold_error.patch``   the testbench change, applied to a copy of ``tb/``
 ``hold_error_patch.v``              the same change as 25 gates and 2 flops of the spare
                                     masters, with ports named for the base signals it reads
-=================================  ==========================================================
+==================================  ==========================================================
 
 ``make metal-rtl metal-tb`` write the patched copies into
 ``build/metal_eco``, and ``make metal-synth`` synthesizes the patched RTL

@@ -216,14 +216,14 @@ at 1.08 um. The settings were compared on the part's placement with
 the worst drop of each rail with the default activity. Only the ratios
 between its rows carry over to sign-off:
 
-========================================================  =========  =========
-grid (M5 pitch / M6 pitch / M6 width, um)                 VDD drop   VSS drop
-========================================================  =========  =========
-base grid, 10.8 / 5.4 / 0.288                             2.22%      2.07%
-5.4 / 4.32 / 0.16 (run 20)                                1.41%      2.36%
-5.4 / 4.32 / 0.16 with M6 at 1.08 over the reclaim queue  1.28%      1.29%
-5.4 / 4.32 / 0.288 with M6 at 1.08 over the reclaim queue 1.06%      1.15%
-========================================================  =========  =========
+=========================================================  =========  =========
+grid (M5 pitch / M6 pitch / M6 width, um)                  VDD drop   VSS drop
+=========================================================  =========  =========
+base grid, 10.8 / 5.4 / 0.288                              2.22%      2.07%
+5.4 / 4.32 / 0.16 (run 20)                                 1.41%      2.36%
+5.4 / 4.32 / 0.16 with M6 at 1.08 over the reclaim queue   1.28%      1.29%
+5.4 / 4.32 / 0.288 with M6 at 1.08 over the reclaim queue  1.06%      1.15%
+=========================================================  =========  =========
 
 Scaled by the last row, run 20's sign-off figures become about 1.7% on
 either rail. Sign-off's figure on the signed-off layout is in the run
