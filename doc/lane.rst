@@ -210,15 +210,15 @@ project root::
 
 The run ends with ``LANE TEST PASS`` or ``LANE TEST FAIL``.
 
-=================================  ======  ======  ==========================  ===========================
+=================================  ======  ======  ===========================  ===========================
 vectors                            chunks  errors  lane cycles per clean chunk  model decode cycles
-=================================  ======  ======  ==========================  ===========================
+=================================  ======  ======  ===========================  ===========================
 case set ``directed``              32      0       158.5                        156.1
 case set ``workload``              256     0       147.6 (raw chunks 128.0)     144.5 (raw chunks 142.7)
 case set ``errors``                124     12      134.8                        not run
 case set ``raw``                   72      0       140.4                        not run
 own directed chunks                150     15      128.9                        not run
-=================================  ======  ======  ==========================  ===========================
+=================================  ======  ======  ===========================  ===========================
 
 Every run passed in the simulator in two-state and four-state modes, also
 with 30 to 50% random stalls on both sides. The lane figures are measured with
