@@ -9,7 +9,9 @@ One row per run that decided something. Figures are at the slow corner
 ideal. Figures that rest on the SRAMs' typical-only timing views are
 estimates. Each run has a short record beside this file. Runs 18 onwards
 are of the DDR5-4800 speed grade at 833 ps, built with ``make PART=ddr4800``
-on 8 threads, and runs 24 to 26 of its ECO revision. Runs 10 to 15 were read from the flow's own reports, and from sign-off's ``slack`` check
+on 8 threads, and runs 24 to 26 of its ECO revision. Runs 28 onwards have
+spare cells, runs 30 and 31 are of the metal ECO, and their utilization
+counts tie cells. Runs 10 to 15 were read from the flow's own reports, and from sign-off's ``slack`` check
 where marked; "n/r" marks a figure that was not read in that run, and
 their utilization is the project's count, without taps.
 
@@ -324,3 +326,36 @@ their utilization is the project's count, without taps.
      - 13,763, 13,788, 14,237, 14,262
      - 53.1%, 53.2%, 55.2%, 55.3% (with taps)
      - ``r19_release_1_3.rst``
+   * - 28
+     - fad0daa
+     - routed, every part and I/O ECO (flow)
+     - +39.9 (base), +29.3 (DDR5-4800)
+     - 0
+     - +7.0, +7.0
+     - 3 edges, free tracks
+     - 0
+     - 13,880 (base)
+     - 53.09% (base)
+     - ``r20_spare_cells.rst``
+   * - 29
+     - 6f83664
+     - sign-off of the base, ``--record``
+     - +48.2
+     - 0
+     - +6.3
+     - n/a
+     - 0
+     - 13,880
+     - 53.09%
+     - ``r20_spare_cells.rst``
+   * - 30
+     - 5ebbf53
+     - metal ECO routed (flow)
+     - +39.7
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 13,880
+     - 53.09%
+     - ``r22_metal_eco.rst``

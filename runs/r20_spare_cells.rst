@@ -1,5 +1,5 @@
-Runs 28 and 29: the first layouts with spare cells
-==================================================
+Runs 28, 29 and 32: the first layouts with spare cells
+======================================================
 
 Run 28 built every part's layout with spare cells from the flow of commits
 26d58a2 and fad0daa: ``make final NUM_CORES=8`` for the 1.0 GHz base,
@@ -7,7 +7,9 @@ Run 28 built every part's layout with spare cells from the flow of commits
 eco`` for both I/O ECO revisions with their unchanged scripts (8 and 6
 threads). Run 29 signed the base off with ``signoff run
 signoff/veena_ppe.toml --record -j 4``, on the working tree of commit
-6f83664 (flow and constraints as in fad0daa).
+6f83664 (flow and constraints as in fad0daa), and run 32 the faster part
+with ``signoff run signoff/veena_ppe_ddr4800.toml --record -j 4`` on the
+working tree of commit 1bb7b28.
 
 Spare cells
 -----------
@@ -37,23 +39,21 @@ that part misses its margin at global routing and needs the full pass.
 Against the released layouts
 ----------------------------
 
-Timing is sign-off's for the base (run 29) and for the released layouts
-(runs 16 and 22), and the flow's extraction for the rest, at SS for setup
-and FF for hold. Utilization now counts tie cells (0.10 points), which the
+Timing is sign-off's, at SS for setup and FF for hold. Utilization now counts tie cells (0.10 points), which the
 released figures left out (marked "no ties").
 
 ===========================  ===============  ============  =================  =================
-figure                       base, run 16     base, run 29  DDR5-4800, run 22  DDR5-4800, run 28
+figure                       base, run 16     base, run 29  DDR5-4800, run 22  DDR5-4800, run 32
 ===========================  ===============  ============  =================  =================
-setup, func                  +48.7 ps         +48.2 ps      +30.3 ps           +29.3 ps (flow)
-hold                         +6.4 ps          +6.3 ps       +6.5 ps            +7.0 ps (flow)
-placed cells                 87,852           89,508        92,897             93,392
+setup, func                  +48.7 ps         +48.2 ps      +30.3 ps           +35.1 ps
+hold                         +6.4 ps          +6.3 ps       +6.5 ps            +6.2 ps
+placed cells, sign-off       87,852           89,508        92,897             94,074
 utilization                  52.6% (no ties)  53.09%        54.8% (no ties)    55.10%, no target
 SLVT share                   2.0%             2.2%          24.3%              25.3%
 hold buffers (clock report)  1,907            1,763         1,818              1,585
-static IR drop               2.23%            2.23%         1.21%              open (run 32)
-power                        128.4 mW         128.4 mW      154.5 mW           open (run 32)
-port skew                    38.2 ps          36.7 ps       33.2 ps            open (run 32)
+static IR drop               2.23%            2.23%         1.21%              1.21%
+power                        128.4 mW         128.4 mW      154.5 mW           154.7 mW
+port skew                    38.2 ps          36.7 ps       33.2 ps            37.5 ps
 ===========================  ===============  ============  =================  =================
 
 The hold buffers of run 29 are scan links 233, input ports 1,303, macro
@@ -102,6 +102,19 @@ memory trace is from ``scripts/peak_memory.py --trace``)::
 Coverage was 99.65% of lines and 98.95% of branches, 90% of mutants were
 killed in all and in control, and the deck found no violation (25,377
 markers in the 12 rules that stock blocks break too, as before).
+
+Sign-off of the faster part
+---------------------------
+
+Run 32 took 5,432 s on 4 threads beside run 29 and peaked at 17.8 GiB,
+2,593 s in::
+
+    SIGNOFF PASS veena_ppe_ddr4800: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup came out at +35.1 ps against +30.3 ps in run 22, hold at +6.2 ps, the
+port registers within 37.5 ps of the mean against the 41.65 ps window,
+coverage at 99.47% of lines and 98.74% of branches, and 90% and 85% of the
+mutants killed. The deck found no violation.
 
 Open
 ----

@@ -20,19 +20,19 @@ veena_ppe_ddr4800,bench_cycles,9706
 veena_ppe_ddr4800,bench_cycles_per_page,152.7
 veena_ppe_ddr4800,bench_order_cycles_per_page,156.9
 veena_ppe_ddr4800,bench_raw_cycles_per_page,144.2
-veena_ppe_ddr4800,cell_area_um2,14236.8
+veena_ppe_ddr4800,cell_area_um2,14313.2
 veena_ppe_ddr4800,core_area_um2,30848.9
 veena_ppe_ddr4800,die_area_um2,32481.9
 veena_ppe_ddr4800,excepted_endpoints,721
 veena_ppe_ddr4800,exceptions,17
-veena_ppe_ddr4800,hold_slack_ns,0.006516
+veena_ppe_ddr4800,hold_slack_ns,0.006209
 veena_ppe_ddr4800,max_delays_ns,1
 veena_ppe_ddr4800,period_ns,0.833
-veena_ppe_ddr4800,power_mw,154.452
-veena_ppe_ddr4800,setup_slack_ns,0.030278
+veena_ppe_ddr4800,power_mw,154.703
+veena_ppe_ddr4800,setup_slack_ns,0.035116
 veena_ppe_ddr4800,synth_cells,84570
-veena_ppe_ddr4800,timed_endpoints,77556
-veena_ppe_ddr4800,wire_length_um,620117
+veena_ppe_ddr4800,timed_endpoints,77718
+veena_ppe_ddr4800,wire_length_um,621495
 veena_ppe_ddr4800_eco,bench_cycles,9706
 veena_ppe_ddr4800_eco,bench_cycles_per_page,152.7
 veena_ppe_ddr4800_eco,bench_order_cycles_per_page,156.9
