@@ -359,3 +359,25 @@ their utilization is the project's count, without taps.
      - 13,880
      - 53.09%
      - ``r22_metal_eco.rst``
+   * - 32
+     - 1bb7b28
+     - sign-off of the DDR5-4800 part, ``--record``
+     - +35.1
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 14,313
+     - 55.10%
+     - ``r20_spare_cells.rst``
+   * - 33
+     - 6532bfb
+     - sign-off of the DDR5-4800 ECO revision, ``--record``
+     - +35.1
+     - 0
+     - +6.7
+     - n/a
+     - 0
+     - 14,334
+     - reported
+     - ``r20_spare_cells.rst``

@@ -1,5 +1,5 @@
-Runs 28, 29 and 32: the first layouts with spare cells
-======================================================
+Runs 28, 29, 32 and 33: the first layouts with spare cells
+==========================================================
 
 Run 28 built every part's layout with spare cells from the flow of commits
 26d58a2 and fad0daa: ``make final NUM_CORES=8`` for the 1.0 GHz base,
@@ -116,6 +116,23 @@ port registers within 37.5 ps of the mean against the 41.65 ps window,
 coverage at 99.47% of lines and 98.74% of branches, and 90% and 85% of the
 mutants killed. The deck found no violation.
 
+Sign-off of the DDR5-4800 ECO revision
+--------------------------------------
+
+Run 33 (``signoff run signoff/veena_ppe_ddr4800_eco.toml --record -j 4``,
+working tree of commit 6532bfb) signed off the faster part's ECO revision,
+built by its unchanged script on the part of run 28::
+
+    PASS  frozen       4 of 4 items passed, 702 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS veena_ppe_ddr4800_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +35.1 ps, hold +6.7 ps, IR 1.21%, 154.9 mW and the port registers
+within 37.7 ps, against +30.3 ps, +7.0 ps, 1.21%, 154.6 mW and 33.3 ps in
+run 26. Sign-off counted 169 added, 290 resized, 9 moved and no removed
+cells, each within the 1,881 of its goal. The 1.0 GHz ECO revision was not
+signed off on its new base in this work.
+
 Open
 ----
 
@@ -123,7 +140,19 @@ The routed base is at 53.09% with tie cells counted, 0.09 points over the
 ceiling, and the 1.0 GHz ECO revision at 53.17%, so their target checks
 fail on utilization. The spare islands take 0.30 points and the clock
 tree stage's setup repair inserted 1,007 buffers against 404 in release
-1.3. Two attempts to win the area back at routing did not: power recovery
-at global routing saved nothing, and limiting the clock tree stage's
-repair to failing paths routed the base at 16,534 um2 of design area
-against 16,465 um2 (setup +57.4 ps), so neither was kept.
+1.3. Three attempts in a scratch build (3 to 6 threads) did not win the
+area back, so none was kept:
+
+=======================================================  ===================  ================
+attempt                                                  design area          setup (flow)
+=======================================================  ===================  ================
+the base as built (run 28)                               16,465 um2           +39.9 ps
+power recovery at global routing (``RECOVER_POWER``)     no cell changed      as built
+clock tree stage's repair on failing paths only          16,534 um2           +57.4 ps
+long wires buffered before that repair (as the faster    16,458 um2           +34.8 ps
+part does, ``LONG_WIRE_MAX`` 100 um)
+=======================================================  ===================  ================
+
+With the long wires buffered the clock tree stage's repair inserted 344
+buffers instead of 1,007, but the long-wire repair added 265 and the
+routed hold round 406, so the area stayed within 7 um2.

@@ -37,19 +37,19 @@ veena_ppe_ddr4800_eco,bench_cycles,9706
 veena_ppe_ddr4800_eco,bench_cycles_per_page,152.7
 veena_ppe_ddr4800_eco,bench_order_cycles_per_page,156.9
 veena_ppe_ddr4800_eco,bench_raw_cycles_per_page,144.2
-veena_ppe_ddr4800_eco,cell_area_um2,14261.7
+veena_ppe_ddr4800_eco,cell_area_um2,14333.9
 veena_ppe_ddr4800_eco,core_area_um2,30848.9
 veena_ppe_ddr4800_eco,die_area_um2,32481.9
 veena_ppe_ddr4800_eco,excepted_endpoints,721
 veena_ppe_ddr4800_eco,exceptions,17
-veena_ppe_ddr4800_eco,hold_slack_ns,0.007011
+veena_ppe_ddr4800_eco,hold_slack_ns,0.006702
 veena_ppe_ddr4800_eco,max_delays_ns,1
 veena_ppe_ddr4800_eco,period_ns,0.833
-veena_ppe_ddr4800_eco,power_mw,154.618
-veena_ppe_ddr4800_eco,setup_slack_ns,0.030296
+veena_ppe_ddr4800_eco,power_mw,154.855
+veena_ppe_ddr4800_eco,setup_slack_ns,0.035116
 veena_ppe_ddr4800_eco,synth_cells,84570
-veena_ppe_ddr4800_eco,timed_endpoints,77556
-veena_ppe_ddr4800_eco,wire_length_um,629149
+veena_ppe_ddr4800_eco,timed_endpoints,77718
+veena_ppe_ddr4800_eco,wire_length_um,630323
 veena_ppe_eco,bench_cycles,9982
 veena_ppe_eco,bench_cycles_per_page,155.2
 veena_ppe_eco,bench_order_cycles_per_page,157.7
@@ -67,3 +67,20 @@ veena_ppe_eco,setup_slack_ns,0.048642
 veena_ppe_eco,synth_cells,80727
 veena_ppe_eco,timed_endpoints,77475
 veena_ppe_eco,wire_length_um,600489
+veena_ppe_metal_eco,bench_cycles,9982
+veena_ppe_metal_eco,bench_cycles_per_page,155.2
+veena_ppe_metal_eco,bench_order_cycles_per_page,157.7
+veena_ppe_metal_eco,bench_raw_cycles_per_page,158.4
+veena_ppe_metal_eco,cell_area_um2,13880.1
+veena_ppe_metal_eco,core_area_um2,30848.9
+veena_ppe_metal_eco,die_area_um2,32481.9
+veena_ppe_metal_eco,excepted_endpoints,863
+veena_ppe_metal_eco,exceptions,17
+veena_ppe_metal_eco,hold_slack_ns,0.006301
+veena_ppe_metal_eco,max_delays_ns,1
+veena_ppe_metal_eco,period_ns,1
+veena_ppe_metal_eco,power_mw,128.415
+veena_ppe_metal_eco,setup_slack_ns,0.048245
+veena_ppe_metal_eco,synth_cells,80751
+veena_ppe_metal_eco,timed_endpoints,77641
+veena_ppe_metal_eco,wire_length_um,595623
