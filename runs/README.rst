@@ -381,3 +381,14 @@ their utilization is the project's count, without taps.
      - 14,334
      - reported
      - ``r20_spare_cells.rst``
+   * - 31
+     - 112fa7a
+     - sign-off of the metal ECO, ``--record`` (second attempt)
+     - +48.2
+     - 0
+     - +6.3
+     - n/a
+     - 0
+     - 13,880
+     - 53.09%
+     - ``r23_metal_eco_signed_off.rst``

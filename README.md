@@ -37,7 +37,7 @@ signed off on its new base.
 
 | target | specification | base | metal ECO | ECO revision | DDR5-4800 | DDR5-4800 ECO |
 | --- | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | PASS, 28 passed (run 29) | METALVERDICT | not yet run on the new base | PASS, 28 passed (run 32) | PASS, 29 passed (run 33) |
+| sign-off | SIGNOFF PASS | PASS, 28 passed (run 29) | PASS, 29 passed (run 31) | not yet run on the new base | PASS, 28 passed (run 32) | PASS, 29 passed (run 33) |
 | setup, func | met at 1.0 GHz / 833 ps | +48.2 ps | +48.2 ps | +39.3 ps (flow) | +35.1 ps | +35.1 ps |
 | hold | met | +6.3 ps | +6.3 ps | +5.3 ps (flow) | +6.2 ps | +6.7 ps |
 | utilization, tie cells counted | 51% to 53% (1.0 GHz); reported (1.2 GHz) | **53.09%, over by 0.09** | 53.09%, the base's cells | **53.17%, over** | 55.10% | reported |
@@ -65,8 +65,8 @@ signed off on its new base.
   `reset_both` from random start states has run this time only on the
   metal ECO's netlist, and the DDR5-4800 reset sweep not at all.
 * The metal ECO's first sign-off attempt failed `frozen` and `goals`
-  because an own-check target rebuilt the ECO under it; the layout was
-  unchanged and the other 27 checks passed (`runs/r23`).
+  because an own-check target rebuilt the ECO under it (the layout came
+  out the same); the second, alone, passed (`runs/r23`).
 * The metal ECO keeps the wiring of every other net, but 4 of the 20 base
   nets that it must route again ran on M5 to M7, so the masks V1 to M7 change
   (M1 and V7 up stay as drawn). Keeping those masks would need a patch that
