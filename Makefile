@@ -95,7 +95,7 @@ $(ECO_PIN_MAP): FORCE | $(STAMPS)
 FLOW_FILES = flow/config.mk flow/part_$(PART).mk tools/flow.mk
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_FILES) $(PORT_ORDER) \
   flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
-GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl flow/spare_cells.tcl flow/scan_common.tcl flow/write_views.tcl
+GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) flow/scan_stitch.tcl flow/spare_cells.tcl flow/tie_cleanup.tcl flow/scan_common.tcl flow/write_views.tcl
 PLACE_INPUTS = $(RESULTS)/3_3_place_gp.odb $(FLOW_FILES) flow/write_views.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_FILES) $(MODE_SDCS) flow/cts_prepare.tcl flow/cts_repair.tcl \
   flow/scan_common.tcl flow/port_clocks.tcl flow/scan_reorder.tcl flow/flop_vt.tcl

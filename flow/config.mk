@@ -76,7 +76,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Spare cells, placed after the first global placement and before
 # stitching: islands on a grid over the rows, at half pitch over the
 # register unit, of the small cells that the control logic uses most
-export SPARE_PITCH = 20
+export SPARE_PITCH ?= 20
 export SPARE_DENSE_UNIT = u_regs.*
 export SPARE_CLOCK_PORT = clk
 export SPARE_PREFIX = spare_

@@ -348,7 +348,17 @@ if {[env_var_equals KEEP_FLOPS_LVT 1]} {
   restore_lvt_flops
   puts "Held [hold_flops 1] flops and clock gates at their cells"
 }
-repair_timing_helper
+if {[env_var_exists_and_non_empty HOLD_REPAIR_CELLS]} {
+  # Setup first, then hold with the kit's hold buffers allowed, which
+  # give more delay for their area than the repair's buffers
+  repair_timing_helper -setup
+  set hold_cells [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
+  unset_dont_use $hold_cells
+  repair_timing_helper -hold
+  set_dont_use $hold_cells
+} else {
+  repair_timing_helper
+}
 if {[env_var_equals KEEP_FLOPS_LVT 1]} {
   hold_flops 0
   if {[restore_lvt_flops] > 0} {

@@ -158,4 +158,9 @@ foreach chain $ordered {
   incr index
 }
 close $chain_file
+
+# Remove the tie cells that stitching left driving nothing, where the part asks
+if {[info exists ::env(REMOVE_IDLE_TIES)] && $::env(REMOVE_IDLE_TIES) eq "1"} {
+  source [file join [file dirname [info script]] tie_cleanup.tcl]
+}
 global_connect
