@@ -211,8 +211,8 @@ in a table of their own.
    * - S2
      - Half pitch over both the tracker band and the register unit gives about 144 islands, 1,584 cells and 164 um2, and the routed base at 53.1%, outside the floorplan check's 51% to 53%.
      - medium
-     - Half pitch over the register unit only, islands of the smallest cells: 81 islands, 891 cells and 93.3 um2 (0.30% of the core). Global routing's repair on the base changes only cells of failing paths, which it had not needed.
-     - the target check's spare count and utilization on the routed base: 81 islands, 53.0% (run 28); the 1.0 GHz ECO revision routes at 53.17%, listed open.
+     - Half pitch over the register unit only, islands of the smallest cells: on the 1.0 GHz base a 21 um grid, 78 islands, 858 cells and 89.8 um2 (0.29% of the core); on the faster part 20 um, 81 islands. Global routing's repair on the base changes only cells of failing paths, which it had not needed, and the base's hold repair after the tree may use the kit's hold buffers.
+     - the target check's spare count and utilization on the routed layouts: base 78 islands and 52.72%, 1.0 GHz ECO revision 52.79% (run 39, runs/r24); the release run's own checks.
    * - S3
      - A spare flop clocked from its nearest leaf can join an ``hclk`` leaf and chain in the register unit's corner, and the ECO could take it for ``held``, which would then see the failure pulse only when an ``hclk`` edge falls in it.
      - medium

@@ -338,8 +338,8 @@ nets                                                      count
 ========================================================  =====
 driven by the 25 patch gates (new nets)                   25
 spare flop outputs that gain the patch's loads            2
-island low ties that lose the inputs of used spares       8
-base nets read by the patch or losing pins to it          20
+island low ties that lose the inputs of used spares       9
+base nets read by the patch or losing pins to it          19
 total, the goal ``nets_rerouted``                         55
 ========================================================  =====
 
@@ -348,6 +348,8 @@ or their repeater copies, the request strobe, a copy of the core reset,
 both polarities of the CONTROL write select, the failure select and the
 repeater copies that fed the last-error flops, the handshake net from which
 the status bits load, and the old ``D`` nets of the two read data flops.
-The count holds for this base. A base built
-again maps anew, and ``make metal-eco`` prints the count, which the goal in
+The count holds for the base of commit 7bfd423, where the 27 cells
+come from 9 islands; on the first base with spares they came from 8, with
+20 base nets, and the total was 55 as well. A base built again maps anew,
+and ``make metal-eco`` prints the count, which the goal in
 ``signoff/veena_ppe_metal_eco.toml`` must then follow.

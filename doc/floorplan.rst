@@ -298,7 +298,8 @@ Every part carries spare cells, so that a late functional change can be made
 in metal alone. ``flow/spare_cells.tcl`` places them after the first global
 placement, in the same hook as the scan stitching and ahead of it. It finds
 the rows, the taps, the macros and the placement blockages by query, lays a
-grid of ``SPARE_PITCH`` (20 um) over the core, and adds the points of a grid
+grid of ``SPARE_PITCH`` over the core (21 um on the 1.0 GHz parts, 20 um on
+the faster part), and adds the points of a grid
 of half that pitch over the register unit, whose box it takes from the 5% and
 95% quantiles of the ``u_regs`` flops after that placement. Each point gets an
 island in the free row span nearest to it, within half its pitch, so a point
@@ -322,11 +323,15 @@ island               11 cells              4.266
 
 An island is 4.266 um by one row (0.27 um), 1.152 um2. BUFx2 is the buffer
 that repair inserts most often (2,308 of the released base's buffers). The
-20 um grid over the 250.56 x 123.12 um core has 13 columns and 6 rows, 78
-points, and the half pitch adds 6 points over the register unit (8 points,
-2 of them on the coarse grid). Three points lie over macros, so the base gets
-81 islands, 891 cells and 93.3 um2, 0.30% of its 30,849 um2 core, and every
-point of the rows lies within about 14 um of an island.
+core is 250.56 x 123.12 um. On the 1.0 GHz base the 21 um grid has 12
+columns and 6 rows, 72 points, and the half pitch adds 6 points over the
+register unit (8 points, 2 of them on the coarse grid); every point has a
+row near it, so the base gets 78 islands, 858 cells and 89.8 um2, 0.29% of
+its 30,849 um2 core, close to the 75 islands and 85 um2 of review S2. Every
+point of the rows lies within about 15 um of an island. The faster part
+keeps the 20 um grid of its signed-off layout: 13 columns and 6 rows, 78
+points, 6 more over the register unit, 3 over macros, so 81 islands, 891
+cells and 93.3 um2 (0.30%). Its utilization has no target.
 
 Cells are named ``spare_NNN_KIND`` after their island, and the island's tie
 nets ``spare_NNN_low`` and ``spare_NNN_high``, so that every report can count
@@ -345,11 +350,21 @@ little room for repair growth under the 53% ceiling. On the first layout
 with spares, global routing's repair resized 2,939 cells on paths that
 already met their margin, and the base routed at 53.2% with tie cells left
 out. That repair now changes only cells of failing paths on the base, and
-the base routes at 53.00% without tie cells and 53.09% with them, as the
-target check now counts (runs/r20). With ties counted the base is 0.09
-points over its ceiling. Before repair the floorplan check holds the
-utilization under the 53% ceiling, and not under the 52% target as before,
-because the islands take their 0.3 points from the start.
+the base routed at 53.09% with tie cells counted, 0.09 points over
+(runs/r20). Builds of the same netlist then spread from 52.84% to 53.32%
+with the tree builder's leaf clustering and the repairs after it, and the
+largest class of added cells was the hold repair after the tree: 1,750
+buffers of BUFx2 and BUFx4, 140 um2. The base's hold repair there now may
+use the kit's hold buffers HB1xp67 to HB4xp67, which give more delay for
+their area and which the platform otherwise keeps out of repair; setup is
+repaired first, as before. On the same placement and tree that took the
+hold buffers to 1,031 and the routed base to 52.72% (runs/r24). The base
+also loses the 8 tie cells that the RTL's scan-output constants leave
+driving nothing after stitching (``flow/tie_cleanup.tcl``); the floorplan
+step gives every other constant pin a tie cell of its own, and the repair
+keeps it so. Before repair the floorplan check holds the utilization under
+the 53% ceiling, and not under the 52% target as before, because the
+islands take their 0.3 points from the start.
 
 Running the flow
 ----------------

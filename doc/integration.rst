@@ -66,8 +66,9 @@ The base revision, the 1.0 GHz ECO revision and both 1.2 GHz revisions do
 not carry the hold. Their ``CONTROL`` bit 1 and ``LAST_ERROR`` bit 31 read
 0 and ignore writes, so software finds the hold by writing ``CONTROL`` bit
 1 and reading it back. The same patch on the other three parts is a later
-change. Every part carries spare cells for such a change (81 islands of 11
-cells on the 1.0 GHz base, see the floorplan document).
+change. Every part carries spare cells for such a change (78 islands of 11
+cells on the 1.0 GHz parts and 81 on the faster ones, see the floorplan
+document).
 
 Speed grades
 ------------

@@ -35,26 +35,26 @@ start = "$base_results/6_final.def"
 keep = ["clock_tree", "logic", "ports", "outline"]
 reason = "the ECO revision moves the remap pins and repairs only the paths at the changed ports"
 
-# Each kind of change within 2% of the base's 89,508 cells as the ECO's
-# disturbed-cell report counts them on the release 1.4 base (fill, decap
-# and taps excluded, tie cells and its 891 spare cells included), 1,790
-# cells, rounded down. Their sum is held by the ECO's own disturbed-share
+# Each kind of change within 2% of the base's 87,765 cells as the ECO's
+# disturbed-cell report counts them on the release 1.4 base of commit
+# 7bfd423 (fill, decap and taps excluded, tie cells and its 858 spare cells
+# included), 1,755 cells, rounded down. Their sum is held by the ECO's own disturbed-share
 # report.
 [[goal]]
 figure = "cells_added"
-max = 1790
+max = 1755
 
 [[goal]]
 figure = "cells_resized"
-max = 1790
+max = 1755
 
 [[goal]]
 figure = "cells_moved"
-max = 1790
+max = 1755
 
 [[goal]]
 figure = "cells_removed"
-max = 1790
+max = 1755
 
 # SRAM macros of the platform, with the project's own simulation models
 [[macro]]
