@@ -127,7 +127,14 @@ The constraints count port delays from the mean clock arrival, which only
 exists once the tree is built. ``flow/cts_repair.tcl`` therefore sets
 ``clock_tree_built`` and reads the functional constraints again, from the
 path in ``CONSTRAINTS_SDC``, before it repairs setup and hold at the slow
-and the fast corner together. The scan shift constraints are read as a
+and the fast corner together. On the 1.0 GHz base it repairs setup first
+and then hold, with the kit's hold buffers ``HB1xp67`` to ``HB4xp67``
+allowed for the hold repair alone (``HOLD_REPAIR_CELLS``); the platform
+keeps every ``xp`` cell out of repair. They give more delay for their
+area than the ``BUFx2`` and ``BUFx4`` that the repair took before: on one
+placement and tree the repair inserted 1,002 hold buffers instead of 1,695,
+and the routed base fell from 52.95% to 52.72% utilization (runs/r24).
+The faster part keeps the single repair. The scan shift constraints are read as a
 second mode with scenes of their own at both corners, so the same repair
 also mends hold on paths that only shift mode checks, such as ``rst_n``
 into its synchronizer, which the tester drives in step with ``clk``.

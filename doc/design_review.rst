@@ -207,7 +207,7 @@ in a table of their own.
      - Release 1.3's four sign-off runs, two at a time, took about 3 hours. A fifth cannot go beside them, and the own checks ran one after another after all of them, with the netlist runs from random start states (about 55 minutes each) never run inside the release command, so five levels would end past 6 hours.
      - high
      - The own checks run beside the sign-off runs on the cores that these leave free, as soon as their layout exists, and the schedule is set from each run's memory over time.
-     - the release schedule (``scripts/release_schedule.py``) with its self-test and the memory traces of runs 29 and 32; the release run of five levels is *open*.
+     - the release schedule (``scripts/release_schedule.py``) with its self-test and the memory traces of runs 29 and 32; the release run of five levels with every own check beside the sign-off runs, 4 h 13 min (run 40).
    * - S2
      - Half pitch over both the tracker band and the register unit gives about 144 islands, 1,584 cells and 164 um2, and the routed base at 53.1%, outside the floorplan check's 51% to 53%.
      - medium

@@ -37,10 +37,81 @@ signoff``.
      - base, ECO revision, DDR5-4800 speed grade and its ECO revision
      - run 27 (``runs/r19_release_1_3.rst``)
      - SIGNOFF PASS, 29, 30, 29 and 30 passed
+   * - 1.4
+     - c53c98f
+     - base, ECO revision, DDR5-4800 speed grade and its ECO revision, metal ECO of the base
+     - run 40 (``runs/r25_release_1_4.rst``)
+     - SIGNOFF PASS, 29, 30, 29, 30 and 30 passed
 
 Timing figures are at SS, 0.63 V, 100 C with 5% OCV for setup and at FF for
 hold. Figures that rest on the SRAMs' typical-only views (timing through the
 macros, power, IR drop) are estimates.
+
+Release 1.4
+-----------
+
+Release 1.4 puts spare cell islands into every part and adds a fifth part:
+a metal-only functional ECO of the 1.0 GHz base, which holds the
+``LAST_ERROR`` / ``LAST_ERROR_PAGE`` pair while ``CONTROL`` bit 1
+``hold_error`` is set (``doc/interface.rst``, "Holding the last error").
+
+Commit c53c98f was cloned into a fresh folder with the lock beside it and
+nothing built, and one ``make signoff SIGNOFF_ARGS=--release`` ran in it
+from 17:53:15 to 22:06:23 (15,187 s, 4 h 13 min), on 15 cores within
+44 GiB. It built all five layouts, ran the five sign-off runs two at a time
+on 4 threads and every own check of every layout beside them, and it gave SIGNOFF PASS on all five
+configurations with nothing open, and every own check passed (``signoff: PASS``).
+No run was restarted (run 40, ``runs/r25_release_1_4.rst``).
+
+===============================  ============  ===========================
+file                             MD5           note
+===============================  ============  ===========================
+1.0 GHz synthesized netlist      ``520c68e8``  as release 1.1
+base routed DEF                  ``de29a5f0``  as run 39
+1.0 GHz ECO routed DEF           ``0d9d5a1f``  as run 39
+metal ECO routed DEF             ``e4959541``  as run 39
+metal ECO routed netlist         ``ddd71f9e``
+DDR5-4800 synthesized netlist    ``55ea295d``  as release 1.2
+DDR5-4800 routed DEF             ``34e01af3``  not run 28's ``0911026c``
+DDR5-4800 ECO routed DEF         ``007e84e3``
+===============================  ============  ===========================
+
+Changes since release 1.3:
+
+* Every part carries spare cell islands of 11 cells (two-input NAND and
+  NOR, two inverters, AO21, OA21, XOR2, BUFx2, a scan flop on ``clk`` and
+  two tie cells), made after the first global placement and before
+  stitching (``flow/spare_cells.tcl``, ``doc/floorplan.rst``): 78 islands
+  on a 21 um grid on the 1.0 GHz parts, 81 on a 20 um grid on the faster
+  ones. ``make spare-report`` gives each spare flop's clock, leaf and chain;
+  the floorplan and target checks count the spare cells.
+* The fifth sign-off level ``veena_ppe_metal_eco``: ``make metal-eco``
+  synthesizes the patched RTL (``eco/ppe_regs_file_hold_error.patch`` on a
+  copy of ``rtl/``), maps the changed registers' cones onto 27 spare cells
+  of 9 islands, reconnects them without adding, removing, resizing or
+  moving a cell, routes only the 55 nets whose pins change around every
+  other net held as it was, and writes GDS, the changed masks (V1 to M7
+  but M1) and the spare cells used. Its configuration freezes the base's
+  layers, clock tree, ports, pins, pin order, outline and the layers V7 to
+  V9. The bench's change is ``eco/veena_ppe_tb_hold_error.patch``.
+* The 1.0 GHz base's hold repair after the tree may use the kit's hold
+  buffers (1,031 hold buffers instead of about 1,750), global routing's
+  repair there changes only cells of failing paths, and the tie cells that
+  stitching leaves driving nothing are removed. The base routes at 52.72%
+  utilization with tie cells counted (runs 34 to 39, ``runs/r24``).
+* The faster part's layout came out of the same files as ``34e01af3``,
+  with 19.4% SLVT, not run 28's ``0911026c`` (25.3%); the difference was
+  not traced. It was signed off in this release.
+* The I/O ECO goals are 2% of the new bases' cells (1,755 and 1,878).
+* ``make signoff`` is a schedule over ``scripts/release_steps.toml``
+  (``scripts/release_schedule.py``) that starts each step once its inputs
+  exist and its threads and forecast memory over time fit, and records each
+  step's start, end and peak memory. The own checks, the random-start
+  netlist runs among them, run beside the sign-off runs.
+* CI runs its twelve steps side by side within ``CI_CORES`` and prints each
+  step's time.
+* The README was shortened; this document holds the history.
+
 
 Release 1.3
 -----------

@@ -392,3 +392,80 @@ their utilization is the project's count, without taps.
      - 13,880
      - 53.09%
      - ``r23_metal_eco_signed_off.rst``
+   * - 34
+     - 0faba7d + tie sharing
+     - routed base (flow), tie cells shared then split again
+     - +33.7
+     - 0
+     - n/a
+     - 4 tracks, none short
+     - 0
+     - 13,802
+     - 52.84%
+     - ``r24_utilization.rst``
+   * - 35
+     - 0faba7d + 21 um grid
+     - routed base and I/O ECO (flow)
+     - +40.8
+     - 0
+     - n/a
+     - 2 tracks, none short
+     - 0
+     - 13,836
+     - 52.95%
+     - ``r24_utilization.rst``
+   * - 36
+     - 0faba7d + 22 um grid
+     - routed base (flow)
+     - -8.0
+     - n/a
+     - n/a
+     - 6 tracks, none short
+     - 0
+     - 13,950
+     - 53.32%
+     - ``r24_utilization.rst``
+   * - 37
+     - run 35 + cluster size 32
+     - routed base (flow)
+     - +37.8
+     - 0
+     - n/a
+     - 2 tracks, none short
+     - 0
+     - 13,888
+     - 53.12%
+     - ``r24_utilization.rst``
+   * - 38
+     - run 37 + cluster diameter 60
+     - routed base (flow)
+     - +41.8
+     - 0
+     - n/a
+     - 1 track, none short
+     - 0
+     - 13,876
+     - 53.08%
+     - ``r24_utilization.rst``
+   * - 39
+     - 7bfd423
+     - routed base, I/O ECO and metal ECO (flow); sign-off slack and electrical groups of the base: setup +52.9, hold +6.0
+     - +41.9
+     - 0
+     - +6.0 (sign-off)
+     - 2 tracks, none short
+     - 0
+     - 13,765
+     - 52.72%
+     - ``r24_utilization.rst``
+   * - 40
+     - c53c98f
+     - release 1.4, the five configurations with ``--release``
+     - +52.9 (base), +52.8 (ECO), +29.7 (DDR5-4800), +29.7 (DDR5-4800 ECO), +52.9 (metal ECO)
+     - 0
+     - +6.0, +6.4, +6.6, +6.6, +6.5
+     - as in runs 39 (1.0 GHz parts)
+     - 0
+     - 13,766, 13,785, 14,230, 14,252, 13,766
+     - 52.72%, 52.79%, 54.84%, 54.91%, 52.72%
+     - ``r25_release_1_4.rst``

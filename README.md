@@ -17,69 +17,64 @@ five parts:
 | DDR5-4800 ECO revision | `signoff/veena_ppe_ddr4800_eco.toml` | 1.2 GHz | 1 KiB | revised |
 | metal ECO of the base: hold of the last error pair (`CONTROL` bit 1) | `signoff/veena_ppe_metal_eco.toml` | 1.0 GHz | 512 bytes | original |
 
-![Routed metal ECO, run 30, at 0.25 um a pixel: standard cells in grey, SRAM macros and the 81 spare cell islands in green, the 55 nets that the patch routed in yellow in the register unit's corner](doc/images/veena_ppe_metal_eco_layout.png)
+![Routed metal ECO of release 1.4 (run 40), at 0.25 um a pixel: standard cells in grey, SRAM macros and the 78 spare cell islands in green, the 55 nets that the patch routed in yellow in the register unit's corner](doc/images/veena_ppe_metal_eco_layout.png)
 
 ## Status
 
-The latest release is 1.3, commit 9237549: one `make signoff
-SIGNOFF_ARGS=--release` from a fresh clone signed off the first four parts
-(run 27). Its figures and the history of every release are in
-`doc/releases.rst`.
+The latest release is 1.4, commit c53c98f. One `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone of it, with nothing built before
+it, rebuilt all five layouts and gave SIGNOFF PASS on all five
+configurations with nothing open and no run restarted, and every own check
+of every layout passed inside the same command, which took 4 h 13 min (run 40,
+`runs/r25_release_1_4.rst`). What changed since release 1.3 (commit
+9237549), and the history of every release, is in `doc/releases.rst`.
 
-Release 1.4 is in progress and not released. The figures below come from
-the layouts of commit 5ebbf53 (flow of commits 26d58a2 and fad0daa) in
-runs 28 to 33 (`runs/r20_spare_cells.rst` to `runs/r23_metal_eco_signed_off.rst`).
-Every part now carries 81 spare islands (891 cells, 93.3 um2), and the metal
-ECO makes the last-error hold with 27 of them, moving no cell and keeping
-the wiring of every other net. Sign-off figures are at SS for setup and FF
-for hold; "flow" marks the flow's own extraction where the part has not been
-signed off on its new base.
+The figures below are those of run 40. Sign-off figures are at SS for
+setup and FF for hold; utilization is the project's target check (cells
+without fill and taps, plus macros, over the core).
 
 | target | specification | base | metal ECO | ECO revision | DDR5-4800 | DDR5-4800 ECO |
 | --- | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | PASS, 28 passed (run 29) | PASS, 29 passed (run 31) | not yet run on the new base | PASS, 28 passed (run 32) | PASS, 29 passed (run 33) |
-| setup, func | met at 1.0 GHz / 833 ps | +48.2 ps | +48.2 ps | +39.3 ps (flow) | +35.1 ps | +35.1 ps |
-| hold | met | +6.3 ps | +6.3 ps | +5.3 ps (flow) | +6.2 ps | +6.7 ps |
-| utilization, tie cells counted | 51% to 53% (1.0 GHz); reported (1.2 GHz) | **53.09%, over by 0.09** | 53.09%, the base's cells | **53.17%, over** | 55.10% | reported |
-| SLVT share, flops and clock buffers | at most 28%; LVT at 1.2 GHz | 2.2% | 2.2% | as the base | 25.3%, all LVT | all LVT |
-| spare cells | 20 um grid, half pitch over the register unit; flops on `clk` | 81 islands, all 81 flops on `clk` leaves | 27 used in 8 islands | as the base | 81 islands, flops on `clk` | as its base |
-| metal ECO changes | no cell added, removed, resized or moved; at most 55 nets rerouted | n/a | 0 cells, 55 nets, masks V1 to M7 except M1 | n/a | n/a | n/a |
-| equivalence | proved | sign-off `equiv`, `rtl` | with the patched RTL: sign-off `equiv`, `rtl` | not yet run | sign-off `equiv`, `rtl` | sign-off `equiv`, `rtl` |
-| static IR drop | within 3%; 2.1% at 1.2 GHz | 2.23% | 2.23% | not yet run | 1.21% | 1.21% |
-| port registers about the mean clock | within 5% of the period | 36.7 ps | 36.7 ps | not yet run | 37.5 ps of 41.65 ps | 37.7 ps of 41.65 ps |
-| ECO disturbed cells | at most 2% | n/a | n/a | 562, 0.628% | n/a | 463, 0.492%; sign-off: 169 added, 290 resized, 9 moved |
-| throughput at the latency bound, coverage, mutants | 160 cycles a page; 90%; 26 of 30 and 14 of 20 | 155.2 and 158.4 cycles; 99.65% lines; 90% and 90% | the same, hold phases in `errors`; 99.65% lines; 90% and 90% | same RTL as the base | 152.7 and 144.2 cycles; 99.47% lines; 90% and 85% | same RTL as its base |
-| own checks run on the new layouts | pass | scan shift, X check, spare and clock reports pass; target check fails on utilization | all seven pass but the target check (utilization); `reset_both` from 12 random starts on the netlist passes | scan shift, X check, clock and disturbed-cell reports pass; target check fails on utilization | scan shift, X check, spare report and target check pass | target check, scan shift, X check and disturbed-cell report pass |
+| sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed | PASS, 29 passed | PASS, 30 passed |
+| setup, func | met at 1.0 GHz / 833 ps | +52.9 ps | +52.9 ps | +52.8 ps | +29.7 ps | +29.7 ps |
+| hold | met | +6.0 ps | +6.5 ps | +6.4 ps | +6.6 ps | +6.6 ps |
+| utilization, tie cells counted | 51% to 53% (1.0 GHz); reported (1.2 GHz) | 52.72% | 52.72% | 52.79% | 54.84% | 54.91% |
+| SLVT share; flops and clock buffers | at most 28%; LVT at 1.2 GHz | 2.3% | 2.3% | as the base | 19.4%, all LVT | all LVT |
+| spare cells | about 75 islands of 11 cells; flops on `clk` | 78 islands on a 21 um grid, all 78 flops on `clk` | 27 used in 9 islands | as the base | 81 islands on a 20 um grid, flops on `clk` | as its base |
+| metal ECO changes | no cell added, removed, resized or moved; at most 55 nets rerouted | n/a | 0 cells, 55 nets; masks V1 to M7 but M1 | n/a | n/a | n/a |
+| equivalence | proved | sign-off `equiv`, `rtl` | with the patched RTL: sign-off `equiv`, `rtl` | sign-off `equiv`, `rtl` | sign-off `equiv`, `rtl` | sign-off `equiv`, `rtl` |
+| static IR drop | within 3%; 2.1% at 1.2 GHz | 2.23% | 2.23% | 2.23% | 1.21% | 1.21% |
+| port registers about the mean clock | within 5% of the period | 23.6 ps | 23.6 ps | 23.8 ps | 37.5 ps of 41.65 ps | 37.8 ps of 41.65 ps |
+| ECO disturbed cells | at most 2% | n/a | n/a | 397, 0.452% | n/a | 489, 0.521% |
+| throughput at the latency bound, coverage, mutants | 160 cycles a page; 90%; 26 of 30 and 14 of 20 | 155.2 and 158.4 cycles; 99.65% lines; 90% and 90% | the same, hold phases in `errors`; 90% and 90% | same RTL as the base | 152.7 and 144.2 cycles; 99.48% lines; 90% and 85% | same RTL as its base |
+| own checks | pass | all pass | all pass, with the GDS mask diff | all pass | all pass, with the reset sweep | all pass |
 
 ## Open
 
-* Release 1.4 has not been made: `make signoff SIGNOFF_ARGS=--release` of
-  the five levels from a fresh clone has not run. Its schedule plans 4 h 36
-  min with release 1.3's step times (`doc/backend.rst`, "Release run
-  schedule"); no run has gone through it end to end.
-* The 1.0 GHz base routes at 53.09% with tie cells counted, 0.09 points
-  over its 53% ceiling, and its ECO revision at 53.17%, so their target
-  checks fail (`runs/r20_spare_cells.rst`). The spare islands take 0.30
-  points. Until 1.3 the check left tie cells (0.10 points) out.
-* The 1.0 GHz ECO revision has not been signed off on its new base.
-  `reset_both` from random start states has run this time only on the
-  metal ECO's netlist, and the DDR5-4800 reset sweep not at all.
-* The metal ECO's first sign-off attempt failed `frozen` and `goals`
-  because an own-check target rebuilt the ECO under it (the layout came
-  out the same); the second, alone, passed (`runs/r23`).
-* The metal ECO keeps the wiring of every other net, but 4 of the 20 base
-  nets that it must route again ran on M5 to M7, so the masks V1 to M7 change
-  (M1 and V7 up stay as drawn). Keeping those masks would need a patch that
-  trims only the branches to the moved pins.
+* The metal ECO keeps the wiring of every other net, but three of the 19
+  base nets that it routes again ran on M5, one of them up to M7, so the
+  masks V1 to M7 change (M1 and V7 up stay as drawn). Keeping those masks would need a
+  patch that trims only the branches to the moved pins.
+* The faster part's layout came out of the committed files different from
+  the one that runs 32 and 33 had signed off (19.4% SLVT against 25.3%);
+  the cause was not traced. Release 1.4 signs off the new one.
+* The base's utilization spreads by about half a point between builds of
+  one netlist, with the tree builder's leaf clustering and the repairs
+  after it (`runs/r24_utilization.rst`). The released base has 0.28 points
+  below its ceiling; the ECO revision 0.21.
+* The flow's own timing of the metal ECO read the whole block's setup at
+  +23.3 ps after the held routing, where sign-off read +52.9 ps; not
+  traced.
 * The hold is off after reset, but a released driver that writes ones into
-  unused `CONTROL` bits would turn it on; the interface now asks for zeros.
+  unused `CONTROL` bits would turn it on; the interface asks for zeros.
   Failures reach the register file at most every other cycle, so the bench
   tests back-to-back failures two cycles apart.
+* The other three parts do not yet carry the hold (`doc/integration.rst`).
 * Carried from 1.3 (`doc/releases.rst`): the rate beyond the read latency
   bound (C1), the controller's outstanding reads (C8), the reset cut (C2),
-  the lane SRAM clock leads, about 1,300 input-port hold buffers a part,
-  80,727 synthesized cells against the plan's 50,000, mutant survivors, and
-  the 834 ps bench clock.
+  the lane SRAM clock leads, about 700 to 1,100 input-port hold buffers a
+  part, 80,727 synthesized cells against the plan's 50,000, mutant
+  survivors, and the 834 ps bench clock.
 
 ## Building
 
@@ -97,7 +92,7 @@ steps that it reads have passed and its threads fit into `CI_CORES` (15 by
 default). Each step prints its start, end, time and peak memory, and a
 table follows at the end. In a fresh clone of commit c0c8274 with an empty `HOME`, `make ci
 CI_CORES=6` ran all twelve steps in 1,263 s (21 min) beside two sign-off
-runs, and all passed; on 15 idle cores it has not been timed.
+runs, and all passed; on 15 idle cores it has not been timed here.
 
 | command | what it does |
 | --- | --- |
@@ -105,6 +100,6 @@ runs, and all passed; on 15 idle cores it has not been timed.
 | `make metal-eco` | the metal ECO on the routed base: patched RTL, spare mapping, held routing, GDS and mask list |
 | `make own-checks`, `make eco-own-checks`, `make metal-eco-own-checks` | the project's checks of a layout |
 | `make views` | hand-off views of the five parts |
-| `make signoff` | every layout, the five sign-off runs and every own check, as one schedule |
+| `make signoff` | every layout, the five sign-off runs and every own check, as one schedule; `SIGNOFF_ARGS=--release` for a release |
 
 `build/` holds every result and is never committed.
