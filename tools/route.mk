@@ -8,6 +8,10 @@
 # to cells of failing paths, it resized 2 and the base routed at 53.0%,
 # with setup at +39.9 ps instead of +48.5 ps. The faster part misses its
 # margin there and keeps the full pass.
+# A make of the base part exports the setting to every make that it
+# starts, so the other parts set it empty (runs/r26).
 ifeq ($(PART),base)
 export GLOBAL_ROUTE_REPAIR_ARGS = -few_cells
+else
+export GLOBAL_ROUTE_REPAIR_ARGS =
 endif
