@@ -283,10 +283,13 @@ views-eco: $(STAMPS)/eco.done
 	cp eco/*.tcl eco/*.py $(ECO_SETTINGS) $(HANDOFF)/$(ECO_NAME)/eco/
 	@ls -l $(HANDOFF)/$(ECO_NAME) $(HANDOFF)/$(ECO_NAME)/eco
 
-# The metal ECO's views, with its list of changed masks and spare cells used
+# The metal ECO's views, with its lists of changed masks (from the GDS,
+# layer by layer, and from the DEF, net by net) and of spare cells used
 views-metal-eco: $(STAMPS)/metal_eco.done
 	$(call revision_views,$(HANDOFF)/veena_ppe_metal_eco,$(METAL_RESULTS),$(METAL_ORFS),$(MODE_SDCS))
-	cp $(METAL_REPORTS)/metal_masks.txt $(METAL_REPORTS)/metal_spares.txt $(HANDOFF)/veena_ppe_metal_eco/
+	[ $(METAL_REPORTS)/metal_masks_gds.txt -nt $(STAMPS)/metal_eco.done ] || $(MAKE) --no-print-directory metal-eco-mask-diff
+	cp $(METAL_REPORTS)/metal_masks_gds.txt $(METAL_REPORTS)/metal_masks.txt $(METAL_REPORTS)/metal_spares.txt \
+	  $(HANDOFF)/veena_ppe_metal_eco/
 	@ls -l $(HANDOFF)/veena_ppe_metal_eco
 
 # Checks on the globally placed design, as run in CI

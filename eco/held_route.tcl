@@ -49,14 +49,60 @@ if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
 }
 detailed_route {*}$route_args
 
-# Check the routed nets: rule violations, antennas and opens
+# Read the branches: each one and its net are one net once spliced
+set family [dict create]
+set file [open $::env(HELD_ROUTE_BRANCHES)]
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  dict set family [lindex $line 0] [lindex $line 1]
+}
+close $file
+
+# Check the routed nets: rule violations, antennas and opens. A violation
+# of a branch, or of a branch's net among held wires and cells, can come
+# from the scratch layout, where the terminal's segment is cut out of the
+# held wiring and a branch ends in a line end that the splice joins to it.
+# It is left to the router's checker on the spliced layout, which judges
+# that place again.
 set drc_file [open $::env(HELD_ROUTE_DRC)]
 set report [read $drc_file]
 close $drc_file
 set violations [regexp -all -line {^\s*violation type:} $report]
+set scratch_only 0
+set parents [lsort -unique [dict values $family]]
+foreach {all sources} [regexp -all -inline {violation type:[^\n]*\n\s*srcs:([^\n]*)} $report] {
+  set roots {}
+  set routed 0
+  set branch 0
+  set touches 0
+  foreach source $sources {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    if {$name in $routed_nets} {
+      set routed 1
+    }
+    if {[dict exists $family $name]} {
+      set branch 1
+      set name [dict get $family $name]
+    }
+    if {$name in $parents} {
+      set touches 1
+    }
+    lappend roots $name
+  }
+  set roots [lsort -unique $roots]
+  if {$touches && ($branch || !$routed)} {
+    incr scratch_only
+  }
+}
 if {$violations == 0 && [string trim $report] ne ""} {
   utl::error FLW 953 "The violation report $::env(HELD_ROUTE_DRC) has a form that this script does not read."
 }
+puts "Violations: $violations, of which $scratch_only involve branches or lie among held wires"
+set violations [expr {$violations - $scratch_only}]
 set antennas [check_antennas -report_file $::env(HELD_ROUTE_DRC).antenna]
 set opens [wiring_faults]
 set unrouted 0

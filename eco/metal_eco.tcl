@@ -49,17 +49,16 @@ foreach edit $edits {
 }
 
 # Time both modes at both corners on the base's extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $scratch/metal_base.spef
 source [file join [file dirname [info script]] metal_timing.tcl]
 read_modes $::env(METAL_FUNC_SDC) $::env(METAL_SHIFT_SDC)
-read_spef $scratch/metal_base.spef
+read_spef $::env(METAL_BASE_SPEF)
 report_worst "Base"
 report_endpoints "Slack of the patched endpoints on the base, in ps" $endpoints
 
 # Apply the edits. Spare cells and their tie nets are dont_touch, so the
 # mark is lifted for the edit and put back on the cells.
 set changed [dict create]
+set pin_changes {}
 set spare_cells {}
 foreach edit $edits {
   lassign $edit kind name pin net_name
@@ -86,13 +85,16 @@ foreach edit $edits {
       }
       set old [$iterm getNet]
       if {$old ne "NULL"} {
+        set old_name [string map {\\ {}} [$old getName]]
         $old setDoNotTouch 0
-        dict set changed [string map {\\ {}} [$old getName]] 1
+        dict set changed $old_name 1
+        lappend pin_changes [list lose $old_name $name $pin]
         $iterm disconnect
       }
       $net setDoNotTouch 0
       $iterm connect $net
       dict set changed $net_name 1
+      lappend pin_changes [list gain $net_name $name $pin]
     }
     default {
       utl::error FLW 945 "Unknown edit $kind."
@@ -103,26 +105,25 @@ foreach inst [lsort -unique $spare_cells] {
   $inst setDoNotTouch 1
 }
 
-# Take up the wires of every net whose pins changed
-set destroyed 0
-foreach name [dict keys $changed] {
-  set net [find_net $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "Edits: [llength $edits], nets whose pins changed: [dict size $changed], wires taken up: $destroyed"
+# List the nets whose pins changed and each pin that they lose or gain.
+# Their wires stay: the held routing cuts them at the lost pins and adds a
+# branch to each gained pin.
+puts "Edits: [llength $edits], nets whose pins changed: [dict size $changed]"
 set file [open $::env(METAL_NETS) w]
 foreach name [lsort [dict keys $changed]] {
   puts $file $name
+}
+close $file
+set file [open $::env(METAL_PINS) w]
+foreach change $pin_changes {
+  puts $file [join $change " "]
 }
 close $file
 
 # Time the patched endpoints on the base's wires, with estimates for the
 # nets whose pins changed
 estimate_parasitics -placement
-set spef_in [open $scratch/metal_base.spef]
+set spef_in [open $::env(METAL_BASE_SPEF)]
 set spef_out [open $scratch/metal_kept.spef w]
 set moved_ids [dict create]
 set keep 1

@@ -29,8 +29,6 @@ while {[gets $file line] >= 0} {
 close $file
 
 # Time both modes at both corners on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
 source [file join [file dirname [info script]] metal_timing.tcl]
 read_modes $::env(METAL_FUNC_SDC) $::env(METAL_SHIFT_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef

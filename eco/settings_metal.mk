@@ -6,7 +6,7 @@
 METAL_ECO_BOTTOM_LAYER = M2
 METAL_ECO_TOP_LAYER = M4
 
-# Masks that the ECO may change in the GDS. The new wires lie on M2 to M4,
-# and four base nets that lose or gain pins gave up old wires up to M7.
-# M1 stays as drawn, since each new V1 lands inside its cell pin.
-METAL_ECO_MASKS = V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+# Masks that the ECO may change in the GDS. Old wiring stays, cut only by
+# the V1 vias of lost pins, and the new wires and branches lie on M2 to
+# M4. M1 stays as drawn, since each V1 lands inside its cell pin.
+METAL_ECO_MASKS = V1 M2 V2 M3 V3 M4

@@ -27,15 +27,17 @@ name = "shift"
 sdc = ["constraints/veena_ppe_shift.sdc"]
 
 # Cells, fill, clock tree, ports, pins and outline as in the routed base.
-# Only spare cells change their connections, and only the 55 nets whose
-# pins change are routed again, on M2 to M4. Four of the base nets that
-# lose or gain pins ran on M5 to M7 in the base, so taking up their old
-# wires changes those masks too, and only V7 and above stay as they are.
+# Only spare cells change their connections. Every changed net keeps its
+# old wiring, cut at the pins that it loses by their V1 vias, and the new
+# nets and branches lie on M2 to M4, so V4 and every layer above stay as
+# in the base. M1 is not listed: its mask stays as drawn, but this check
+# counts the M1 enclosure of each added or removed V1 via, and the GDS
+# mask list of the own checks shows M1 unchanged.
 [frozen]
 start = "$base_results/6_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9", "V9"]
-reason = "a metal-only ECO: the patch reconnects spare cells and reroutes only the nets whose pins it changes, on M2 to M4, so the layers above the old wires of those nets stay as in the base"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "a metal-only ECO: the patch reconnects spare cells, cuts old wires only by the V1 vias of lost pins and adds wires on M2 to M4, so V4 and every layer above it stay as in the base"
 
 # No cell is added, removed, resized or moved. The nets rerouted are at
 # most the 55 whose pins the patch changes on this base, derived in the
