@@ -38,6 +38,26 @@ unchanged inputs, which must pass, and then broken copies, each of which
 must fail. ``make own-checks-selftest`` runs those of the first four, and
 ``make reset-sweep-selftest`` that of the reset sweep.
 
+The metal ECO adds two checks of its layout to ``make metal-eco-own-checks``,
+and every layout is compared with its released checksum.
+
+=====================================  =================================  ====================================
+make target                            script                             inputs
+=====================================  =================================  ====================================
+``metal-eco-connectivity``             ``scripts/net_connectivity.py``    metal ECO's routed DEF, its list of
+                                                                          changed nets, LEF files, the
+                                                                          platform's ``setRC.tcl``
+``metal-eco-mask-diff``                ``scripts/mask_diff.py``           GDS of the base and of the metal
+                                                                          ECO, the platform's ``asap7.lyp``
+``layout-checksum-NAME``,              ``scripts/layout_checksums.py``    a routed DEF, the table
+``metal-base-checksum``                                                   ``flow/layout_checksums.txt``
+=====================================  =================================  ====================================
+
+Their self-tests have targets of their own: ``make
+metal-eco-connectivity-selftest`` and ``make metal-eco-mask-diff-selftest``,
+which ``make metal-eco-own-checks`` runs as well, and ``make
+layout-checksum-selftest``.
+
 Scan shift simulation
 ---------------------
 
@@ -375,6 +395,136 @@ random start runs see an 834 ps ``clk`` in the simulator of the own checks.
 The reset sweep and the four-state check set their clock in picoseconds and
 run at 833 ps.
 
+Metal ECO connectivity
+----------------------
+
+The metal ECO keeps the old wiring of every base net whose pins change. A
+net that loses a pin is cut there, by removing the V1 via and the
+pin-access segment of that pin, and a net that gains a pin gets a new
+branch on M2 to M4 that ends on its old wiring. ``net_connectivity.py``
+shows that each net of the ECO's list (``metal_nets.txt``) is still one
+piece that joins its driver, and reports the stubs that the cuts leave.
+
+The script reads the routed DEF and the LEF files that the flow settings
+name (``3_place.settings.json``). It draws each listed net from its regular
+wiring: every path segment with the layer's width, or the width of the
+net's rule, and a half-width extension unless the point gives its own,
+every ``RECT`` patch, and every via, from the DEF's ``VIAS`` section
+(rectangles or a via rule's cut array) or from the technology LEF. Each pin
+of a cell is its LEF port, turned by the cell's orientation and placed, and
+each port is its shape in ``PINS``. Shapes on one layer that overlap or
+share an edge are joined, and a via joins its two metal shapes through its
+cut. Shapes that meet only at a corner stay apart. The trace starts at the
+driver, the pin whose LEF direction is ``OUTPUT`` or an input port.
+
+A net fails when it has no driver, when one of its pins is not reached from
+the driver, or when a piece of its wiring floats. The report gives each
+floating piece with its layers and its bounding box in um. A net of the
+list that the DEF lacks, a via or cell master that no file defines, and
+wiring that the script can't read stop the check (exit 2). The report is
+written to ``metal_connectivity.txt`` in the ECO's reports.
+
+Stubs are found on a graph of points. Every wire segment is split at the
+vias and wire ends that lie on it, vias join their two layers, and a point
+on a pin of the net is a terminal. Points that end a branch and hold no pin
+are then pruned until none is left, and what is pruned leads to no pin. A
+pruned branch with a via, or of 0.1 um or more, is a stub. Shorter dead ends
+without a via are the router's own wire ends and are counted apart. The
+report gives each net's stubs with their length by layer, their vias, their
+capacitance and their switching power, and the totals. Lengths follow the
+wire centre lines, and the capacitance is that of ``set_layer_rc`` in the
+platform's ``setRC.tcl``:
+
+=====  ======  ======  ======  ======  ======  ======
+layer  M2      M3      M4      M5      M6      M7
+=====  ======  ======  ======  ======  ======  ======
+fF/um  0.1845  0.1540  0.1894  0.1716  0.1761  0.1470
+=====  ======  ======  ======  ======  ======  ======
+
+M1 is set to 1e-10 fF/um there, so M1 adds nothing. The switching power of
+the stubs is P = 0.5 a C V\ :sup:`2` f, with ``a`` = 0.1 toggles per
+``clk`` cycle on every listed net (the timer's default activity, an
+assumption, since the failure select toggles only on failed completions),
+V = 0.7 V (the kit's nominal supply) and f the ``clk`` frequency of
+``design_metal_eco.json`` (1.0 GHz). Vias, coupling and pin capacitance are
+left out.
+
+Release 1.4's metal ECO, which takes up the old wiring and routes each
+changed net whole, passes with 55 nets, 774.1 um of wire and no stub. As a
+test of the reader on other nets, all 90,371 nets of a routed base were
+traced once: every one passes, with no stub.
+
+``make metal-eco-connectivity-selftest`` first runs the unchanged DEF,
+which must pass. It then takes the listed net with the most pins and writes
+three copies of the DEF:
+
+#. one V2 or V3 via of the net removed, which must fail the net,
+#. the V1 via on one of its load pins removed, which must fail the net,
+#. the same V1 via removed and that pin taken off the net, as the ECO cuts
+   a net, which must pass with a stub on the net.
+
+Masks of the metal ECO
+----------------------
+
+``make metal-eco-mask-diff`` compares the GDS of the base and of the metal
+ECO layer by layer, as KLayout regions of the whole hierarchy, and prints a
+line for each layer that either file holds with the count and area of the
+difference. Drawing layers are named from ``asap7.lyp``, so M1 (19/0)
+appears by name, and the report ends with the changed and the unchanged
+masks. It fails when a mask outside ``METAL_ECO_MASKS`` changes
+(``eco/settings_metal.mk``: V1, M2, V2, M3, V3 and M4). This is the
+project's mask list, written to ``metal_masks_gds.txt`` in the ECO's
+reports, and it shows M1 unchanged because each V1 lands inside its cell
+pin. The comparison takes about 8 minutes.
+
+The self-test (``make metal-eco-mask-diff-selftest``) writes a copy of the
+ECO's GDS in which one signal wire on M5 of the top cell is moved by
+0.072 um, and compares the ECO's GDS with that copy. It passes only when M5
+alone differs and the allowed list fails it. An allowed list that names M5
+fails the self-test at once.
+
+The target check (``make metal-eco-check-targets``) compares the DEFs of
+the base and of the ECO net by net and files a changed via under its cut
+and both its metal layers. Its allowed list (``METAL_ALLOWED_LAYERS`` in
+``scripts/checks.mk``) is therefore M1, V1, M2, V2, M3, V3 and M4, since
+every new spare output and every cut adds or removes a V1 via with its M1
+enclosure. The script itself fails a change on V4 or any layer above it,
+and an allowed list that names one, whatever the list says. Its self-test
+adds a copy in which a listed net gets a wire on M5.
+
+Layout checksums
+----------------
+
+The metal ECO maps its patch onto the released 1.0 GHz base, and the other
+four layouts are to stay as released. ``flow/layout_checksums.txt`` holds
+the MD5 of each released routed DEF (``6_final.def``) by part and revision,
+with the release in the comment of each row. ``layout_checksums.py record``
+writes a row only from a rebuilt DEF whose MD5 begins with the prefix in
+the release record, which gives the full checksum.
+
+``make layout-checksum-NAME`` compares a DEF with its row, where NAME is
+``base``, ``eco``, ``ddr4800`` or ``ddr4800-eco``. A name of the other part
+runs make again with that part, and the target reads the DEF as it is and
+builds nothing. A missing table, row or DEF and a different MD5 fail.
+``make metal-base-checksum`` checks the base's DEF and is the first step of
+``make metal-eco``, so the ECO stops before its first edit on a changed
+base. The release run checks each DEF in a step of its own as soon as its
+layout is built, and the metal ECO's step waits for the base's.
+
+Note that the faster part's released DEF comes from a make that was
+started for the base part, as in the release run (``make signoff``) or
+``make ddr4800-final``. The base part exports its setting that limits the
+repair at global routing to the cells of failing paths, and the faster
+part's make inherits it from the environment. ``make PART=ddr4800 final``
+started on its own repairs every cell there and writes another DEF
+(``0911026c``, as in run 28), which fails the check.
+
+The self-test (``make layout-checksum-selftest``) moves one standard cell
+of the part's base DEF by one site (54 units) in a copy. The unchanged DEF
+must pass against a table of its own MD5, and the copy must fail against
+that table and against the release table. A table without the row and a
+missing DEF must fail too.
+
 Seen to fail
 ------------
 
@@ -430,4 +580,31 @@ core registers answering OKAY in the core reset        the pops with ``rst_n`` i
 the core taking a bridge request in the AHB reset      the pops with ``hreset_n`` in cycles 8 to 18 fail, popping twice
                                                        (``RECLAIM_STATUS reads 0 after a cut pop from two entries``)
 the sweep leaving out ``clk`` cycle 3 of the page end  ``clk cycle 3 of the page end window was never swept``
+=====================================================  ==================================================================
+
+The checks of the metal ECO and the layout checksums failed as follows.
+The metal ECO was release 1.4's (DEF MD5 ``e4959541``), built again from
+commit c53c98f's flow on its base (``de29a5f0``). It takes up the old
+wiring of the changed nets, so it fails the new lists of allowed layers.
+
+=====================================================  ==================================================================
+broken input                                           result
+=====================================================  ==================================================================
+metal ECO DEF with the VIA34 of ``net4928`` at         ``pin _117994_/B not reached from rebuffer4928/Y`` and a
+(35.433, 119.100) um removed (self-test)               ``floating piece of 6 shapes on M1 V1 M2 V2 M3 V3 M4``
+                                                       from (34.117, 119.083) to (35.445, 119.165) um
+metal ECO DEF with the V1 via on ``_120403_/B``        ``pin _120403_/B not reached from rebuffer4928/Y``
+removed (self-test)
+copy of the metal ECO's GDS with one M5 wire moved     ``Changed masks: M5`` and
+by 0.072 um (self-test)                                ``masks outside the allowed list changed: M5``
+release 1.4's metal ECO, GDS against the base's        ``M1 19/0 same`` and
+                                                       ``masks outside the allowed list changed: V4 M5 V5 M6 V6 M7``
+release 1.4's metal ECO, DEF against the base's        ``metal_masks``: V4, M5, V5, M6, V6 and M7 changed, outside
+                                                       the allowed M1 to M4, ``Target check: FAIL (metal_masks)``
+the base's DEF with a listed net given a wire on M5    ``metal_masks``: ``M5 changed, and every layer from V4 up must``
+                                                       ``stay as in the base``
+base DEF with ``_081267_`` moved by one site           ``found 1ff962fba21ad703cf840b2173876f20`` and
+(``make metal-base-checksum`` on the copy)             ``layout checksum: FAIL``
+DDR5-4800 DEF of ``make PART=ddr4800 final``           ``found 0911026c866c3b985fb5a9ec2617a68e`` and
+                                                       ``layout checksum: FAIL``
 =====================================================  ==================================================================

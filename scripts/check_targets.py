@@ -534,6 +534,9 @@ METAL_CHECKS = {
     "metal_masks": "changed masks within the allowed layers",
 }
 FILL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
+
+# Lowest mask of the layers that the metal ECO must leave as in the base
+FROZEN_FROM = "V4"
 WIRING_STARTS = ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW")
 WIRING_ATTRIBUTES = ("SHAPE", "MASK", "STYLE")
 
@@ -815,6 +818,15 @@ def compare_metal(base, eco, listed, allowed, cells, technology, spare_pattern):
     outside = [layer for layer in masks if layer not in allowed]
     if outside:
         problems.append(f"{' '.join(outside)} changed, outside the allowed {' '.join(allowed)}")
+    frozen = technology[0][technology[0].index(FROZEN_FROM):] if FROZEN_FROM in technology[0] else []
+    if not frozen:
+        problems.append(f"the technology LEF has no layer {FROZEN_FROM}")
+    above = [layer for layer in masks if layer in frozen]
+    if above:
+        problems.append(f"{' '.join(above)} changed, and every layer from {FROZEN_FROM} up must stay as in the base")
+    widened = [layer for layer in allowed if layer in frozen]
+    if widened:
+        problems.append(f"the allowed list names {' '.join(widened)}, from {FROZEN_FROM} up")
     results["metal_masks"] = (not problems, "; ".join(problems) or
                               f"{' '.join(masks) or 'none'} changed, within the allowed {' '.join(allowed)}")
     return results, masks, changed, figures, sorted(used)
@@ -1200,6 +1212,14 @@ def nonspare_driver(text, listed):
     return text[:start] + f"( {buffer.group(1)} Y )" + text[start + len(driver.group(0)):]
 
 
+def wire_on_m5(text, listed):
+    offset, found = net_statement(text, "NETS", lambda name, body: name in listed and "ROUTED" in body)
+    point = re.search(r"ROUTED\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)", found.group(0))
+    x, y = int(point.group(1)), int(point.group(2))
+    end = offset + found.end(2)
+    return text[:end] + f"\n      NEW M5 ( {x} {y} ) ( {x} {y + 288} ) " + text[end:]
+
+
 def move_port(text, listed):
     return edit_pin(text, "cmd_valid", lambda x, y: (x + 960, y))
 
@@ -1220,6 +1240,7 @@ METAL_MUTATIONS = [
     ("a listed net driven by a buffer outside the spare set", nonspare_driver, "metal_spares"),
     ("a command pin moved along the north edge", move_port, "metal_pins"),
     ("a supply stripe moved", change_stripe, "metal_nets"),
+    ("a listed net given a wire on M5", wire_on_m5, "metal_masks"),
 ]
 
 

@@ -11,7 +11,8 @@ LAYOUT_SETTINGS ?= $(VIEWS)/3_place.settings.json
   eco-reset-xcheck eco-clock-report eco-reset-random-start eco-reset-random-start-selftest \
   reset-sweep reset-sweep-selftest spare-report spare-report-selftest metal-eco-own-checks metal-eco-scan-sim \
   metal-eco-reset-xcheck metal-eco-reset-random-start metal-eco-check-targets metal-eco-check-targets-selftest metal-eco-mask-diff \
-  metal-eco-spare-report metal-eco-spare-report-selftest metal-eco-clock-report
+  metal-eco-spare-report metal-eco-spare-report-selftest metal-eco-clock-report metal-eco-mask-diff-selftest \
+  metal-eco-connectivity metal-eco-connectivity-selftest metal-base-checksum layout-checksum-selftest
 
 # The faster part also sweeps its resets over every clk cycle at 833 ps
 own-checks: scan-sim reset-xcheck reset-random-start check-targets spare-report $(if $(filter ddr4800,$(PART)),reset-sweep)
@@ -122,19 +123,42 @@ METAL_CONFIG ?= signoff/veena_ppe_metal_eco.toml
 METAL_DESIGN_ARGS = --design $(METAL_DESIGN) --config $(METAL_CONFIG)
 METAL_CHECKS_DIR = $(OWN_CHECKS_DIR)/metal_eco
 
-# Layers that the ECO may change. The new wires lie on M1 to M4, but base
-# nets that lose or gain pins give up their old wires, which reach M7, so
-# only V7 and above must stay as in the base.
-METAL_ALLOWED_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+# Layers that the ECO may change in the DEF. M1 is listed although its
+# mask stays as drawn: the DEF compare files a via under both its metal
+# layers and its cut, and every new spare output and every cut adds or
+# removes a V1 via with its M1 enclosure inside the cell pin. The GDS mask
+# diff shows M1 unchanged. The target check fails any change from V4 up
+# whatever this list says.
+METAL_ALLOWED_LAYERS ?= M1 V1 M2 V2 M3 V3 M4
 
 metal-eco-own-checks: metal-eco-scan-sim metal-eco-reset-xcheck metal-eco-reset-random-start metal-eco-check-targets \
-  metal-eco-spare-report metal-eco-clock-report metal-eco-mask-diff
+  metal-eco-spare-report metal-eco-clock-report metal-eco-mask-diff metal-eco-mask-diff-selftest \
+  metal-eco-connectivity metal-eco-connectivity-selftest
 
 # Masks of the metal ECO's GDS against the base's, layer by layer
 metal-eco-mask-diff: $(STAMPS)/metal_eco.done
 	@echo "Masks of $(METAL_RESULTS)/6_final.gds against $(RESULTS)/6_final.gds"
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds \
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(METAL_ECO_MASKS) | tee $(METAL_REPORTS)/metal_masks_gds.txt
+
+# The diff must fail on a copy of the ECO's GDS with one M5 shape moved
+metal-eco-mask-diff-selftest: $(STAMPS)/metal_eco.done
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(METAL_ECO_MASKS) \
+	  --selftest --work $(METAL_CHECKS_DIR)/mask_diff_selftest
+
+# Every shape and pin of each changed net traced from its driver, with the
+# stubs that the cuts leave and their switching power at 1.0 GHz
+CONNECTIVITY_ARGS = --def $(METAL_RESULTS)/6_final.def --nets $(METAL_REPORTS)/metal_nets.txt \
+  --settings $(LAYOUT_SETTINGS) --rc $(PLATFORM_DIR)/setRC.tcl --design $(METAL_DESIGN)
+metal-eco-connectivity: $(STAMPS)/metal_eco.done
+	@echo "Connectivity of the changed nets in $(METAL_RESULTS)/6_final.def"
+	$(PYTHON) scripts/net_connectivity.py $(CONNECTIVITY_ARGS) | tee $(METAL_REPORTS)/metal_connectivity.txt
+
+# The trace must fail on copies with one via of a changed net removed
+metal-eco-connectivity-selftest: $(STAMPS)/metal_eco.done
+	$(PYTHON) scripts/net_connectivity.py $(CONNECTIVITY_ARGS) --selftest \
+	  --work $(METAL_CHECKS_DIR)/connectivity_selftest
 
 metal-eco-scan-sim: $(STAMPS)/metal_eco.done metal-tb
 	@echo "Scan shift simulation of $(METAL_RESULTS)/6_final.v"
@@ -182,3 +206,31 @@ metal-eco-spare-report-selftest: $(STAMPS)/metal_eco.done
 metal-eco-clock-report: $(STAMPS)/metal_eco.done
 	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_VARIANT=metal_eco
 
+
+# Routed DEFs against the released checksums. A name stands for a part and
+# revision (base, eco, ddr4800, ddr4800-eco), and a name of the other part
+# runs make again with that part. The targets read the DEF as it is and
+# build nothing.
+LAYOUT_CHECKSUMS = flow/layout_checksums.txt
+CHECKSUM_PART_base = base
+CHECKSUM_PART_eco = base
+CHECKSUM_PART_ddr4800 = ddr4800
+CHECKSUM_PART_ddr4800-eco = ddr4800
+checksum_revision = $(if $(filter %eco,$(1)),eco,base)
+
+layout-checksum-%:
+	@$(if $(CHECKSUM_PART_$*),true,echo "layout checksum: FAIL as no layout is named $* (base eco ddr4800 ddr4800-eco)"; false)
+	$(if $(filter $(CHECKSUM_PART_$*),$(PART)),$(PYTHON) scripts/layout_checksums.py check --table $(LAYOUT_CHECKSUMS) \
+	  --part $(PART) --revision $(call checksum_revision,$*) \
+	  --def $(if $(filter eco,$(call checksum_revision,$*)),$(ECO_RESULTS),$(RESULTS))/6_final.def, \
+	  $(MAKE) --no-print-directory PART=$(CHECKSUM_PART_$*) $@)
+
+# The metal ECO maps its patch onto the released base, so it stops before
+# its first edit when the base differs
+metal-base-checksum: layout-checksum-base
+
+# The checksum must fail on a copy of the part's base DEF with one cell
+# moved by one site
+layout-checksum-selftest:
+	$(PYTHON) scripts/layout_checksums.py selftest --table $(LAYOUT_CHECKSUMS) --part $(PART) --revision base \
+	  --def $(RESULTS)/6_final.def --work $(OWN_CHECKS_DIR)/layout_checksum_selftest

@@ -38,26 +38,26 @@ start = "$base_results/6_final.def"
 keep = ["clock_tree", "logic", "ports", "outline"]
 reason = "the ECO revision moves the remap pins and repairs only the paths at the changed ports"
 
-# Each kind of change within 2% of the faster part's 93,919 cells as the
-# ECO's disturbed-cell report counts them on the release 1.4 part of
-# commit 7bfd423 (fill, decap and taps excluded, tie cells and its 891
-# spare cells included), 1,878 cells, rounded down. The sum of the four kinds is held by the
-# disturbed-cell report.
+# Each kind of change within 2% of the faster part's 94,074 cells as the
+# ECO's disturbed-cell report counts them on its layout 0911026c, built
+# with the full routing repair (fill, decap and taps excluded, tie cells
+# and its 891 spare cells included), 1,881 cells, rounded down. The sum of
+# the four kinds is held by the disturbed-cell report.
 [[goal]]
 figure = "cells_added"
-max = 1878
+max = 1881
 
 [[goal]]
 figure = "cells_resized"
-max = 1878
+max = 1881
 
 [[goal]]
 figure = "cells_moved"
-max = 1878
+max = 1881
 
 [[goal]]
 figure = "cells_removed"
-max = 1878
+max = 1881
 
 # SRAM macros of the platform, with the project's own simulation models; the
 # input buffers are 128x64 in this part
