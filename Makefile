@@ -332,12 +332,16 @@ picture-routed: $(STAMPS)/final.done
 	  $(PICTURE_EXE) -no_init -no_splash -gui flow/views_picture.tcl
 	@test -s $(VIEWS)/veena_ppe_routed.png && echo "Picture: $(VIEWS)/veena_ppe_routed.png"
 
+# The register unit's corner, where the patch's spare cells and nets lie, in um
+METAL_CORNER_AREA = 5 94 57 123
 picture-metal-eco: $(STAMPS)/metal_eco.done
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(METAL_RESULTS)/6_final.def \
 	  PICTURE_SETTINGS=$(VIEWS)/3_place.settings.json PICTURE_NETS=$(METAL_REPORTS)/metal_nets.txt \
 	  PICTURE_PNG=$(VIEWS)/veena_ppe_metal_eco_routed.png \
+	  PICTURE_CORNER_PNG=$(VIEWS)/veena_ppe_metal_eco_corner.png PICTURE_CORNER_AREA="$(METAL_CORNER_AREA)" \
 	  $(PICTURE_EXE) -no_init -no_splash -gui flow/metal_picture.tcl
 	@test -s $(VIEWS)/veena_ppe_metal_eco_routed.png && echo "Picture: $(VIEWS)/veena_ppe_metal_eco_routed.png"
+	@test -s $(VIEWS)/veena_ppe_metal_eco_corner.png && echo "Picture: $(VIEWS)/veena_ppe_metal_eco_corner.png"
 
 # Sign-off of the five configurations with the own checks of every layout,
 # as steps of the release schedule (see "Release run schedule" in the

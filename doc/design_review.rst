@@ -229,3 +229,46 @@ in a table of their own.
      - The interface gives the sequence ``LAST_ERROR``, ``LAST_ERROR_PAGE``, ``LAST_ERROR`` again, taking the pair only if ``held`` is still set and the status unchanged, then the release write.
      - the ``hold_error`` test's case with ``rst_n`` pulsed between the two reads, and ``hreset_n`` alone keeping the pair (runs/r21, run 31).
 
+
+Metal ECO on six masks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's section on the metal ECO on six masks was reviewed once before
+its design work, against the requirements, the rest of the plan, release
+1.4's metal ECO scripts and records, and the sign-off command's notes on
+the frozen check and on ECOs. Its findings are numbered W1 to W5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The frozen check files a V1 via under M1 as well as V1 and M2, so ``layers`` with M1 fails although the M1 mask is unchanged. The held routing's own compare counts vias the same way.
+     - high
+     - ``layers`` holds V4 and every layer above it. The own checks take the mask list from the GDS, layer by layer, and show M1 unchanged.
+     - sign-off ``frozen`` of ``veena_ppe_metal_eco`` with V4 to V9 (run 50); ``make metal-eco-mask-diff`` on the GDS and its self-test with one M5 shape moved (run 49).
+   * - W2
+     - The held routing wrote a changed net with its pins only and replaced its wiring with the router's, so the old wiring was lost and the failure select's runs on M5 to M7 were taken up.
+     - high
+     - Every old wire is held, each gained pin is routed as a branch net to a terminal on one of the net's old segments on M2 to M4, and the splice appends the branch to the old wiring.
+     - ``eco/held_route.py`` ``hold`` and ``splice``, the router's checker around the changed nets before and after (no new marker), and the GDS mask list (run 49); sign-off ``frozen``, ``routing`` and decks (run 50).
+   * - W3
+     - Trimming a branch's M2 to M4 ends can leave a run on M5 to M7 floating, which the opens check (pins only) does not see, and an M4 left under a V4 via can fall under the minimum area.
+     - high
+     - A cut removes the pin's via and its access segment, and behind them only metal under the minimum area, or a dead end that shuts in a pin that another net must reach, never a via on V4 or above. A project check traces every shape of each changed net to its driver.
+     - ``make metal-eco-connectivity`` on the routed ECO and its self-test with one via of a changed net removed (run 49).
+   * - W4
+     - The flow's +23.3 ps and +41.9 ps came from different readings, and sign-off read +52.9 ps on both layouts.
+     - medium
+     - The trace started from the finishing script on the base's own DEF (+41.9 ps) and found the router's extraction as the cause. The ECO now times OpenROAD's extraction with the platform's via resistances.
+     - runs 46 and 47 (runs/r27); the ECO's own figures against sign-off's (runs 49 and 50, runs/r28).
+   * - W5
+     - A rebuilt faster part came out with another DEF from the same files, untraced. A moved base would make the mapper map anew.
+     - low
+     - The release run compares every rebuilt DEF with the checksum that the project commits for it, and the metal ECO stops before its first edit when the base differs. The faster part's change was traced to a setting of the base that leaked into its nested builds, and the faster part's layout is again the one of runs 28 and 32.
+     - ``flow/layout_checksums.txt`` with ``make layout-checksum-*``, and its self-test with a base DEF with one cell moved, which is the check that the metal ECO runs before its first edit (run 49); runs 41 to 45 (runs/r26).

@@ -274,8 +274,9 @@ last error pair (``CONTROL`` bit 1 ``hold_error`` and ``LAST_ERROR`` bit 31
 ``held``, specified in the interface under "Holding the last error"). Every
 cell, fill cell and place stays as in the routed base. Spare cells (see the
 floorplan guide) are reconnected, and only the nets whose pins change are
-routed again, on M2 to M4, so that every mask from V4 up stays as in the
-base. The other parts keep the released behaviour.
+edited, on M2 to M4 and the V1 vias of their pins, so that M1 and every
+mask from V4 up stay as in the base and at most the six masks V1, M2, V2,
+M3, V3 and M4 change. The other parts keep the released behaviour.
 
 The change is made in three files under ``eco/``:
 
@@ -304,52 +305,112 @@ on the base's routed database:
    repeater copy nearest the register unit, and takes a spare flop only on
    the clock of the registers that it joins (``clk``). It writes the edit
    list and the report of spare cells used by type and island.
-#. ``eco/metal_eco.tcl`` times the patched endpoints on the base with its
-   extracted wires, applies the edits, takes up the wires of every net
-   whose pins changed, times the endpoints again on estimates for those
-   nets, and writes the patched DEF and the list of changed nets.
-#. The held routing (``eco/held_route.py`` and ``eco/held_route.tcl``)
-   writes every other net of the patched DEF as a special net with its
-   own shapes, routes the changed nets around them on M2 to M4, checks
-   that the router kept every held shape, and splices the new wiring into
-   the patched DEF, whose other bytes stay as written.
-#. ``eco/metal_finish.tcl`` extracts and times the routed ECO in both modes
-   at both corners, stops on a hold miss at a patched endpoint, and writes
-   the database, netlist and SPEF. The flow's merge writes the GDS, and
-   the held routing's compare writes the list of changed masks
-   (``metal_masks.txt`` in the ECO's reports).
+#. ``eco/extract.tcl`` extracts the base's routed DEF in OpenROAD, with the
+   platform's via resistances and one process corner, as sign-off does.
+   The router's own extraction gives more wire capacitance and read the
+   base 11 ps short of sign-off (runs/r27).
+#. ``eco/metal_eco.tcl`` times the patched endpoints on the base with that
+   extraction, applies the edits, times the endpoints again on estimates
+   for the changed nets, and writes the patched DEF, the list of changed
+   nets and the list of pins that each of them loses or gains. Every wire
+   stays as it was.
+#. The held routing (``eco/held_route.py``, ``eco/held_route.tcl`` and
+   ``eco/held_check.tcl``) makes the routing at the lowest layer that
+   serves, described below, splices it into the patched DEF, whose other
+   bytes stay as written, and runs the router's checker around the
+   changed nets on the patched DEF and on the result. The result may add
+   no marker.
+#. ``eco/extract.tcl`` extracts the routed ECO, and ``eco/metal_finish.tcl``
+   times it in both modes at both corners, stops on a hold miss at a
+   patched endpoint, and writes the database and netlist. The flow's merge
+   writes the GDS, and the held routing's compare writes the list of
+   changed nets and layers of the DEF (``metal_masks.txt`` in the ECO's
+   reports).
+
+Before its first edit the ECO compares the base's routed DEF with its
+checksum in ``flow/layout_checksums.txt`` and stops when the two differ,
+because the mapper would map anew on another base and the goals below
+would no longer hold.
+
+Routing at the lowest layer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each changed base net keeps its wiring and is edited where it meets the
+pins that change:
+
+* A net that loses a pin is cut there. The via that lands on the pin and
+  the pin-access segment behind it are removed, and then only metal that
+  would fall under its layer's minimum area, up to the next via. A via on
+  V4 or above is never removed, so no run on M5 to M7 can be cut loose.
+  Where the rest of a dead end shuts in a pin that another net must reach,
+  the pin is listed in ``eco/metal_clear.txt`` and the dead end is removed
+  up to its junction, once every cut of the net is made. Everything else
+  of the old wiring stays as a stub of the net.
+* A net that gains a pin gets a branch. Every old wire of the block is
+  held as a fixed shape, and each gained pin is routed, as a branch net of
+  its own, to a terminal on the net's nearest old segment on M2 to M4.
+  Pins whose nearest segment is the same share one branch net. A terminal
+  keeps 72 nm from each end of its segment, away from the vias there, and
+  a segment of at least four tracks is preferred to a shorter one up to
+  20 um further away. ``eco/metal_terminals.txt`` restricts the terminal
+  layers of a net where the router could not land on the nearest one. The
+  splice appends each branch to its net's old wiring.
+* The patch's new nets have no old wiring and are routed whole on M2 to M4.
+
+A branch meets its own net only at the terminal, so the router reports
+the line ends and spacing there against the net's held wires, which the
+splice then joins. Those violations are left to the router's checker on
+the spliced layout, which judges each place again. ``make
+metal-eco-connectivity`` traces every shape of each changed net from its
+driver and reports the stubs that stay, with their capacitance and
+switching power (see the guide to the own checks).
 
 The 34 last-error flops load through a mux in their ``D`` cone whose
 select is the failed-completion strobe. The patch gives them a new hold
 (``error_hold``, the old hold or ``held`` while no release is written, out
 of reset) through a spare AO21 and buffer, and its complement as the new
-load. It moves 68 select pins, since no repeater of the old select serves
-these flops alone. Read data bits 1 and 31 get an AO21 in front of their
+load. The 68 select pins move as 49 pins: where every load of a repeater
+of the old select is one of these pins in the same polarity, the
+repeater's input is re-driven instead of its loads, which leaves its
+output net and wiring as they are. Read data bits 1 and 31 get an AO21 in front of their
 ``acknowledge_data`` flops, which adds ``hold_error`` and ``held`` while
 CONTROL or LAST_ERROR is read.
 
 Nets rerouted
 ~~~~~~~~~~~~~
 
-A net is routed again when one of its pins changes. The patch's nets are:
+A net counts as rerouted when its wiring changes, which is every net whose
+pins change, a net that is only cut included:
 
-========================================================  =====
-nets                                                      count
-========================================================  =====
-driven by the 25 patch gates (new nets)                   25
-spare flop outputs that gain the patch's loads            2
-island low ties that lose the inputs of used spares       9
-base nets read by the patch or losing pins to it          19
-total, the goal ``nets_rerouted``                         55
-========================================================  =====
+================================================================  =====  ================
+nets                                                              count  wiring
+================================================================  =====  ================
+driven by the 25 patch gates (new nets)                           25     routed whole
+spare flop outputs that gain the patch's loads                    2      branches
+island low ties that lose the inputs of used spares               9      cut
+base nets read by the patch                                       14     branches
+base nets that lose select pins (failure select copies)           2      cut
+base nets that lose pins and gain others                          3      cut and branches
+total, the goal ``nets_rerouted``                                 55
+================================================================  =====  ================
 
 The base nets are the outputs of the bridge's address, write and data flops
 or their repeater copies, the request strobe, a copy of the core reset,
-both polarities of the CONTROL write select, the failure select and the
-repeater copies that fed the last-error flops, the handshake net from which
-the status bits load, and the old ``D`` nets of the two read data flops.
-The count holds for the base of commit 7bfd423, where the 27 cells
-come from 9 islands; on the first base with spares they came from 8, with
-20 base nets, and the total was 55 as well. A base built again maps anew,
-and ``make metal-eco`` prints the count, which the goal in
-``signoff/veena_ppe_metal_eco.toml`` must then follow.
+both polarities of the CONTROL write select, the failure select's copies
+that fed the last-error flops, the handshake net from which the status
+bits load, and the old ``D`` nets of the two read data flops. The 30
+gained pins of the 19 nets with old wiring are reached by 22 branch nets.
+The count holds for the base ``de29a5f0``, where the 27 cells come from 9
+islands, and ``make metal-eco`` prints it. The checksum check keeps the
+ECO from running on any other base.
+
+Masks
+~~~~~
+
+The mask list is taken from the GDS, layer by layer, against the base's
+(``make metal-eco-mask-diff``, ``metal_masks_gds.txt`` in the ECO's
+reports, handed off by ``make views``). The own checks fail on any change
+outside V1, M2, V2, M3, V3 and M4. The sign-off ``[frozen]`` table holds
+V4 and every layer above it. M1 is not listed there: its mask stays as
+drawn, but the frozen check and the DEF compare count the M1 enclosure of
+every added or removed V1 via.

@@ -47,6 +47,25 @@ Timing figures are at SS, 0.63 V, 100 C with 5% OCV for setup and at FF for
 hold. Figures that rest on the SRAMs' typical-only views (timing through the
 macros, power, IR drop) are estimates.
 
+Since release 1.4
+-----------------
+
+Not yet released. The metal ECO keeps every old wire and changes only the
+six masks V1, M2, V2, M3, V3 and M4, and the faster part's layout no longer
+depends on how make is started. The layouts of the other parts keep these
+checksums (``flow/layout_checksums.txt``):
+
+===============================  ============  ==============================
+file                             MD5           note
+===============================  ============  ==============================
+base routed DEF                  ``de29a5f0``  as release 1.4
+1.0 GHz ECO routed DEF           ``0d9d5a1f``  as release 1.4
+metal ECO routed DEF             ``c8848062``  run 49
+metal ECO routed netlist         ``ddd71f9e``  as release 1.4
+DDR5-4800 routed DEF             ``0911026c``  run 28's, not release 1.4's
+DDR5-4800 ECO routed DEF         ``04b0b1a6``  on ``0911026c``
+===============================  ============  ==============================
+
 Release 1.4
 -----------
 
@@ -100,8 +119,13 @@ Changes since release 1.3:
   stitching leaves driving nothing are removed. The base routes at 52.72%
   utilization with tie cells counted (runs 34 to 39, ``runs/r24``).
 * The faster part's layout came out of the same files as ``34e01af3``,
-  with 19.4% SLVT, not run 28's ``0911026c`` (25.3%); the difference was
-  not traced. It was signed off in this release.
+  with 19.4% SLVT, not run 28's ``0911026c`` (25.3%). It was signed off in
+  this release. The cause was traced after the release (runs 41 to 45,
+  ``runs/r26_ddr4800_layout_trace.rst``): the base's limited routing
+  repair reached the faster part whenever a make of the base part started
+  its build, as ``make signoff`` does. Release 1.4's commit gives
+  ``34e01af3`` from ``make signoff`` and ``0911026c`` from ``make
+  PART=ddr4800 final``.
 * The I/O ECO goals are 2% of the new bases' cells (1,755 and 1,878).
 * ``make signoff`` is a schedule over ``scripts/release_steps.toml``
   (``scripts/release_schedule.py``) that starts each step once its inputs

@@ -26,4 +26,12 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
 save_image -area $area -resolution 0.25 $::env(PICTURE_PNG)
+
+# Show the register unit's corner with the wires of the changed nets
+if {[info exists ::env(PICTURE_CORNER_PNG)]} {
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_image -area $::env(PICTURE_CORNER_AREA) -resolution 0.04 $::env(PICTURE_CORNER_PNG)
+}
 exit

@@ -10,7 +10,7 @@ ideal. Figures that rest on the SRAMs' typical-only timing views are
 estimates. Each run has a short record beside this file. Runs 18 onwards
 are of the DDR5-4800 speed grade at 833 ps, built with ``make PART=ddr4800``
 on 8 threads, and runs 24 to 26 of its ECO revision. Runs 28 onwards have
-spare cells, runs 30 and 31 are of the metal ECO, and their utilization
+spare cells, runs 30, 31 and 48 to 50 are of the metal ECO, and their utilization
 counts tie cells. Runs 10 to 15 were read from the flow's own reports, and from sign-off's ``slack`` check
 where marked; "n/r" marks a figure that was not read in that run, and
 their utilization is the project's count, without taps.
@@ -469,3 +469,113 @@ their utilization is the project's count, without taps.
      - 13,766, 13,785, 14,230, 14,252, 13,766
      - 52.72%, 52.79%, 54.84%, 54.91%, 52.72%
      - ``r25_release_1_4.rst``
+   * - 41
+     - fad0daa
+     - routed DDR5-4800 part (flow), ``make PART=ddr4800 final``, 4 threads: DEF ``0911026c``
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 25.3% SLVT
+     - ``r26_ddr4800_layout_trace.rst``
+   * - 42
+     - 9237549
+     - routed DDR5-4800 part of release 1.3 (flow), 4 threads: DEF ``e0b309c4`` as released
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 24.3% SLVT
+     - ``r26_ddr4800_layout_trace.rst``
+   * - 43
+     - c53c98f
+     - routed DDR5-4800 part (flow), built directly: ``0911026c``
+     - +29.1
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 17,113 (design area)
+     - 25.3% SLVT
+     - ``r26_ddr4800_layout_trace.rst``
+   * - 44
+     - c53c98f
+     - routed DDR5-4800 part (flow), ``make ddr4800-final``: ``34e01af3``
+     - +23.9
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 17,031 (design area)
+     - 19.4% SLVT
+     - ``r26_ddr4800_layout_trace.rst``
+   * - 45
+     - 12a9b30 (working tree)
+     - routed DDR5-4800 part and ECO revision (flow), nested make with the fix: ``0911026c``, ``04b0b1a6``
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r26_ddr4800_layout_trace.rst``
+   * - 46
+     - 54d44d1
+     - routed base and I/O ECO (flow), DEFs as released; sign-off ``slack`` of the base
+     - +52.9 (sign-off), +41.9 (flow)
+     - n/r
+     - +6.0 (sign-off)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r27_metal_eco_timing_trace.rst``
+   * - 47
+     - 54d44d1, c53c98f
+     - timing readings of the base and release 1.4's metal ECO
+     - +41.9 / +52.9 (router's / OpenROAD's extraction); +23.3 / +52.9 (1.4 metal ECO)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r27_metal_eco_timing_trace.rst``
+   * - 48
+     - 54d44d1 (working tree)
+     - held routing attempts of the metal ECO
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 0 after attempt 14
+     - n/r
+     - n/r
+     - ``r28_metal_eco_six_masks.rst``
+   * - 49
+     - 20bf39a (working tree)
+     - metal ECO routed (flow), own checks
+     - +52.8
+     - 0
+     - +6.6
+     - n/r
+     - 0 new markers
+     - as the base
+     - as the base
+     - ``r28_metal_eco_six_masks.rst``
+   * - 50
+     - 20bf39a (working tree)
+     - sign-off of the metal ECO, ``--record``
+     - +52.9
+     - 0
+     - +6.5
+     - n/r
+     - 0
+     - as the base
+     - as the base
+     - ``r28_metal_eco_six_masks.rst``

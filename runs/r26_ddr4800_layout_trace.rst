@@ -145,6 +145,12 @@ empty build folder on 4 threads, with the nested target of run 44::
     make ddr4800-final NUM_CORES=4
     0911026c866c3b985fb5a9ec2617a68e  build/ddr4800/flow/results/asap7/veena_ppe/base/6_final.def
 
+Its ECO revision, built next with ``make ddr4800-eco NUM_CORES=4`` in the
+same folder, came out as ``04b0b1a6385156c9f15ea1ebaf2af76c``, the same DEF
+that a direct ``make PART=ddr4800 eco`` gave on ``0911026c`` in another
+clone. Its disturbed-cell report counts 94,074 cells on that base (1,881
+at 2%).
+
 The 1.0 GHz base is built with ``PART=base`` and keeps the limited repair
 and its DEF ``de29a5f0``. The faster part's released layout changes from
 release 1.4's ``34e01af3`` back to ``0911026c``, and its ECO revision is

@@ -71,16 +71,16 @@ veena_ppe_metal_eco,bench_cycles,9982
 veena_ppe_metal_eco,bench_cycles_per_page,155.2
 veena_ppe_metal_eco,bench_order_cycles_per_page,157.7
 veena_ppe_metal_eco,bench_raw_cycles_per_page,158.4
-veena_ppe_metal_eco,cell_area_um2,13880.1
+veena_ppe_metal_eco,cell_area_um2,13765.5
 veena_ppe_metal_eco,core_area_um2,30848.9
 veena_ppe_metal_eco,die_area_um2,32481.9
 veena_ppe_metal_eco,excepted_endpoints,863
 veena_ppe_metal_eco,exceptions,17
-veena_ppe_metal_eco,hold_slack_ns,0.006301
+veena_ppe_metal_eco,hold_slack_ns,0.006536
 veena_ppe_metal_eco,max_delays_ns,1
 veena_ppe_metal_eco,period_ns,1
-veena_ppe_metal_eco,power_mw,128.415
-veena_ppe_metal_eco,setup_slack_ns,0.048245
+veena_ppe_metal_eco,power_mw,128.315
+veena_ppe_metal_eco,setup_slack_ns,0.052889
 veena_ppe_metal_eco,synth_cells,80751
-veena_ppe_metal_eco,timed_endpoints,77641
-veena_ppe_metal_eco,wire_length_um,595623
+veena_ppe_metal_eco,timed_endpoints,77635
+veena_ppe_metal_eco,wire_length_um,593018

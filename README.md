@@ -49,22 +49,57 @@ without fill and taps, plus macros, over the core).
 | throughput at the latency bound, coverage, mutants | 160 cycles a page; 90%; 26 of 30 and 14 of 20 | 155.2 and 158.4 cycles; 99.65% lines; 90% and 90% | the same, hold phases in `errors`; 90% and 90% | same RTL as the base | 152.7 and 144.2 cycles; 99.48% lines; 90% and 85% | same RTL as its base |
 | own checks | pass | all pass | all pass, with the GDS mask diff | all pass | all pass, with the reset sweep | all pass |
 
+## Since release 1.4
+
+Work after release 1.4, in commits up to the one that states it here, has
+not yet been through a release run:
+
+* The metal ECO now keeps every old wire. A net that loses a pin is cut
+  there (the pin's via and access segment, and behind them only metal under
+  the minimum area), and each pin that a net gains is reached by a branch on
+  M2 to M4 that ends on the net's old wiring (`doc/eco.rst`, "Routing at the
+  lowest layer"). The GDS of the rebuilt metal ECO (run 49) changes only V1,
+  M2, V2, M3, V3 and M4 against the base; M1 and V4 up stay as drawn. The
+  sign-off `[frozen]` table holds V4 to V9. 55 nets change, 17 stubs of
+  29.3 um (5.0 fF, 0.12 uW) stay, and the router's checker finds no new
+  marker. Run 50 signed it off (`signoff run
+  signoff/veena_ppe_metal_eco.toml --record -j 4`): SIGNOFF PASS, 29
+  passed, `frozen` 17 of 17 with V4 to V9, setup +52.9 ps, hold +6.5 ps,
+  0 cells changed and 55 nets rerouted (`runs/r28_metal_eco_six_masks.rst`).
+* The metal ECO's own timing reads OpenROAD's extraction, since the
+  router's extraction read the base 11 ps and release 1.4's ECO 30 ps short
+  of sign-off (`runs/r27_metal_eco_timing_trace.rst`). It now reads +52.8 ps
+  of setup on the base and on the routed ECO, against sign-off's +52.9 ps.
+* The faster part's layout depended on how make was started: a make of the
+  base part passed its limited routing repair to the faster part's nested
+  build (`runs/r26_ddr4800_layout_trace.rst`). With that fixed, the faster
+  part is again the layout of runs 28 and 32 (`0911026c`, 25.3% SLVT), and
+  its ECO revision's goal is 2% of that base's cells (1,881). Release 1.3's
+  commit still gives its checksum.
+* Every routed DEF is checked against `flow/layout_checksums.txt`, and the
+  metal ECO stops before its first edit on another base.
+
 ## Open
 
-* The metal ECO keeps the wiring of every other net, but three of the 19
-  base nets that it routes again ran on M5, one of them up to M7, so the
-  masks V1 to M7 change (M1 and V7 up stay as drawn). Keeping those masks would need a
-  patch that trims only the branches to the moved pins.
-* The faster part's layout came out of the committed files different from
-  the one that runs 32 and 33 had signed off (19.4% SLVT against 25.3%);
-  the cause was not traced. Release 1.4 signs off the new one.
+* Release 1.5 (the five configurations in one release run with the new
+  metal ECO and the faster part's layout `0911026c`) has not been run.
+* The faster part's released layout (1.4) is `34e01af3`, built with the
+  base's limited routing repair; the next release returns to `0911026c`,
+  which runs 32 and 33 signed off in its previous form.
 * The base's utilization spreads by about half a point between builds of
   one netlist, with the tree builder's leaf clustering and the repairs
   after it (`runs/r24_utilization.rst`). The released base has 0.28 points
   below its ceiling; the ECO revision 0.21.
-* The flow's own timing of the metal ECO read the whole block's setup at
-  +23.3 ps after the held routing, where sign-off read +52.9 ps; not
-  traced.
+* The flow's own final reports of every part keep the router's extraction
+  and read the base about 11 ps below sign-off; only the metal ECO's
+  timing changed.
+* Two pins of the metal ECO needed directives: a dead end cleared at one
+  moved select pin (`eco/metal_clear.txt`) and the terminal layer of one
+  branch (`eco/metal_terminals.txt`). They hold for this base only, which
+  the checksum check enforces.
+* The project's own equivalence job has not proved the routed metal ECO
+  netlist: it ended inconclusive twice, once at its 3,600 s budget
+  (`runs/r28_metal_eco_six_masks.rst`). Sign-off's `equiv` and `rtl` prove it.
 * The hold is off after reset, but a released driver that writes ones into
   unused `CONTROL` bits would turn it on; the interface asks for zeros.
   Failures reach the register file at most every other cycle, so the bench
