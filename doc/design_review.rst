@@ -271,4 +271,4 @@ the frozen check and on ECOs. Its findings are numbered W1 to W5.
      - A rebuilt faster part came out with another DEF from the same files, untraced. A moved base would make the mapper map anew.
      - low
      - The release run compares every rebuilt DEF with the checksum that the project commits for it, and the metal ECO stops before its first edit when the base differs. The faster part's change was traced to a setting of the base that leaked into its nested builds, and the faster part's layout is again the one of runs 28 and 32.
-     - ``flow/layout_checksums.txt`` with ``make layout-checksum-*``, and its self-test with a base DEF with one cell moved, which is the check that the metal ECO runs before its first edit (run 49); runs 41 to 45 (runs/r26).
+     - ``flow/layout_checksums.txt`` with ``make layout-checksum-*``, its self-test with a base DEF with one cell moved, and ``make metal-eco`` stopping before its first edit on a base with one cell moved (run 49, runs/r28); runs 41 to 45 (runs/r26).

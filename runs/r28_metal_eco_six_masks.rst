@@ -159,6 +159,19 @@ clock report                               written at the three corners
 The checks ran from 00:56:54 to 01:46:52 (50 min), the random-start
 netlist runs being the longest. The whole target exited 0.
 
+The metal ECO stops on a changed base before its first edit. In a clone
+of commit 5ea8994 with a routed base of release 1.4's files, one cell of
+the base DEF (``_081267_``) was moved by one site and ``make metal-eco``
+run::
+
+    Checksum of .../base/6_final.def (base part, base revision) against flow/layout_checksums.txt
+      expected de29a5f0d63d3e50dfee6c96d8bd828d (release 1.4, commit c53c98f)
+      found    1ff962fba21ad703cf840b2173876f20
+    layout checksum: FAIL, the base part's base revision differs from its released layout
+    make: *** [tools/metal_eco.mk:43: .../stamps/metal_eco.done] Error 2
+
+The mapper did not start. The DEF was then put back.
+
 Sign-off (run 50)
 -----------------
 
@@ -203,7 +216,4 @@ Not run
   and ``test_mode`` held it ended INCONCLUSIVE when its 3,600 s budget ran
   out (42 minutes). Sign-off's ``equiv`` and ``rtl`` prove the netlist
   (run 50).
-- The metal ECO's stop on a changed base was shown with the check that it
-  runs first (the checksum self-test with one cell moved), not with a whole
-  ``make metal-eco`` on a moved base.
 - The release run of these layouts (release 1.5).

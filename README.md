@@ -51,8 +51,9 @@ without fill and taps, plus macros, over the core).
 
 ## Since release 1.4
 
-Work after release 1.4, in commits up to the one that states it here, has
-not yet been through a release run:
+The work since release 1.4 has not yet been through a release run. Its
+figures come from runs 45 to 50, built in the working tree of commit
+54d44d1 with the changes that commits 12a9b30 to 20bf39a committed:
 
 * The metal ECO now keeps every old wire. A net that loses a pin is cut
   there (the pin's via and access segment, and behind them only metal under
@@ -84,8 +85,12 @@ not yet been through a release run:
 * Release 1.5 (the five configurations in one release run with the new
   metal ECO and the faster part's layout `0911026c`) has not been run.
 * The faster part's released layout (1.4) is `34e01af3`, built with the
-  base's limited routing repair; the next release returns to `0911026c`,
-  which runs 32 and 33 signed off in its previous form.
+  base's limited routing repair. The next release returns to `0911026c`,
+  which run 32 signed off; run 33 signed off an ECO revision built on it
+  whose checksum was not recorded, and the rebuilt one (`04b0b1a6`) has not
+  been signed off yet.
+* The stubs' power (0.12 uW) assumes 0.1 toggles a cycle and counts wire
+  capacitance only.
 * The base's utilization spreads by about half a point between builds of
   one netlist, with the tree builder's leaf clustering and the repairs
   after it (`runs/r24_utilization.rst`). The released base has 0.28 points
@@ -125,9 +130,24 @@ function checks, both syntheses, the base's global placement with its
 checks, equivalence and four early sign-off runs), each as soon as the
 steps that it reads have passed and its threads fit into `CI_CORES` (15 by
 default). Each step prints its start, end, time and peak memory, and a
-table follows at the end. In a fresh clone of commit c0c8274 with an empty `HOME`, `make ci
-CI_CORES=6` ran all twelve steps in 1,263 s (21 min) beside two sign-off
-runs, and all passed; on 15 idle cores it has not been timed here.
+table follows at the end. On 15 idle cores, `.ci/run` in a fresh clone of
+commit af80e6f with an empty `HOME` ran all twelve steps in 614 s (10 min
+14 s; 619 s with the package install), and all passed:
+
+| step | threads | start | time | peak |
+| --- | --- | --- | --- | --- |
+| model self-tests | 1 | 0:00 | 9 s | 0.0 GiB |
+| unit benches | 2 | 0:00 | 155 s | 0.5 GiB |
+| sign-off function checks | 8 | 0:00 | 309 s | 2.7 GiB |
+| synthesis, 1.0 GHz | 1 | 0:00 | 253 s | 1.0 GiB |
+| synthesis, DDR5-4800 | 1 | 0:00 | 328 s | 1.0 GiB |
+| base global placement | 4 | 4:14 | 68 s | 1.2 GiB |
+| equivalence | 4 | 5:23 | 30 s | 1.7 GiB |
+| placement checks | 2 | 5:29 | 88 s | 1.3 GiB |
+| early sign-off, base | 6 | 5:23 | 244 s | 5.0 GiB |
+| early sign-off, ECO revision | 3 | 5:23 | 221 s | 2.0 GiB |
+| early sign-off, DDR5-4800 | 3 | 5:54 | 207 s | 2.2 GiB |
+| early sign-off, DDR5-4800 ECO | 3 | 6:58 | 196 s | 2.1 GiB |
 
 | command | what it does |
 | --- | --- |
