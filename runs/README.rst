@@ -579,3 +579,25 @@ their utilization is the project's count, without taps.
      - as the base
      - as the base
      - ``r28_metal_eco_six_masks.rst``
+   * - 51
+     - 8df7887 (configurations)
+     - sign-off of the DDR5-4800 part ``0911026c``
+     - +35.1
+     - 0
+     - +6.2
+     - n/r
+     - 0
+     - n/r
+     - n/r
+     - ``r26_ddr4800_layout_trace.rst``
+   * - 52
+     - 8df7887 (configurations)
+     - sign-off of the DDR5-4800 ECO revision ``04b0b1a6``
+     - +35.1
+     - 0
+     - +6.7
+     - n/r
+     - 0
+     - n/r
+     - n/r
+     - ``r26_ddr4800_layout_trace.rst``

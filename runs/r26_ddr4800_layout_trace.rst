@@ -1,5 +1,5 @@
-Runs 41 to 45: where the faster part's two layouts come from
-============================================================
+Runs 41 to 45, 51 and 52: where the faster part's two layouts come from
+=======================================================================
 
 Release 1.4 (run 40) rebuilt the DDR5-4800 speed grade from committed files
 and got the routed DEF ``34e01af3`` with 19.4% SLVT, where run 28 had built
@@ -158,6 +158,33 @@ built on that layout again, so its DEF differs from release 1.4's
 ``007e84e3``. Both changes have this cause. The ECO revision's goal is
 derived again from the cell count of ``0911026c``.
 
+Sign-off of the two layouts (runs 51 and 52)
+--------------------------------------------
+
+Runs 51 and 52 signed off ``0911026c`` and ``04b0b1a6`` from run 45's build
+folder, with the configurations of commit 8df7887, side by side on 4
+threads each (02:22 to 03:47). No lock lay beside that folder, so the
+``lock`` check did not apply; the release run compares it::
+
+    SIGNOFF PASS veena_ppe_ddr4800: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS veena_ppe_ddr4800_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+=====================================  ==============  ==============
+figure                                 DDR5-4800       DDR5-4800 ECO
+=====================================  ==============  ==============
+setup, func SS                         +35.1 ps        +35.1 ps
+hold, func FF                          +6.2 ps         +6.7 ps
+static IR drop                         1.21%           1.21%
+port registers about the mean clock    37.5 ps         37.7 ps
+cells added, resized, moved, removed   n/a             169, 290, 9, 0
+mutants killed, all and control        90%, 85%        90%, 85%
+record against ``runs/signoff.csv``    19 of 19        19 of 19
+=====================================  ==============  ==============
+
+Every figure equals those of runs 32 and 33, the ECO revision's cell
+counts included, so run 33 most likely signed off the same ECO layout,
+whose checksum it did not record.
+
 Not run
 -------
 
@@ -166,4 +193,4 @@ Not run
 - ``make signoff`` itself, for which run 44 stands in with the same nested
   make
 - the nested make at fad0daa
-- any sign-off, ECO or own check on these layouts
+- the own checks of these layouts; they run in the release

@@ -76,7 +76,7 @@ figures come from runs 45 to 50, built in the working tree of commit
   build (`runs/r26_ddr4800_layout_trace.rst`). With that fixed, the faster
   part is again the layout of runs 28 and 32 (`0911026c`, 25.3% SLVT), and
   its ECO revision's goal is 2% of that base's cells (1,881). Release 1.3's
-  commit still gives its checksum.
+  commit still gives its checksum. Runs 51 and 52 signed both layouts off.
 * Every routed DEF is checked against `flow/layout_checksums.txt`, and the
   metal ECO stops before its first edit on another base.
 
@@ -85,10 +85,10 @@ figures come from runs 45 to 50, built in the working tree of commit
 * Release 1.5 (the five configurations in one release run with the new
   metal ECO and the faster part's layout `0911026c`) has not been run.
 * The faster part's released layout (1.4) is `34e01af3`, built with the
-  base's limited routing repair. The next release returns to `0911026c`,
-  which run 32 signed off; run 33 signed off an ECO revision built on it
-  whose checksum was not recorded, and the rebuilt one (`04b0b1a6`) has not
-  been signed off yet.
+  base's limited routing repair. The next release returns to `0911026c`
+  and its ECO revision `04b0b1a6`. Runs 51 and 52 signed both off outside a
+  release run (SIGNOFF PASS, 28 and 29 passed, setup +35.1 ps, the figures
+  of runs 32 and 33), without the lock beside them.
 * The stubs' power (0.12 uW) assumes 0.1 toggles a cycle and counts wire
   capacitance only.
 * The base's utilization spreads by about half a point between builds of
