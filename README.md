@@ -52,7 +52,7 @@ without fill and taps, plus macros, over the core).
 ## Since release 1.4
 
 The work since release 1.4 has not yet been through a release run. Its
-figures come from runs 45 to 50, built in the working tree of commit
+figures come from runs 45 to 52, built in the working tree of commit
 54d44d1 with the changes that commits 12a9b30 to 20bf39a committed:
 
 * The metal ECO now keeps every old wire. A net that loses a pin is cut
