@@ -5,8 +5,9 @@ kit = "asap7"
 # Ceiling at twice the planned 50,000 cells
 cells = 100000
 
+# The 3% per rail less the top grid's share, 0.75% at this part's current
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 2.25
 
 [routing]
 top_layer = "M7"
