@@ -111,7 +111,7 @@ signal                              dir    meaning
 rd_req_valid                        out    request valid
 rd_req_addr                         out    [43:5] 32-byte block address of the first beat
 rd_req_len                          out    beats minus one (0 or 1)
-rd_req_tag                          out    [2:0] lane number
+rd_req_tag                          out    [2:0] lane number, which is the chunk's index in its page
 rd_req_ready                        in     controller takes the request
 **read return (south)**
 rd_rsp_valid                        in     beat valid
@@ -179,23 +179,26 @@ what raw pages need (0.83 beats a cycle) unless it merges the two halves of
 a burst, which arrive four or more requests apart.
 
 The engine sustains one page per 160 cycles in any return order within this
-bound, for any mix of compressed and raw chunks, as long as the controller
-presents the beat of every read within 74 cycles after the edge at which it
-takes the request. The latency bound follows from the lanes' credits. A lane
-has 18 beats of credit (16 in its input buffer and 2 in its staging), so at
-most 576 bytes of one lane are in flight. At one page per 160 cycles each
-lane decodes one chunk per 160 cycles, and a raw chunk that does not start
-on a 32-byte boundary takes 33 beats, 6.6 bytes a cycle. A credit therefore
-has to come back within 87 cycles of the request that used it. The engine's
-own registers, staging and input buffer take 10 of them when the lane reads
-each beat at once, and on raw pages the lane's window and the four-cycle
-grant spacing add about 2 more, so the rate holds up to 75 cycles (159.5
-cycles a page on raw pages, 160.7 at 76). The bound of 74 keeps one cycle in
-hand. In the worst order the bound allows, ``rd_rsp_ready`` can still be low
-in up to one cycle in ten, which leaves the channel at 0.9 beats a cycle,
-above what raw pages need. With a longer latency the rate falls: at 64 to
-112 cycles the worst order gives about 162 cycles a page on the workload mix
-(design review C1).
+bound, on the workload mix of the reference model (Veena-PPE reference model,
+"Workload"), as long as the controller presents the beat of every read within
+74 cycles after the edge at which it takes the request. A lane copies at most
+one match a cycle and reads one history word a cycle, so pages of short
+matches from 64 or more bytes back, such as the workload's text pages, take
+longer (about 205 cycles a page). The latency bound follows from the lanes'
+credits. A lane has 18 beats of credit (16 in its input buffer and 2 in its
+staging), so at most 576 bytes of one lane are in flight. At one page per 160
+cycles each lane decodes one chunk per 160 cycles, and a raw chunk that does
+not start on a 32-byte boundary takes 33 beats, 6.6 bytes a cycle. A credit
+therefore has to come back within 87 cycles of the request that used it. The
+engine's own registers, staging and input buffer take 10 of them when the
+lane reads each beat at once, and on raw pages the lane's window and the
+four-cycle grant spacing add about 2 more, so the rate holds up to 75 cycles
+(159.5 cycles a page on raw pages, 160.7 at 76). The bound of 74 keeps one
+cycle in hand. In the worst order the bound allows, ``rd_rsp_ready`` can
+still be low in up to one cycle in ten, which leaves the channel at 0.9 beats
+a cycle, above what raw pages need. With a longer latency the rate falls: at
+64 to 112 cycles the worst order gives about 162 cycles a page on the
+workload mix (design review C1).
 
 The 1.2 GHz part's input buffers hold 1 KiB, so a lane has 34 beats of
 credit (32 in its input buffer and 2 in its staging), 1,088 bytes. A credit
@@ -306,7 +309,9 @@ Ordering
 Completions and remaps leave in command order. A clean page's remap is
 presented only after all 128 of its writes have been accepted, and within 4
 cycles of the page's last accepted write. The remap stays valid until
-``remap_ready``. A page's completion follows its remap, or for a failed page
+``remap_ready``. A clean page's last write is held until its remap can be
+presented at once, so while a remap waits, the next clean page's last write
+waits too. A page's completion follows its remap, or for a failed page
 follows the completion of the page before it. The slot of a clean page is
 pushed into the reclaim queue in the same order.
 
@@ -334,7 +339,9 @@ offset  name             type  reset  fields
 0x08    REGION_BASE_LO   RW    0      [31:6] region base address bits [31:6], [5:0] read zero
 0x0C    REGION_BASE_HI   RW    0      [11:0] region base address bits [43:32]
 0x10    STATUS           RO    0      [3:0] pages in flight (0 to 8)
-0x14    FRAME_STATUS     RO    0      [8:0] free-frame cache occupancy (0 to 256), [19:16] frames held by pages in flight
+0x14    FRAME_STATUS     RO    0      [8:0] free-frame cache occupancy (0 to 256), [19:16] frames held by pages
+                                      in flight, a clean page's until its remap is taken and the reclaim queue
+                                      has room
 0x18    RECLAIM_STATUS   RO    0      [6:0] reclaim queue occupancy (0 to 64)
 0x1C    RECLAIM_POP      RO    0      [31] valid, [27:0] slot; a read pops the oldest entry, and an empty queue reads zero
 0x20    PAGES_DONE       RO    0      number of completions with status OK, wraps
@@ -444,8 +451,8 @@ taken. An AHB reset alone leaves the core running. A bridge transfer cut by
 either reset has no effect, or takes effect exactly once. A read that pops
 the reclaim queue counts as taking effect.
 
-In test mode (``test_mode`` = 1) the reset synchronizers are bypassed and
-``rst_n`` acts on the next ``clk`` edge.
+In test mode (``test_mode`` = 1) the reset synchronizers are bypassed, and
+``rst_n`` clears the ports and the logic at the next ``clk`` edge.
 
 =========  ====================================  ==================================================
 reset      1.0 GHz parts                         1.2 GHz part
@@ -482,7 +489,7 @@ case                                               outcome
 the same host page twice in flight                 both commands are processed. Their remaps leave in command order, so the later frame is published last
 the same frame pushed twice                        the engine does not check. The frame is handed out twice, so the manager must never do this
 push and pop of the free-frame cache in one cycle  both take place. A frame pushed into an empty cache can be taken by a command from the fourth cycle after the push
-free push while the cache is full                  cannot happen. ``free_ready`` is high only while occupancy plus frames held by pages in flight plus pushes not yet in the cache, the one in the current cycle included, stays under 256
+free push while the cache is full                  cannot happen. ``free_ready`` is high only while occupancy plus frames held by pages in flight, a clean page's until its remap is taken and the reclaim queue has room, plus pushes not yet in the cache, the one in the current cycle included, stays under 256
 reclaim pop over AHB while a push arrives          both take place. A pop of an empty queue reads zero even if a push arrives in that cycle
 reclaim queue full when a clean page retires       retirement waits until a pop makes room. The remap is not held back by it
 an AHB access during a core reset                  ERROR response for core registers, OKAY for ``ID``

@@ -39,6 +39,9 @@ unmapped address (0x30 to 0xFC)        1             OKAY, reads zero, writes ig
 core register (0x04 to 0x2C)           6 or 7        OKAY, or ERROR while the core is in reset
 =====================================  ============  ==========================================
 
+The wait states have an OKAY response. An ERROR response follows them and
+takes two more cycles.
+
 The wait states of a core register access are those at the specification's
 clocks. A synchronizer that resolves late adds one, and slower clocks add
 more, because the access passes two synchronizers.

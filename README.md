@@ -1,13 +1,13 @@
 # Veena-PPE
 
 Veena-PPE is the page promotion engine of a CXL Type 3 memory expander, one
-engine per DDR5 channel. It reads a compressed 4 KiB page as four 1 KiB
-LZ77 chunks over the memory controller's 256-bit read channel, decodes them in
-four parallel lanes at 8 bytes a cycle each, writes the page into a free frame
+engine per DDR5 channel. It reads a compressed 4 KiB page as four 1 KiB LZ77
+chunks over the memory controller's 256-bit read channel, decodes them in four
+parallel lanes at up to 8 bytes a cycle each, writes the page into a free frame
 over the 256-bit write channel, publishes the new mapping to the translation
 block, and queues the old compressed slot for reclaim. It is implemented flat
-in ASAP7, with ten SRAM macros and spare cell islands for late changes, in
-five parts:
+in ASAP7, with ten SRAM macros and spare cell islands for late changes, in five
+parts:
 
 | part | sign-off configuration | core clock | input buffers | top floorplan |
 | --- | --- | --- | --- | --- |
