@@ -6,13 +6,15 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 PLACED_VIEW = $(VIEWS)/3_3_place_gp
 DDR4800_SYNTH_NETLIST = $(abspath build/ddr4800/synth/veena_ppe.v)
 
-# Early runs of the base on its globally placed DEF, and of the ECO
-# revisions and the DDR5-4800 speed grade on their parts' synthesized netlists
-EARLY_LEVELS = veena_ppe veena_ppe_eco veena_ppe_ddr4800 veena_ppe_ddr4800_eco
+# Early runs of the base on its globally placed DEF, of the ECO revisions
+# and the DDR5-4800 speed grade on their parts' synthesized netlists, and
+# of the metal ECO on its patched RTL's netlist
+EARLY_LEVELS = veena_ppe veena_ppe_eco veena_ppe_ddr4800 veena_ppe_ddr4800_eco veena_ppe_metal_eco
 EARLY_LAYOUT_veena_ppe = $(PLACED_VIEW).def
 EARLY_LAYOUT_veena_ppe_eco = $(SYNTH_NETLIST)
 EARLY_LAYOUT_veena_ppe_ddr4800 = $(DDR4800_SYNTH_NETLIST)
 EARLY_LAYOUT_veena_ppe_ddr4800_eco = $(DDR4800_SYNTH_NETLIST)
+EARLY_LAYOUT_veena_ppe_metal_eco = $(METAL_SYNTH_NETLIST)
 
 # Threads of each step, given for 15 cores and scaled to CI_CORES, at
 # least one. Synthesis gets one, because it kept 1.06 cores busy when it
@@ -22,6 +24,7 @@ ci_threads = $(shell echo $$(( ($(1) * $(CI_CORES) + 7) / 15 > 0 ? ($(1) * $(CI_
 CI_THREADS_MODEL = 1
 CI_THREADS_UNITS = 2
 CI_THREADS_FUNCTION := $(call ci_threads,8)
+CI_THREADS_FUNCTION_METAL := $(call ci_threads,2)
 CI_THREADS_SYNTH = 1
 CI_THREADS_PLACE := $(call ci_threads,4)
 CI_THREADS_PLACE_CHECKS := $(call ci_threads,2)
@@ -33,10 +36,13 @@ EARLY_THREADS_veena_ppe := $(call ci_threads,6)
 # results it reads and the steps that it only waits for, all of which come
 # before it. The base's early run on its placed design ends the longest
 # chain, so the other early runs wait for the placement and leave that run
-# its threads when it starts.
+# its threads when it starts. The metal ECO's function checks take two
+# threads, so that the placement finds its four when synthesis ends.
 CI_PLAN = \
   synth:$(CI_THREADS_SYNTH):: \
   synth-ddr4800:$(CI_THREADS_SYNTH):: \
+  metal-patch:1:: \
+  synth-metal:$(CI_THREADS_SYNTH):metal-patch: \
   place:$(CI_THREADS_PLACE):synth: \
   early-veena_ppe:$(EARLY_THREADS_veena_ppe):place: \
   function:$(CI_THREADS_FUNCTION):: \
@@ -44,11 +50,14 @@ CI_PLAN = \
   early-veena_ppe_eco:$(CI_THREADS_EARLY):synth:place \
   early-veena_ppe_ddr4800:$(CI_THREADS_EARLY):synth-ddr4800:place \
   early-veena_ppe_ddr4800_eco:$(CI_THREADS_EARLY):synth-ddr4800:place \
+  early-veena_ppe_metal_eco:$(CI_THREADS_EARLY):synth-metal:place \
+  function-metal-eco:$(CI_THREADS_FUNCTION_METAL):metal-patch: \
   place-checks:$(CI_THREADS_PLACE_CHECKS):place: \
   units:$(CI_THREADS_UNITS):: \
   model:$(CI_THREADS_MODEL)::
 
 .PHONY: ci ci-model ci-units ci-function ci-synth ci-synth-ddr4800 ci-place ci-place-checks ci-equivalence \
+  ci-metal-patch ci-synth-metal ci-function-metal-eco \
   ci-layout ci-early $(addprefix ci-early-,$(EARLY_LEVELS))
 
 # Start each step as soon as the steps before it allow and its threads fit
@@ -142,6 +151,12 @@ ci-units:
 ci-function:
 	signoff run signoff/veena_ppe.toml --only $(CI_SIGNOFF_ONLY) -j $(CI_THREADS_FUNCTION) --out $(CI_DIR)/signoff_function
 
+# The metal ECO's bench and design checks on its own configuration, which
+# names the patched copies of the RTL and the testbench
+ci-function-metal-eco:
+	signoff run signoff/veena_ppe_metal_eco.toml --only design,bench -j $(CI_THREADS_FUNCTION_METAL) \
+	  --out $(CI_DIR)/signoff_function_metal_eco
+
 # Synthesis of each part. The steps after it take the netlist as it is
 # (make -o), so that two of them running at once never test the synthesis
 # inputs together.
@@ -150,6 +165,14 @@ ci-synth:
 
 ci-synth-ddr4800:
 	$(MAKE) --no-print-directory synth PART=ddr4800 NUM_CORES=$(CI_THREADS_SYNTH)
+
+# The metal ECO's patched copies of the RTL and the testbench, which fail
+# on a patch that no longer applies exactly, and the patched RTL's netlist
+ci-metal-patch:
+	$(MAKE) --no-print-directory metal-rtl metal-tb
+
+ci-synth-metal:
+	$(MAKE) --no-print-directory -o $(METAL_DIR)/rtl.done metal-synth NUM_CORES=$(CI_THREADS_SYNTH)
 
 # The base's flow through global placement, then its constraint, supply
 # and floorplan checks, the two modes side by side where it has two threads
@@ -177,5 +200,7 @@ ci-layout:
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory ci-place-checks
 	$(MAKE) --no-print-directory ci-synth-ddr4800
+	$(MAKE) --no-print-directory ci-metal-patch
+	$(MAKE) --no-print-directory ci-synth-metal
 
 ci-early: $(addprefix ci-early-,$(EARLY_LEVELS))
