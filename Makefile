@@ -14,10 +14,12 @@ ifeq ($(PART),ddr4800)
 BUILD_DIR ?= build/ddr4800
 DESIGN_JSON = design_ddr4800.json
 PART_CONFIG = signoff/veena_ppe_ddr4800.toml
+PART_LEVEL = veena_ppe_ddr4800
 MODE_SDCS = constraints/veena_ppe_ddr4800_func.sdc constraints/veena_ppe_ddr4800_shift.sdc
 else ifeq ($(PART),base)
 DESIGN_JSON = design.json
 PART_CONFIG = signoff/veena_ppe.toml
+PART_LEVEL = veena_ppe
 else
 $(error PART is base or ddr4800, not $(PART))
 endif
@@ -154,10 +156,12 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 CLOCK_REPORT_STAGE ?= 6_final
 CLOCK_REPORT_CORNERS = slow typical fast
 CLOCK_REPORT_VARIANT ?= base
+CLOCK_REPORT_SPEF ?=
 clock-report:
 	@for corner in $(CLOCK_REPORT_CORNERS); do \
 	  echo "Clock report of $(CLOCK_REPORT_STAGE) of the $(CLOCK_REPORT_VARIANT) revision at the $$corner corner"; \
-	  CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(ORFS) FLOW_VARIANT=$(CLOCK_REPORT_VARIANT) run \
+	  CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SPEF) \
+	    $(ORFS) FLOW_VARIANT=$(CLOCK_REPORT_VARIANT) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
 	    RUN_LOG_NAME_STEM=clock_$(CLOCK_REPORT_STAGE)_$$corner CORNERS=$$corner >/dev/null || exit 1; \
 	  cat $(FLOW_BUILD)/reports/asap7/veena_ppe/$(CLOCK_REPORT_VARIANT)/clock_$(CLOCK_REPORT_STAGE)_$$corner.rpt; \
@@ -236,11 +240,19 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 # Hand-off views of both revisions: GDS, abstract, netlist, and Liberty
 # and SPEF for each corner, each corner in a session of its own so that
 # no view takes another corner's delays, and the constraints of each
-# mode. The ECO's views get its script beside them.
+# mode. Beside them go the layout's clock report at each corner and a
+# summary of its timing, power and IR drop from the sign-off run of that
+# layout, which must have judged the same DEF and GDS. The ECO's views get
+# its script beside them.
 HANDOFF = $(FLOW_BUILD)/handoff
 VIEW_CORNERS = slow typical fast
+VIEWS_SIGNOFF_DIR ?= build/signoff
+VIEWS_EXTRACT_EXE ?= $(shell command -v openroad)
+VIEW_FILES = veena_ppe.gds veena_ppe.lef veena_ppe.v $(foreach c,$(VIEW_CORNERS),veena_ppe_$(c).lib veena_ppe_$(c).spef) \
+  $(foreach m,$(MODES),veena_ppe_$(m).sdc) $(foreach c,$(CLOCK_REPORT_CORNERS),veena_ppe_clock_$(c).rpt) veena_ppe_summary.txt
 
-# Views of one revision: folder, results, flow command, mode constraints
+# Views of one revision: folder, results, flow command, mode constraints,
+# flow variant, sign-off level
 define revision_views
 @echo "Hand-off views in $(1)"
 @mkdir -p $(1)
@@ -258,8 +270,19 @@ cp $(2)/6_final.v $(1)/veena_ppe.v
 	  HANDOFF_DIR=$(1) VIEWS_SDC=$$sdc VIEWS_MODE=$$mode \
 	    $(3) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode CORNERS=slow >/dev/null; \
 	done
-@for view in veena_ppe.gds veena_ppe.lef veena_ppe.v $(foreach c,$(VIEW_CORNERS),veena_ppe_$(c).lib veena_ppe_$(c).spef) \
-	  $(foreach m,$(MODES),veena_ppe_$(m).sdc); do \
+@echo "Clock reports of the $(5) revision, on wires extracted as sign-off extracts them"
+@test -x "$(VIEWS_EXTRACT_EXE)" || { echo "views: no extraction program (VIEWS_EXTRACT_EXE)"; exit 1; }
+EXTRACT_DEF=$(2)/6_final.def EXTRACT_SPEF=$(FLOW_BUILD)/objects/asap7/veena_ppe/$(5)/views_clock.spef \
+	  $(3) OPENROAD_EXE=$(VIEWS_EXTRACT_EXE) run RUN_SCRIPT=$(CURDIR)/eco/extract.tcl RUN_LOG_NAME_STEM=views_extract >/dev/null
+@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_VARIANT=$(5) \
+	  CLOCK_REPORT_SPEF=$(FLOW_BUILD)/objects/asap7/veena_ppe/$(5)/views_clock.spef >/dev/null
+@set -e; for corner in $(CLOCK_REPORT_CORNERS); do \
+	  cp $(FLOW_BUILD)/reports/asap7/veena_ppe/$(5)/clock_6_final_$$corner.rpt $(1)/veena_ppe_clock_$$corner.rpt; \
+	done
+$(PYTHON) scripts/views_summary.py --level $(6) --report $(VIEWS_SIGNOFF_DIR)/$(6)/report.json \
+	  --def $(2)/6_final.def --gds $(2)/6_final.gds \
+	  --clock-reports $(foreach c,$(CLOCK_REPORT_CORNERS),$(1)/veena_ppe_clock_$(c).rpt) --out $(1)/veena_ppe_summary.txt
+@for view in $(VIEW_FILES); do \
 	  test -s $(1)/$$view || { echo "views: $$view is missing"; exit 1; }; \
 	done
 endef
@@ -268,7 +291,7 @@ views: views-base views-eco views-ddr4800 views-ddr4800-eco views-metal-eco
 
 # Views of the part's own layout, in build/ddr4800 for the faster part
 views-base: $(STAMPS)/final.done
-	$(call revision_views,$(HANDOFF)/$(PART),$(RESULTS),$(ORFS),$(MODE_SDCS))
+	$(call revision_views,$(HANDOFF)/$(PART),$(RESULTS),$(ORFS),$(MODE_SDCS),base,$(PART_LEVEL))
 	@ls -l $(HANDOFF)/$(PART)
 
 views-ddr4800:
@@ -278,7 +301,7 @@ views-ddr4800-eco:
 	$(MAKE) --no-print-directory PART=ddr4800 views-eco
 
 views-eco: $(STAMPS)/eco.done
-	$(call revision_views,$(HANDOFF)/$(ECO_NAME),$(ECO_RESULTS),$(ECO_ORFS),$(ECO_FUNC_SDC) $(ECO_SHIFT_SDC))
+	$(call revision_views,$(HANDOFF)/$(ECO_NAME),$(ECO_RESULTS),$(ECO_ORFS),$(ECO_FUNC_SDC) $(ECO_SHIFT_SDC),eco,$(PART_LEVEL)_eco)
 	@mkdir -p $(HANDOFF)/$(ECO_NAME)/eco
 	cp eco/*.tcl eco/*.py $(ECO_SETTINGS) $(HANDOFF)/$(ECO_NAME)/eco/
 	@ls -l $(HANDOFF)/$(ECO_NAME) $(HANDOFF)/$(ECO_NAME)/eco
@@ -286,7 +309,7 @@ views-eco: $(STAMPS)/eco.done
 # The metal ECO's views, with its lists of changed masks (from the GDS,
 # layer by layer, and from the DEF, net by net) and of spare cells used
 views-metal-eco: $(STAMPS)/metal_eco.done
-	$(call revision_views,$(HANDOFF)/veena_ppe_metal_eco,$(METAL_RESULTS),$(METAL_ORFS),$(MODE_SDCS))
+	$(call revision_views,$(HANDOFF)/veena_ppe_metal_eco,$(METAL_RESULTS),$(METAL_ORFS),$(MODE_SDCS),metal_eco,veena_ppe_metal_eco)
 	[ $(METAL_REPORTS)/metal_masks_gds.txt -nt $(STAMPS)/metal_eco.done ] || $(MAKE) --no-print-directory metal-eco-mask-diff
 	cp $(METAL_REPORTS)/metal_masks_gds.txt $(METAL_REPORTS)/metal_masks.txt $(METAL_REPORTS)/metal_spares.txt \
 	  $(HANDOFF)/veena_ppe_metal_eco/

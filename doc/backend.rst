@@ -201,14 +201,16 @@ so ``GDS_ALLOW_EMPTY`` lets the GDS merge leave them as empty cells.
 Hand-off views
 --------------
 
-``make views`` writes the views of each part and revision to a folder of
+``make views`` writes the views of each of the five parts to a folder of
 its own: ``build/flow/handoff/base`` for the base,
 ``build/flow/handoff/eco`` for the ECO revision,
+``build/flow/handoff/veena_ppe_metal_eco`` for the metal ECO,
 ``build/ddr4800/flow/handoff/ddr4800`` for the 1.2 GHz part and
 ``build/ddr4800/flow/handoff/ddr4800_eco`` for its ECO revision. ``make
-views-base``, ``views-eco``, ``views-ddr4800`` and ``views-ddr4800-eco``
-write one of them. Each folder holds these files, and each ECO folder the
-ECO script and its part's settings in ``eco/``:
+views-base``, ``views-eco``, ``views-metal-eco``, ``views-ddr4800`` and
+``views-ddr4800-eco`` write one of them. Each folder holds these files, each
+ECO folder the ECO script and its part's settings in ``eco/``, and the
+metal ECO's folder its lists of changed masks and spare cells:
 
 ====================================  ==================================================================
 file                                  content
@@ -222,6 +224,8 @@ file                                  content
 ``veena_ppe_CORNER.spef``             extracted parasitics, one file for each corner
 ``veena_ppe_func.sdc``                functional constraints as timed on the routed block
 ``veena_ppe_shift.sdc``               scan shift constraints as timed on the routed block
+``veena_ppe_clock_CORNER.rpt``        clock report of the layout at each corner
+``veena_ppe_summary.txt``             clock tree, worst slack by mode and corner, power and static IR drop
 ====================================  ==================================================================
 
 Each corner is written in a session of its own with only that corner's
@@ -235,6 +239,17 @@ same parasitics under each corner's name. The SDC files are written after
 the mode's constraints are read on the routed block, so the mean clock
 arrival that each port delay refers to is resolved to a named flop.
 
+The clock reports time the layout on parasitics that OpenROAD extracts with
+the platform's via resistances, as sign-off extracts them, because the
+router's own extraction reads the base's ``clk`` tree 2 to 4 ps shorter at
+SS and its furthest port flop 2.4 ps further from the mean. ``scripts/views_summary.py`` then writes the
+summary. It takes the clock tree from those reports, and the worst slack of
+each mode and corner, the power and the static IR drop from the
+``report.json`` of the level's sign-off run in ``build/signoff``
+(``VIEWS_SIGNOFF_DIR``). It fails unless that run judged a DEF and GDS with
+the same SHA-256 as the layout's, so run the sign-off of a new layout
+before its views.
+
 Clock report
 ------------
 
@@ -246,8 +261,9 @@ buffers and the SLVT share. It sorts the hold buffers by the path that
 each one delays: a chain that ends on a scan input is a scan link, one
 that ends on a macro pin serves a macro input, one that starts at an input
 port serves that port, and the rest are other functional paths. On a routed
-stage it reads the SPEF of the final report and fails without it, and
-before that it uses placement estimates. Up to release 1.0 it extracted the
+stage it reads the SPEF of the final report, or the one that
+``CLOCK_REPORT_SPEF`` names, and fails without it, and before that it uses
+placement estimates. Up to release 1.0 it extracted the
 routed stage in its own session, which left every net unannotated, so its
 leads and latencies were computed without wire delay. The reports go to
 ``build/flow/reports/asap7/veena_ppe/base/clock_STAGE_CORNER.rpt``.

@@ -29,9 +29,13 @@ foreach net [$block getNets] {
   }
 }
 # The routed stages read the SPEF of the final report, since the
-# router's own extraction leaves this session's nets unannotated
+# router's own extraction leaves this session's nets unannotated, or the
+# SPEF that CLOCK_REPORT_SPEF names
 if {$routed} {
   set spef $::env(RESULTS_DIR)/$stage.spef
+  if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
+    set spef $::env(CLOCK_REPORT_SPEF)
+  }
   if {![file exists $spef]} {
     utl::error FLW 871 "The routed stage $stage has no parasitics file $spef."
   }
@@ -66,6 +70,9 @@ proc say {line} {
   puts $line
 }
 say "Clock tree of $stage at the $report_corner corner, $wires wires"
+if {$routed} {
+  say "parasitics: $spef"
+}
 
 # Latency at the flops of each clock, macros and clock gates left out
 set latency {}
@@ -94,10 +101,17 @@ foreach clock [all_clocks] {
 }
 
 # Flops on port paths against the mean of their clock. The test inputs
-# are constant in function and reach every flop, so they are left out.
+# are constant in function and reach every flop, so they are left out,
+# and so are the clock ports, which the port property does not mark.
 set port_flops {}
+set skipped_inputs $::env(TEST_INPUTS)
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend skipped_inputs [get_full_name $source]
+  }
+}
 foreach port [all_inputs] {
-  if {[get_property $port is_clock] || [get_name $port] in $::env(TEST_INPUTS)} {
+  if {[get_name $port] in $skipped_inputs} {
     continue
   }
   foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
