@@ -182,9 +182,10 @@ M5 macro straps between M6 straps           0.6 mV
 total                                       7.3 mV
 ==========================================  ========
 
-That is about 1.0% of the supply against the specification's 3% per rail,
-which leaves room for the drop of the level above. Sign-off measures the drop
-on the routed layout with the workload's activity.
+That is about 1.0% of the supply against the block's limit of 2.25% per
+rail, which is the specification's 3% less the top grid's share of 0.75% at
+this part's current. Sign-off measures the drop on the routed layout with
+the workload's activity.
 
 Grid of the DDR5-4800 speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

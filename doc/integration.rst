@@ -41,12 +41,11 @@ that scales its check with the clock and needs 55% and 50%. The remap pins
 of both ECO revisions are at the same places, so one revised top floorplan
 takes either part. Each ECO revision's clock tree, macros, logic and every
 other pin are those of its part's base revision, which its sign-off
-configuration holds with a frozen table. On the base of release 1.1 the
-1.0 GHz ECO adds 233 cells, most of them hold padding that its repair gives
-endpoints meeting hold by only a few picoseconds, resizes 287 (the 65 moved
-outputs get stronger port buffers) and moves 3: 523 of the base's 87,852
-logic cells (0.595%, run 16). On the 1.2 GHz part of release 1.2 its ECO
-adds 249, resizes 212 and moves 10: 471 of 93,417 (0.504%, run 25).
+configuration holds with a frozen table. Against its base, the 1.0 GHz ECO
+adds 209 cells, most of them hold padding that its repair gives endpoints
+meeting hold by only a few picoseconds, resizes 184 (the moved outputs get
+stronger port buffers) and moves 11, and the 1.2 GHz ECO adds 169,
+resizes 290 and moves 9 (sign-off, runs 55 and 59).
 
 Metal ECO with the last-error hold
 ----------------------------------
@@ -56,11 +55,12 @@ the hold of the last error pair (``CONTROL`` bit 1 ``hold_error`` and
 ``LAST_ERROR`` bit 31 ``held``, see the interface's "Holding the last
 error"). It fits the original top floorplan exactly as the base revision
 does: the same outline, pins, port budgets, macros, clock tree, cells and
-fill, and the same masks from V7 up. Only the wiring of 55 nets on M1 to M7
-differs, 27 spare cells of the base now carry the logic, and the netlist
-gains the new connections. ``make views-metal-eco`` writes its views with
-``metal_masks.txt`` (the masks that differ from the base) and
-``metal_spares.txt`` (the spare cells used).
+fill, and the same masks for M1 and from V4 up. Only the wiring of 55 nets
+differs, on the masks V1, M2, V2, M3, V3 and M4. 27 spare cells of the base
+now carry the logic, and the netlist gains the new connections. ``make
+views-metal-eco`` writes its views with ``metal_masks_gds.txt`` (the masks
+that differ from the base's GDS), ``metal_masks.txt`` (the changed nets)
+and ``metal_spares.txt`` (the spare cells used).
 
 The base revision, the 1.0 GHz ECO revision and both 1.2 GHz revisions do
 not carry the hold. Their ``CONTROL`` bit 1 and ``LAST_ERROR`` bit 31 read
@@ -100,48 +100,30 @@ write outputs to 433.2 ps. Their reset minimums are stated in nanoseconds.
 Both are given in the interface specification (Veena-PPE interface, "Clocks,
 resets and test ports" and "Resets"). At 833 ps the ECO's read inputs keep
 328.15 ps inside the block after 30 ps of uncertainty and its write outputs
-369.8 ps. The 1.2 GHz ECO times as follows at sign-off (run 26), against its
-base revision (run 22):
-
-=====  ======  ==================  =================  =================  ================
-mode   corner  1.2 GHz base setup  1.2 GHz base hold  1.2 GHz ECO setup  1.2 GHz ECO hold
-=====  ======  ==================  =================  =================  ================
-func   SS      +30.3               +22.8              +30.3              +22.6
-func   TT      +142.0              +13.6              +140.8             +13.9
-func   FF      +171.1              +6.5               +169.5             +7.0
-shift  SS      +205.9              +22.8              +205.9             +22.6
-shift  TT      +435.9              +13.6              +435.9             +13.9
-shift  FF      +561.3              +6.5               +561.3             +7.0
-=====  ======  ==================  =================  =================  ================
-
-Slacks are in picoseconds. By interface, the 1.2 GHz ECO's worst input is
-``rd_req_ready`` at +54.7 ps and its worst output ``remap_data[47]`` at
-+61.9 ps at SS (sign-off), and its port registers stand within 33.3 ps of the
-mean clock arrival, against sign-off's window of 41.6 ps.
+369.8 ps. Their slack by mode and corner is given below with the other
+parts' under "Timing, power and IR drop".
 
 The specification's 3% per rail is shared between the block and your grid
-down to the M7 straps, and the table gives each part's supply current and
-share. In the same slot a 1.2 GHz part draws 1.20 times the 1.0 GHz part's
-current, which sets your share at 0.9% and the block's limit at 2.1%. The
-1.2 GHz grid has denser M5 and M6 straps and M6 straps of its own over the
-reclaim queue, and its M7 straps, which you connect to, are the base's.
+down to the M7 straps. At the 1.0 GHz parts' current your share is 0.75%,
+so the block's limit is 2.25%. In the same slot a 1.2 GHz part draws 1.20
+times the 1.0 GHz part's current, which sets your share at 0.9% and the
+block's limit at 2.1%. Sign-off holds each part to its limit. The 1.2 GHz
+grid has denser M5 and M6 straps and M6 straps of its own over the reclaim
+queue, and its M7 straps, which you connect to, are the base's. The table
+gives each part's supply current and drop, from the summary in its hand-off
+folder (run 60).
 
-============================================  ==================  ==================  ==================
-supply current and IR share                   1.0 GHz base        1.2 GHz base        1.2 GHz ECO
-                                              (run 16)            (run 22)            (run 26)
-============================================  ==================  ==================  ==================
-power, workload                               128.4 mW            154.5 mW            154.6 mW
-supply current at 0.70 V                      183 mA              221 mA              221 mA
-block's static IR drop, worst rail            2.23% (15.6 mV)     1.21% (8.5 mV)      1.21% (8.5 mV)
-block's IR drop limit per rail                3%                  2.1%                2.1%
-share left to the top's grid                  0.77%               0.9%                0.9%
-============================================  ==================  ==================  ==================
-
-The 1.0 GHz ECO draws 128.5 mW (184 mA) with the same drop as its base.
-
-The 1.2 GHz parts' hand-off views are written by ``make views`` into
-``build/ddr4800/flow/handoff/ddr4800`` and ``ddr4800_eco``, each corner's
-Liberty and SPEF in a session of its own, as for the other parts.
+=================================  ==========  ==========  ==========  ==========  ==========
+supply current and IR share        1.0 GHz     1.0 GHz     metal ECO   1.2 GHz     1.2 GHz
+                                   base        ECO                     base        ECO
+=================================  ==========  ==========  ==========  ==========  ==========
+power, workload                    128.3 mW    128.4 mW    128.3 mW    154.7 mW    154.9 mW
+supply current at 0.70 V           183 mA      183 mA      183 mA      221 mA      221 mA
+block's static IR drop, VDD        2.23%       2.23%       2.23%       1.21%       1.21%
+block's static IR drop, VSS        2.02%       2.02%       2.02%       1.20%       1.20%
+block's IR drop limit per rail     2.25%       2.25%       2.25%       2.1%        2.1%
+share left to your grid            0.75%       0.75%       0.75%       0.9%        0.9%
+=================================  ==========  ==========  ==========  ==========  ==========
 
 Outline, pins and layers
 ------------------------
@@ -204,53 +186,74 @@ each mode, as the timer holds them on the routed block with the reference
 register resolved, are ``veena_ppe_func.sdc`` and ``veena_ppe_shift.sdc`` in
 each revision's hand-off folder.
 
-The clock tree is the same in both revisions. The figures below are from
-the clock report of the routed base (run 16), on the extracted wires of the
-final SPEF, one corner at a time. The skew is mostly the flops that capture
-the ``clk`` inputs, which are clocked ahead of the mean on purpose, so that
-the inputs need fewer hold buffers. Sign-off measures the furthest port
-register 38.2 ps from the mean at SS, against its limit of 50 ps.
+Each part's hand-off folder holds the clock report of its own layout at
+each corner (``veena_ppe_clock_slow.rpt``, ``_typical`` and ``_fast``) and
+``veena_ppe_summary.txt``, which sets them beside sign-off's figures. The
+reports time the routed layout on the extracted wires, one corner at a
+time, and their mean arrival and furthest port register agree with
+sign-off's. The skew is mostly the flops that capture the ``clk`` inputs,
+which are clocked ahead of the mean on purpose, so that the inputs need
+fewer hold buffers. The base revision's tree, from its summary (run 60):
 
-=======  ======  ====================  ===========  ===========================
-clock    corner  insertion delay (ps)  skew (ps)    furthest flop from the mean
-=======  ======  ====================  ===========  ===========================
-clk      SS      207.2 to 255.5        48.3         37.9
-clk      TT      152.8 to 188.4        35.6         26.3
-clk      FF      121.7 to 150.7        29.0         20.0
-hclk     SS      66.8 to 68.4          1.5          0.8
-hclk     TT      49.3 to 50.7          1.4          0.8
-hclk     FF      39.2 to 40.6          1.4          0.9
-=======  ======  ====================  ===========  ===========================
+=======  ======  ====================  =========  =========  ===============================
+clock    corner  insertion delay (ps)  mean (ps)  skew (ps)  furthest port register from the
+                                                             mean (ps)
+=======  ======  ====================  =========  =========  ===============================
+clk      SS      220.4 to 260.1        244.0      39.7       23.6
+clk      TT      163.3 to 193.5        180.4      30.1       17.1
+clk      FF      130.3 to 155.3        144.2      25.0       13.9
+hclk     SS      52.0 to 53.9          52.9       1.9        1.0
+hclk     TT      37.5 to 39.8          38.7       2.3        1.2
+hclk     FF      29.4 to 32.0          30.8       2.6        1.4
+=======  ======  ====================  =========  =========  ===============================
+
+The ECO revision and the metal ECO keep the base's tree, and the 1.2 GHz
+parts have their own. The mean ``clk`` arrival of each part, which is the
+latency to give its ``clk`` pin, and its furthest port register against
+sign-off's limit of 5% of the period:
+
+==========================  ========  ========  ========  ===========================
+part                        SS (ps)   TT (ps)   FF (ps)   furthest port register, SS
+==========================  ========  ========  ========  ===========================
+1.0 GHz base                244.1     180.4     144.2     23.6 of 50.0 ps
+1.0 GHz ECO                 244.2     180.4     144.2     23.8 of 50.0 ps
+metal ECO                   244.1     180.4     144.2     23.6 of 50.0 ps
+1.2 GHz base                252.7     185.8     147.6     37.5 of 41.6 ps
+1.2 GHz ECO                 253.0     186.0     147.7     37.7 of 41.6 ps
+==========================  ========  ========  ========  ===========================
 
 Timing, power and IR drop
 -------------------------
 
 Worst slack in each mode and corner, from sign-off on extracted wires with
-5% OCV, 30 ps of setup and 8 ps of hold uncertainty.
+5% OCV, 30 ps of setup and 8 ps of hold uncertainty, as each part's summary
+gives it (run 60, from sign-off runs 55 to 59). Slacks are in picoseconds.
 
-=====  ======  ===============  ==============  ==============  =============
-mode   corner  base setup (ps)  base hold (ps)  ECO setup (ps)  ECO hold (ps)
-=====  ======  ===============  ==============  ==============  =============
-func   SS      +48.7            +23.9           +48.6           +24.0
-func   TT      +236.3           +13.2           +201.4          +13.3
-func   FF      +292.3           +6.4            +248.4          +6.5
-shift  SS      +181.9           +23.9           +181.9          +24.0
-shift  TT      +428.6           +13.2           +428.6          +13.3
-shift  FF      +566.3           +6.4            +566.3          +6.5
-=====  ======  ===============  ==============  ==============  =============
+=====  ======  ===============  ===============  ===============  ===============  ===============
+mode   corner  1.0 GHz base     1.0 GHz ECO      metal ECO        1.2 GHz base     1.2 GHz ECO
+               setup / hold     setup / hold     setup / hold     setup / hold     setup / hold
+=====  ======  ===============  ===============  ===============  ===============  ===============
+func   SS      +52.9 / +22.4    +52.8 / +21.8    +52.9 / +22.4    +35.1 / +7.8     +35.1 / +8.2
+func   TT      +223.6 / +12.4   +181.9 / +12.4   +224.6 / +12.4   +137.4 / +9.8    +136.7 / +10.3
+func   FF      +282.3 / +6.0    +236.5 / +6.4    +283.2 / +6.5    +170.4 / +6.2    +169.6 / +6.7
+shift  SS      +160.2 / +22.4   +160.2 / +21.8   +86.5 / +22.4    +198.8 / +7.8    +198.8 / +8.2
+shift  TT      +412.2 / +12.4   +412.2 / +12.4   +367.4 / +12.4   +431.7 / +9.8    +431.7 / +10.3
+shift  FF      +554.2 / +6.0    +554.2 / +6.4    +522.1 / +6.5    +558.6 / +6.2    +558.6 / +6.7
+=====  ======  ===============  ===============  ===============  ===============  ===============
 
-==========================  ===============  ===============
-figure                      base (run 16)    ECO (run 16)
-==========================  ===============  ===============
-power, workload at 1 GHz    128.4 mW         128.5 mW
-of which the SRAM macros    84.0 mW          84.0 mW
-leakage                     1.41 mW          1.41 mW
-static IR drop, worst rail  2.23% (15.6 mV)  2.23% (15.6 mV)
-==========================  ===============  ===============
+================================  ==========  ==========  ==========  ==========  ==========
+figure                            1.0 GHz     1.0 GHz     metal ECO   1.2 GHz     1.2 GHz
+                                  base        ECO                     base        ECO
+================================  ==========  ==========  ==========  ==========  ==========
+power, workload                   128.3 mW    128.4 mW    128.3 mW    154.7 mW    154.9 mW
+of which the SRAM macros          84.0 mW     84.0 mW     84.0 mW     100.2 mW    100.2 mW
+leakage                           1.41 mW     1.41 mW     1.41 mW     1.59 mW     1.59 mW
+static IR drop, worst rail        2.23%       2.23%       2.23%       1.21%       1.21%
+================================  ==========  ==========  ==========  ==========  ==========
 
 The SRAM macros have typical-only timing views, so paths through them, the
 block's power and its IR drop are estimates. Power is for the testbench's
-sustained workload at 1 GHz.
+sustained workload at the part's clock, at the typical corner.
 
 Resets
 ------
@@ -284,11 +287,14 @@ Exceptions and conditions
 Rebuilding the views
 --------------------
 
-``make views`` builds the four parts and writes their views into
-``build/flow/handoff/base`` and ``eco``, and
+``make views`` builds the views of the five parts into
+``build/flow/handoff/base``, ``eco`` and ``veena_ppe_metal_eco``, and
 ``build/ddr4800/flow/handoff/ddr4800`` and ``ddr4800_eco``. Each ECO folder
-also holds the ECO script and its part's settings (``eco/``). Each Liberty view is written in a session
-that loads its corner alone, so that no view takes another corner's delays.
+also holds the ECO script and its part's settings (``eco/``). Each Liberty
+view is written in a session that loads its corner alone, so that no view
+takes another corner's delays. The summary needs the sign-off run of the
+same layout in ``build/signoff``, and ``make views`` fails if that run
+judged another DEF or GDS.
 
 ==============================  ==================================================
 file                            contents
@@ -302,4 +308,7 @@ file                            contents
 ``veena_ppe_CORNER.spef``       extracted parasitics (one set of RC rules serves every corner)
 ``veena_ppe_func.sdc``          functional constraints on the routed block
 ``veena_ppe_shift.sdc``         scan shift constraints on the routed block
+``veena_ppe_clock_CORNER.rpt``  clock report of the layout at each corner
+``veena_ppe_summary.txt``       clock tree, slack by mode and corner, power and
+                                IR drop of each rail, with sign-off's figures
 ==============================  ==================================================

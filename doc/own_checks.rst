@@ -511,19 +511,31 @@ builds nothing. A missing table, row or DEF and a different MD5 fail.
 base. The release run checks each DEF in a step of its own as soon as its
 layout is built, and the metal ECO's step waits for the base's.
 
-Note that the faster part's released DEF comes from a make that was
-started for the base part, as in the release run (``make signoff``) or
-``make ddr4800-final``. The base part exports its setting that limits the
-repair at global routing to the cells of failing paths, and the faster
-part's make inherits it from the environment. ``make PART=ddr4800 final``
-started on its own repairs every cell there and writes another DEF
-(``0911026c``, as in run 28), which fails the check.
-
 The self-test (``make layout-checksum-selftest``) moves one standard cell
 of the part's base DEF by one site (54 units) in a copy. The unchanged DEF
 must pass against a table of its own MD5, and the copy must fail against
 that table and against the release table. A table without the row and a
 missing DEF must fail too.
+
+Hand-off summary
+----------------
+
+``make views`` writes ``veena_ppe_summary.txt`` into each part's hand-off
+folder with ``scripts/views_summary.py``. It takes the slack, power and IR
+figures from the ``report.json`` of the level's sign-off run, so it first
+checks that the report is of that level, is not an early run, and lists
+the layout's DEF and GDS with their SHA-256. A missing report, another
+level, another DEF or GDS, a clock report timed on estimated wires and a
+missing figure or item fail.
+
+=====================================================  ==================================================================
+broken input                                           result
+=====================================================  ==================================================================
+the base's GDS written again after its sign-off run    ``judged another 6_final.gds than .../base/6_final.gds``
+copy of the base's DEF with one space added            ``judged another 6_final.def than .../6_final.def``
+the base's report given for the ECO revision           ``report.json is of veena_ppe, not of veena_ppe_eco``
+a clock report of the placed design                    ``clock_4_cts_slow.rpt was timed on estimated wires``
+=====================================================  ==================================================================
 
 Seen to fail
 ------------
@@ -605,6 +617,6 @@ the base's DEF with a listed net given a wire on M5    ``metal_masks``: ``M5 cha
                                                        ``stay as in the base``
 base DEF with ``_081267_`` moved by one site           ``found 1ff962fba21ad703cf840b2173876f20`` and
 (``make metal-base-checksum`` on the copy)             ``layout checksum: FAIL``
-DDR5-4800 DEF of ``make PART=ddr4800 final``           ``found 0911026c866c3b985fb5a9ec2617a68e`` and
-                                                       ``layout checksum: FAIL``
+DDR5-4800 DEF of ``make PART=ddr4800 final``, against  ``found 0911026c866c3b985fb5a9ec2617a68e`` and
+release 1.4's row (``34e01af3``)                       ``layout checksum: FAIL``
 =====================================================  ==================================================================
