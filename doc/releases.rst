@@ -52,8 +52,12 @@ Since release 1.4
 
 Not yet released. The metal ECO keeps every old wire and changes only the
 six masks V1, M2, V2, M3, V3 and M4, and the faster part's layout no longer
-depends on how make is started. The layouts of the other parts keep these
-checksums (``flow/layout_checksums.txt``):
+depends on how make is started. The 1.0 GHz parts' static IR drop is held
+to 2.25% per rail, the hand-off folders carry each layout's clock reports
+and a summary of its timing, power and IR drop, and CI checks the metal
+ECO level. The five layouts were built again with these checksums
+(``flow/layout_checksums.txt``) and signed off in runs 54 to 59
+(``runs/r29_ir_limit_handoff_summaries.rst``):
 
 ===============================  ============  ==============================
 file                             MD5           note

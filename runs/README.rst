@@ -10,7 +10,7 @@ ideal. Figures that rest on the SRAMs' typical-only timing views are
 estimates. Each run has a short record beside this file. Runs 18 onwards
 are of the DDR5-4800 speed grade at 833 ps, built with ``make PART=ddr4800``
 on 8 threads, and runs 24 to 26 of its ECO revision. Runs 28 onwards have
-spare cells, runs 30, 31 and 48 to 50 are of the metal ECO, and their utilization
+spare cells, runs 30, 31, 48 to 50 and 56 are of the metal ECO, and their utilization
 counts tie cells. Runs 10 to 15 were read from the flow's own reports, and from sign-off's ``slack`` check
 where marked; "n/r" marks a figure that was not read in that run, and
 their utilization is the project's count, without taps.
@@ -601,3 +601,102 @@ their utilization is the project's count, without taps.
      - n/r
      - n/r
      - ``r26_ddr4800_layout_trace.rst``
+   * - 53
+     - e12ce58 (fresh clone)
+     - the five layouts rebuilt on a new machine, DEF checksums as ``flow/layout_checksums.txt``
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 52.72% (base)
+     - ``r29_ir_limit_handoff_summaries.rst``
+   * - 54
+     - e12ce58 (fresh clone)
+     - sign-off of the base at the 2.25% IR limit, ``--record``
+     - +52.9
+     - 0
+     - +6.0
+     - n/r
+     - 0
+     - 13,766
+     - 53.09% (sign-off)
+     - ``r29_ir_limit_handoff_summaries.rst``
+   * - 55
+     - e12ce58 (fresh clone)
+     - sign-off of the ECO revision, ``--record``
+     - +52.8
+     - 0
+     - +6.4
+     - n/r
+     - 0
+     - 13,785
+     - 53.16% (sign-off)
+     - ``r29_ir_limit_handoff_summaries.rst``
+   * - 56
+     - 08b9955 (the same clone)
+     - sign-off of the metal ECO, ``--record``
+     - +52.9
+     - 0
+     - +6.5
+     - n/r
+     - 0
+     - as the base
+     - as the base
+     - ``r29_ir_limit_handoff_summaries.rst``
+   * - 57
+     - 08b9955 (the same clone)
+     - sign-off of the DDR5-4800 part ``0911026c``
+     - +35.1
+     - 0
+     - +6.2
+     - n/r
+     - 0
+     - n/r
+     - 55.48% (sign-off)
+     - ``r29_ir_limit_handoff_summaries.rst``
+   * - 58
+     - 08b9955 (the same clone)
+     - sign-off of the base again, on the GDS that the final stage wrote again, ``--record``
+     - +52.9
+     - 0
+     - +6.0
+     - n/r
+     - 0
+     - 13,766
+     - 53.09% (sign-off)
+     - ``r29_ir_limit_handoff_summaries.rst``
+   * - 59
+     - 08b9955 (the same clone)
+     - sign-off of the DDR5-4800 ECO revision ``04b0b1a6``
+     - +35.1
+     - 0
+     - +6.7
+     - n/r
+     - 0
+     - n/r
+     - 55.54% (sign-off)
+     - ``r29_ir_limit_handoff_summaries.rst``
+   * - 60
+     - 08b9955 (the same clone)
+     - ``make views`` of the five parts, with clock reports and summaries
+     - as the sign-off runs
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r29_ir_limit_handoff_summaries.rst``
+   * - 61
+     - 08b9955 (fresh clone)
+     - CI on 15 idle cores, empty ``HOME``
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r29_ir_limit_handoff_summaries.rst``

@@ -3,19 +3,19 @@ veena_ppe,bench_cycles,9982
 veena_ppe,bench_cycles_per_page,155.2
 veena_ppe,bench_order_cycles_per_page,157.7
 veena_ppe,bench_raw_cycles_per_page,158.4
-veena_ppe,cell_area_um2,13880.1
+veena_ppe,cell_area_um2,13765.5
 veena_ppe,core_area_um2,30848.9
 veena_ppe,die_area_um2,32481.9
 veena_ppe,excepted_endpoints,719
 veena_ppe,exceptions,17
-veena_ppe,hold_slack_ns,0.006301
+veena_ppe,hold_slack_ns,0.005961
 veena_ppe,max_delays_ns,1
 veena_ppe,period_ns,1
-veena_ppe,power_mw,128.414
-veena_ppe,setup_slack_ns,0.048245
+veena_ppe,power_mw,128.314
+veena_ppe,setup_slack_ns,0.052889
 veena_ppe,synth_cells,80727
-veena_ppe,timed_endpoints,77637
-veena_ppe,wire_length_um,595062
+veena_ppe,timed_endpoints,77631
+veena_ppe,wire_length_um,592496
 veena_ppe_ddr4800,bench_cycles,9706
 veena_ppe_ddr4800,bench_cycles_per_page,152.7
 veena_ppe_ddr4800,bench_order_cycles_per_page,156.9
@@ -54,19 +54,19 @@ veena_ppe_eco,bench_cycles,9982
 veena_ppe_eco,bench_cycles_per_page,155.2
 veena_ppe_eco,bench_order_cycles_per_page,157.7
 veena_ppe_eco,bench_raw_cycles_per_page,158.4
-veena_ppe_eco,cell_area_um2,13788
+veena_ppe_eco,cell_area_um2,13785.4
 veena_ppe_eco,core_area_um2,30848.9
 veena_ppe_eco,die_area_um2,32481.9
 veena_ppe_eco,excepted_endpoints,719
 veena_ppe_eco,exceptions,17
-veena_ppe_eco,hold_slack_ns,0.00647
+veena_ppe_eco,hold_slack_ns,0.006424
 veena_ppe_eco,max_delays_ns,1
 veena_ppe_eco,period_ns,1
-veena_ppe_eco,power_mw,128.525
-veena_ppe_eco,setup_slack_ns,0.048642
+veena_ppe_eco,power_mw,128.432
+veena_ppe_eco,setup_slack_ns,0.052775
 veena_ppe_eco,synth_cells,80727
-veena_ppe_eco,timed_endpoints,77475
-veena_ppe_eco,wire_length_um,600489
+veena_ppe_eco,timed_endpoints,77631
+veena_ppe_eco,wire_length_um,601146
 veena_ppe_metal_eco,bench_cycles,9982
 veena_ppe_metal_eco,bench_cycles_per_page,155.2
 veena_ppe_metal_eco,bench_order_cycles_per_page,157.7
