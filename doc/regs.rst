@@ -235,6 +235,11 @@ power_up           both resets at their minimum length, an ``ID`` read in the fi
 registers          every register read and written, field widths, read-only and unmapped
                    registers, writes to ``ID`` ignored
 status             ``STATUS``, ``FRAME_STATUS`` and ``RECLAIM_STATUS`` against the core signals
+unmapped           every unmapped address (0x30 to 0xFC) read, then written with zero, while
+                   ``CONTROL`` and ``REGION_BASE`` hold nonzero patterns: each access OKAY
+                   after one wait state, as for ``ID``, each read zero, and every core
+                   register unchanged after them; then the same with ``rst_n`` held, while
+                   a core register read and write answer ERROR
 counters           ``PAGES_DONE``, ``PAGES_FAILED``, ``LAST_ERROR`` and ``LAST_ERROR_PAGE``
 reclaim            pops in push order with pushes beside them, an empty queue reads zero,
                    a slot pushed just before the read is returned even when the model's

@@ -381,6 +381,25 @@ when word 1 drains instead of word 0                    count rises one cycle la
                                                         cycles later, and is then the same.
 ======================================================  ============================================================
 
+Faults in the front end's address decode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ahb`` run reads and writes three unmapped addresses (0x30, 0x7C and
+0xFC) and counts no wait states, so a front end that decodes its core
+registers from ``ahb_addr[7:3] <= 11`` instead of ``ahb_addr[7:2] <= 11``
+passes all twelve runs (run 62). That fault sends 0x30 to 0x5C over the
+bridge, where each takes six or more wait states: 0x30 to 0x40 reach no
+register and read zero, 0x44 to 0x5C reach ``CONTROL`` to ``RECLAIM_POP``,
+and all twelve answer ERROR while the core is in reset. This testbench is locked (sign-off's ``lock`` check
+compares it with its locked copy), so the project does not change it, and
+sign-off's mutant draw is counted on it alone. The register unit's bench
+carries the check instead: its ``unmapped`` test (Register unit, "Unit
+tests") reads and writes every unmapped address with the core running and
+in reset, and fails on that fault in all seven of its runs, on the wait
+states, the data of 0x44 to 0x54, the changed ``CONTROL`` and
+``REGION_BASE``, and the ERROR responses in reset (run 63). CI runs that
+bench.
+
 DDR5-4800 speed grade
 ---------------------
 

@@ -700,3 +700,25 @@ their utilization is the project's count, without taps.
      - n/r
      - n/r
      - ``r29_ir_limit_handoff_summaries.rst``
+   * - 62
+     - 53ad257 (clone with a decode fault)
+     - sign-off bench and register unit bench on a front end decoding ``addr[7:3] <= 11``: both pass
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r30_unmapped_decode.rst``
+   * - 63
+     - 53ad257 and the new bench
+     - register unit bench with the ``unmapped`` test: 7 of 7 runs pass on the RTL, 7 of 7 fail on the fault
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r30_unmapped_decode.rst``

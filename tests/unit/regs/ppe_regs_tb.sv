@@ -548,6 +548,79 @@ module ppe_regs_tb;
     read_expect(RECLAIM_STATUS, 32'd0);
   endtask
 
+  // One transfer that must end OKAY after one wait state. value is the data
+  // written, or the data that a read must return.
+  task automatic expect_one_wait(input bit write, input logic [7:0] addr, input logic [31:0] value,
+                                 input string when);
+    response_t response;
+    transfer(make_request(write, addr, write ? value : 32'd0), response);
+    if (response.cut || response.resp) begin
+      fail($sformatf("%s of 0x%02h %s failed", write ? "write" : "read", addr, when));
+    end else begin
+      if (!write && response.rdata !== value) begin
+        fail($sformatf("read of 0x%02h %s gave 0x%08h, expected 0x%08h", addr, when, response.rdata, value));
+      end
+      if (response.waits != 1) begin
+        fail($sformatf("%s of 0x%02h %s took %0d wait states, expected 1", write ? "write" : "read", addr, when,
+                       response.waits));
+      end
+    end
+  endtask
+
+  // Read and then write every unmapped address, 0x30 to 0xFC. The writes
+  // carry zero, which differs from what the writable registers hold here.
+  task automatic sweep_unmapped(input string when);
+    for (int addr = 8'h30; addr <= 8'hFC; addr += 4) begin
+      expect_one_wait(0, 8'(addr), 32'd0, when);
+    end
+    for (int addr = 8'h30; addr <= 8'hFC; addr += 4) begin
+      expect_one_wait(1, 8'(addr), 32'd0, when);
+    end
+  endtask
+
+  // Unmapped addresses are answered by the front end alone: OKAY after one
+  // wait state, as for ID, reading zero and reaching no core register, both
+  // with the core running and while it is in reset, when every core register
+  // answers ERROR.
+  task automatic test_unmapped();
+    response_t response;
+    $display("test unmapped: every unmapped address, with the core running and in reset");
+    expect_one_wait(0, ID, ID_VALUE, "with the core running");
+    write_register(CONTROL, 32'd1);
+    write_register(REGION_BASE_LO, 32'hA5C3_9E40);
+    write_register(REGION_BASE_HI, 32'h0000_05A6);
+    model_write(CONTROL, 32'd1);
+    model_write(REGION_BASE_LO, 32'hA5C3_9E40);
+    model_write(REGION_BASE_HI, 32'h0000_05A6);
+    sweep_unmapped("with the core running");
+    for (int addr = 8'h04; addr <= 8'h2C; addr += 4) begin
+      if (addr != RECLAIM_POP) begin
+        read_expect(8'(addr), expected_value(8'(addr)));
+      end
+    end
+    check_core_outputs();
+
+    rst_n = 1'b0;
+    #(rst_n_length);
+    reset_model();
+    transfer(make_request(0, PAGES_DONE), response);
+    if (response.cut || !response.resp) begin
+      fail("PAGES_DONE read with the core in reset did not answer ERROR");
+    end
+    sweep_unmapped("with the core in reset");
+    expect_one_wait(0, ID, ID_VALUE, "with the core in reset");
+    transfer(make_request(1, CONTROL, 32'd1), response);
+    if (response.cut || !response.resp) begin
+      fail("CONTROL write with the core in reset did not answer ERROR");
+    end
+    rst_n = 1'b1;
+    wait_core_visible();
+    check_core_outputs();
+    read_expect(CONTROL, 32'd0);
+    read_expect(REGION_BASE_LO, 32'd0);
+    read_expect(REGION_BASE_HI, 32'd0);
+  endtask
+
   task automatic pulse_completion(input bit ok, input logic [1:0] status, input logic [31:0] page);
     @(negedge clk);
     completed_ok     = ok;
@@ -966,6 +1039,7 @@ module ppe_regs_tb;
     test_power_up();
     test_registers();
     test_status();
+    test_unmapped();
     test_counters();
     test_reclaim();
     test_errors();

@@ -73,6 +73,12 @@ the core), run on the same layouts.
 * CI checks the metal ECO level: its patched copies of the RTL and the
   testbench, the patched RTL's synthesis, its early sign-off run and its
   design and bench checks.
+* The register unit's bench reads and writes every unmapped address, 0x30
+  to 0xFC, with the core running and in reset, and checks the one wait
+  state, the zero data, the OKAY response and that no core register
+  changes. It fails on a front end that decodes core registers from
+  `ahb_addr[7:3]`, which the sign-off testbench passes (runs 62 and 63,
+  `runs/r30_unmapped_decode.rst`).
 
 ## Open
 
@@ -108,6 +114,11 @@ the core), run on the same layouts.
   Failures reach the register file at most every other cycle, so the bench
   tests back-to-back failures two cycles apart.
 * The other three parts do not yet carry the hold (`doc/integration.rst`).
+* The sign-off testbench is locked. Its `ahb` run reads and writes three
+  unmapped addresses and counts no wait states there, so the address decode
+  fault above passes it, and sign-off's mutant figures cannot count the
+  register unit bench's catch (`doc/verification.rst`, "Faults in the front
+  end's address decode").
 * The 160-cycle rate holds on the reference model's workload mix, not on
   pages of short matches from 64 or more bytes back, such as the
   workload's text pages alone (about 205 cycles a page).
