@@ -722,3 +722,14 @@ their utilization is the project's count, without taps.
      - n/r
      - n/r
      - ``r30_unmapped_decode.rst``
+   * - 64
+     - faff9fd (fresh clone)
+     - CI on 15 idle cores, empty ``HOME``: 16 of 16 steps in 579 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r30_unmapped_decode.rst``

@@ -76,8 +76,14 @@ alone.
 CI (run 64)
 -----------
 
-See the README's CI table for the run of ``.ci/run`` on the commit that
-adds the test.
+In a fresh clone of commit faff9fd with an empty ``HOME``, on 15 idle
+cores, ``.ci/run`` ran all sixteen steps in 579 s (584 s with the package
+install), and all passed. The unit benches took 113 s on 2 threads, and
+the register bench's seven runs passed 17 tests each::
+
+    ci-units                             2    0:00    1:53    113 s      0.4 GiB  passed
+    ci-function                          8    0:00    4:10    250 s      2.7 GiB  passed
+    ci: 16 of 16 steps passed, 0 failed or not run, in 579 s (9:39) on 15 cores
 
 Not run
 -------

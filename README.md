@@ -144,28 +144,28 @@ patched copies of the RTL and the testbench, their synthesis, its early
 sign-off run and its function checks), each as soon as the steps that it
 reads have passed and its threads fit into `CI_CORES` (15 by default). Each
 step prints its start, end, time and peak memory, and a table follows at
-the end. On 15 idle cores, `.ci/run` in a fresh clone of commit 08b9955
-with an empty `HOME` ran all sixteen steps in 553 s (9 min 13 s; 558 s
-with the package install), and all passed (run 61):
+the end. On 15 idle cores, `.ci/run` in a fresh clone of commit faff9fd
+with an empty `HOME` ran all sixteen steps in 579 s (9 min 39 s; 584 s
+with the package install), and all passed (run 64):
 
 | step | threads | start | time | peak |
 | --- | --- | --- | --- | --- |
 | model self-tests | 1 | 0:00 | 5 s | 0.0 GiB |
-| unit benches | 2 | 0:00 | 114 s | 0.5 GiB |
-| sign-off function checks | 8 | 0:00 | 250 s | 2.8 GiB |
-| synthesis, 1.0 GHz | 1 | 0:00 | 163 s | 1.0 GiB |
-| synthesis, DDR5-4800 | 1 | 0:00 | 205 s | 1.0 GiB |
-| metal ECO, patched RTL and testbench | 1 | 0:00 | 0 s | not measured |
-| metal ECO, synthesis of the patched RTL | 1 | 0:00 | 164 s | 1.0 GiB |
-| metal ECO, function checks | 2 | 0:06 | 65 s | 1.7 GiB |
-| base global placement | 4 | 2:43 | 46 s | 1.2 GiB |
-| equivalence | 4 | 4:12 | 22 s | 1.6 GiB |
-| placement checks | 2 | 4:12 | 58 s | 1.3 GiB |
-| early sign-off, base | 6 | 3:29 | 196 s | 5.3 GiB |
-| early sign-off, ECO revision | 3 | 4:12 | 158 s | 2.0 GiB |
-| early sign-off, DDR5-4800 | 3 | 4:35 | 158 s | 2.0 GiB |
-| early sign-off, DDR5-4800 ECO | 3 | 5:11 | 151 s | 1.9 GiB |
-| early sign-off, metal ECO | 3 | 6:47 | 146 s | 2.0 GiB |
+| unit benches | 2 | 0:00 | 113 s | 0.4 GiB |
+| sign-off function checks | 8 | 0:00 | 250 s | 2.7 GiB |
+| synthesis, 1.0 GHz | 1 | 0:00 | 154 s | 1.0 GiB |
+| synthesis, DDR5-4800 | 1 | 0:00 | 197 s | 1.1 GiB |
+| metal ECO, patched RTL and testbench | 1 | 0:00 | 1 s | not measured |
+| metal ECO, synthesis of the patched RTL | 1 | 0:01 | 152 s | 1.0 GiB |
+| metal ECO, function checks | 2 | 0:07 | 69 s | 1.7 GiB |
+| base global placement | 4 | 2:36 | 50 s | 1.2 GiB |
+| equivalence | 4 | 4:12 | 20 s | 1.7 GiB |
+| placement checks | 2 | 4:12 | 61 s | 1.3 GiB |
+| early sign-off, base | 6 | 3:26 | 201 s | 4.9 GiB |
+| early sign-off, ECO revision | 3 | 4:12 | 158 s | 2.1 GiB |
+| early sign-off, DDR5-4800 | 3 | 4:32 | 164 s | 2.0 GiB |
+| early sign-off, DDR5-4800 ECO | 3 | 5:14 | 171 s | 1.9 GiB |
+| early sign-off, metal ECO | 3 | 6:49 | 170 s | 1.9 GiB |
 
 | command | what it does |
 | --- | --- |
