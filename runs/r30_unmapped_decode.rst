@@ -45,7 +45,9 @@ repeats the sweep and the ``ID`` read, which must answer as before.
 ``tests/unit/regs/run.sh`` on the RTL: all seven runs passed 17 tests each
 (the three seeds at the specification's clocks, the shift clocks, the slow
 ``clk``, the slow ``hclk`` and the shortest resets), and the clock gate
-bench passed, in 29 s on two build threads.
+bench passed, in 29 s on two build threads. Outside the script, seeds 11
+to 40 at the specification's clocks, and seeds 11 to 20 with the slow
+``clk`` and with the slow ``hclk``, also passed (50 runs of the same build).
 
 On the fault, all seven runs failed at their first check::
 
