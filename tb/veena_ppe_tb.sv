@@ -1627,7 +1627,6 @@ module veena_ppe_tb;
     longint unsigned other_base = base ^ 64'h4000_0000;
     logic [7:0] read_only [8] = '{REG_ID, REG_STATUS, REG_FRAME_STATUS, REG_RECLAIM_STATUS, REG_PAGES_DONE,
                                   REG_PAGES_FAILED, REG_LAST_ERROR, REG_LAST_ERROR_PAGE};
-    logic [7:0] unmapped [3] = '{8'h30, 8'h7C, 8'hFC};
     free_budget = 0;
     load_set("small");
     memory_alias.delete();
@@ -1669,13 +1668,6 @@ module veena_ppe_tb;
     foreach (read_only[r]) begin
       register_write(read_only[r], '1, kind);
       expect_read(read_only[r], read_only[r] == REG_ID ? ID_VALUE : 32'h0, '1, $sformatf("read-only register %02h after a write", read_only[r]));
-    end
-
-    // Unmapped addresses read zero and take writes with OKAY
-    $display("ahb: unmapped addresses");
-    foreach (unmapped[u]) begin
-      expect_write(unmapped[u], '1, $sformatf("unmapped %02h", unmapped[u]));
-      expect_read(unmapped[u], 0, '1, $sformatf("unmapped %02h", unmapped[u]));
     end
 
     // Other sizes and unaligned addresses get ERROR and change nothing
@@ -1748,6 +1740,14 @@ module veena_ppe_tb;
     end
     write_enable(1);
     wait_idle();
+
+    // Unmapped addresses read zero, ignore writes and answer OKAY after the one wait state of ID
+    $display("ahb: unmapped addresses");
+    check_unmapped('0, "with the engine enabled");
+    expect_read(REG_CONTROL, 32'h1, 32'h1, "CONTROL after writes to unmapped addresses");
+    expect_read(REG_REGION_BASE_LO, other_base[31:0] & 32'hFFFF_FFC0, '1, "REGION_BASE_LO after writes to unmapped addresses");
+    expect_read(REG_REGION_BASE_HI, 32'(other_base[43:32]), 32'hFFF, "REGION_BASE_HI after writes to unmapped addresses");
+    expect_read(REG_RECLAIM_STATUS, reclaim_expected.size(), 32'h7F, "RECLAIM_STATUS after reads of unmapped addresses");
 
     // A write to RECLAIM_POP does not pop
     wait_core(40);
@@ -1934,7 +1934,7 @@ module veena_ppe_tb;
     wait_core(30);
     expect_kind(ahb_enqueue(0, REG_PAGES_DONE, '0), AHB_ERROR, "PAGES_DONE read during rst_n");
     expect_kind(ahb_enqueue(1, REG_CONTROL, 32'h1), AHB_ERROR, "CONTROL write during rst_n");
-    expect_read(REG_ID, ID_VALUE, '1, "ID during rst_n");
+    check_unmapped('1, "during rst_n");
     wait_core(20);
     #0.23;
     core_reset_then_access(CORE_RESET_NS, base);
@@ -2135,5 +2135,34 @@ module veena_ppe_tb;
     endcase
     finish_run();
   end
+
+  // Unmapped addresses
+
+  // Read ID, then write and read every unmapped address, each of which must answer as ID does
+  task automatic check_unmapped(logic [31:0] value, string when);
+    logic [31:0] data;
+    int kind;
+    int id;
+    real id_duration;
+    real duration;
+    id = ahb_enqueue(0, REG_ID, '0);
+    ahb_wait(id, data, kind);
+    if (kind != AHB_OKAY || data !== ID_VALUE)
+      fail($sformatf("ID read %s answered %s with %08h", when, kind_text(kind), data));
+    id_duration = ahb_result_done_time[id] - ahb_result_load_time[id];
+    for (int address = 'h30; address <= 'hFC; address += 4) begin
+      for (int write = 1; write >= 0; write--) begin
+        id = ahb_enqueue(write[0], 8'(address), value);
+        ahb_wait(id, data, kind);
+        duration = ahb_result_done_time[id] - ahb_result_load_time[id];
+        if (kind != AHB_OKAY)
+          fail($sformatf("%s of unmapped %02h %s answered %s", write ? "write" : "read", address, when, kind_text(kind)));
+        else if (!write && data !== 0)
+          fail($sformatf("unmapped %02h %s reads %08h", address, when, data));
+        else if (duration > id_duration + 0.01 || duration < id_duration - 0.01)
+          fail($sformatf("%s of unmapped %02h %s took %0.2f ns, an ID read %0.2f ns", write ? "write" : "read", address, when, duration, id_duration));
+      end
+    end
+  endtask
 
 endmodule
