@@ -77,15 +77,19 @@ run                case set     what it does                                    
                                 in flight while a push is offered every cycle.
 ``reclaim_full``   workload     128 clean pages without popping until the reclaim queue holds 64, then
                                 popping every 6 ``hclk`` cycles until every page is done.
-``ahb``            small        reset values, field widths, read-only and unmapped registers, ERROR      R8
-                                on other sizes and unaligned addresses, IDLE and BUSY transfers,
-                                another slave's wait states, pipelined transfers, ``enable`` and
-                                ``REGION_BASE`` changed while pages are in flight.
+``ahb``            small        reset values, field widths, read-only registers, ERROR on other sizes   R8
+                                and unaligned addresses, IDLE and BUSY transfers, another slave's wait
+                                states, pipelined transfers, ``enable`` and ``REGION_BASE`` changed
+                                while pages are in flight, and at the end every unmapped address (0x30
+                                to 0xFC) read and written with zero, each OKAY in the time of an
+                                ``ID`` read, with ``CONTROL``, ``REGION_BASE`` and ``RECLAIM_STATUS``
+                                unchanged after.
 ``reset_core``     small        ``rst_n`` alone in mid-traffic at the minimum length, a long reset      R8, S1, S2,
-                                with AHB accesses during it, a sweep of the reset's start over a         C2
-                                bridge read, one ``clk`` cycle per step, a sweep of the port clear
-                                over the end of a page (see below), and a last reset in mid-traffic
-                                with ``test_mode`` set.
+                                with AHB accesses during it (every unmapped address read and written    C2
+                                with all ones, each OKAY in the time of an ``ID`` read), a sweep of
+                                the reset's start over a bridge read, one ``clk`` cycle per step, a
+                                sweep of the port clear over the end of a page (see below), and a last
+                                reset in mid-traffic with ``test_mode`` set.
 ``reset_ahb``      workload     ``hreset_n`` alone during a reclaim pop, then a sweep of its start      R8
                                 over reclaim pops and register writes, one ``clk`` cycle per step.
                                 The workload's slots are all different, so a pop that a cut read
@@ -384,21 +388,38 @@ when word 1 drains instead of word 0                    count rises one cycle la
 Faults in the front end's address decode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``ahb`` run reads and writes three unmapped addresses (0x30, 0x7C and
-0xFC) and counts no wait states, so a front end that decodes its core
-registers from ``ahb_addr[7:3] <= 11`` instead of ``ahb_addr[7:2] <= 11``
-passes all twelve runs (run 62). That fault sends 0x30 to 0x5C over the
-bridge, where each takes six or more wait states: 0x30 to 0x40 reach no
-register and read zero, 0x44 to 0x5C reach ``CONTROL`` to ``RECLAIM_POP``,
-and all twelve answer ERROR while the core is in reset. This testbench is locked (sign-off's ``lock`` check
-compares it with its locked copy), so the project does not change it, and
-sign-off's mutant draw is counted on it alone. The register unit's bench
-carries the check instead: its ``unmapped`` test (Register unit, "Unit
-tests") reads and writes every unmapped address with the core running and
-in reset, and fails on that fault in all seven of its runs, on the wait
-states, the data of 0x44 to 0x54, the changed ``CONTROL`` and
-``REGION_BASE``, and the ERROR responses in reset (run 63). CI runs that
-bench.
+The interface specification (Veena-PPE interface, "AHB-Lite registers")
+leaves 0x30 to 0xFC unmapped: they read zero, ignore writes and answer OKAY
+after the one wait state of ``ID``, also while the core is in reset. A front
+end that decodes its core registers from ``ahb_addr[7:3] <= 11`` instead of
+``ahb_addr[7:2] <= 11`` sends 0x30 to 0x5C over the bridge, where each takes
+six or more wait states, 0x44 to 0x5C reach ``CONTROL`` to ``RECLAIM_POP``,
+and all twelve answer ERROR while the core is in reset.
+
+Two benches catch that fault:
+
+* The testbench's ``ahb`` and ``reset_core`` runs read ``ID`` and then
+  write and read every unmapped address (task ``check_unmapped``): each
+  access must answer OKAY, take as long as the ``ID`` read and, for a
+  read, return zero. In ``ahb`` this comes after the engine has gone idle
+  with ``enable`` set and ``REGION_BASE`` holding the run's second base,
+  with writes of zero, and ``CONTROL``, ``REGION_BASE_LO``,
+  ``REGION_BASE_HI`` and ``RECLAIM_STATUS`` must read unchanged after it.
+  In ``reset_core`` it runs while ``rst_n`` is held, with writes of all
+  ones. On the fault, sign-off's ``bench`` check fails these two runs of
+  its sixteen ("write of unmapped 30 with the engine enabled took
+  22.50 ns, an ID read 7.50 ns" and "write of unmapped 30 during rst_n
+  answered ERROR", run 66). The testbench before it read and wrote only
+  0x30, 0x7C and 0xFC, counted no wait states and passed the fault
+  (run 62).
+* The register unit's bench, test ``unmapped`` (Register unit, "Unit
+  tests"), does the same at the unit with the core running and in reset,
+  and fails on the fault in all seven of its runs, on the wait states, the
+  data of 0x44 to 0x54, the changed ``CONTROL`` and ``REGION_BASE``, and
+  the ERROR responses in reset (run 63).
+
+Sign-off's mutant draw did not include this fault, and its figures on the
+new testbench are those of the old one (93% and 90%, run 65).
 
 DDR5-4800 speed grade
 ---------------------

@@ -733,3 +733,36 @@ their utilization is the project's count, without taps.
      - n/r
      - n/r
      - ``r30_unmapped_decode.rst``
+   * - 65
+     - abecfd1
+     - sign-off lock, design, bench, coverage and mutants on the base with the unmapped-address sweeps: all pass, 93% and 90% mutants
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r31_unmapped_bench.rst``
+   * - 66
+     - abecfd1 (clone with the decode fault)
+     - sign-off bench on a front end decoding ``addr[7:3] <= 11``: ``ahb`` and ``reset_core`` fail, 14 of 16
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r31_unmapped_bench.rst``
+   * - 67
+     - abecfd1
+     - sign-off design and bench on the metal ECO, ECO revision and both DDR5-4800 parts: all pass
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r31_unmapped_bench.rst``

@@ -73,12 +73,18 @@ the core), run on the same layouts.
 * CI checks the metal ECO level: its patched copies of the RTL and the
   testbench, the patched RTL's synthesis, its early sign-off run and its
   design and bench checks.
-* The register unit's bench reads and writes every unmapped address, 0x30
-  to 0xFC, with the core running and in reset, and checks the one wait
-  state, the zero data, the OKAY response and that no core register
-  changes. It fails on a front end that decodes core registers from
-  `ahb_addr[7:3]`, which the sign-off testbench passes (runs 62 and 63,
-  `runs/r30_unmapped_decode.rst`).
+* The sign-off testbench's `ahb` run reads and writes every unmapped
+  address, 0x30 to 0xFC, once the engine is idle, and its `reset_core` run
+  does so while `rst_n` is held. Each access must answer OKAY in the time of
+  an `ID` read and each read return zero, and after the `ahb` sweep
+  `CONTROL`, `REGION_BASE` and `RECLAIM_STATUS` must be unchanged. The
+  register unit's bench makes the same checks at the unit. Both fail on a
+  front end that decodes core registers from `ahb_addr[7:3]`, which the
+  earlier testbench passed (runs 62, 63 and 66). With this testbench
+  sign-off's design and bench checks pass on all five configurations, and
+  its coverage and mutant figures on the base are unchanged (runs 65 and 67,
+  `runs/r31_unmapped_bench.rst`). Sign-off's netlist simulations have not
+  run it: they need the layouts, which were not rebuilt.
 
 ## Open
 
@@ -114,11 +120,9 @@ the core), run on the same layouts.
   Failures reach the register file at most every other cycle, so the bench
   tests back-to-back failures two cycles apart.
 * The other three parts do not yet carry the hold (`doc/integration.rst`).
-* The sign-off testbench is locked. Its `ahb` run reads and writes three
-  unmapped addresses and counts no wait states there, so the address decode
-  fault above passes it, and sign-off's mutant figures cannot count the
-  register unit bench's catch (`doc/verification.rst`, "Faults in the front
-  end's address decode").
+* Sign-off's netlist simulations (`gatesim`) have not run the testbench
+  with the unmapped-address sweeps; only its RTL runs have (runs 65 and
+  67). The next release run makes them.
 * The 160-cycle rate holds on the reference model's workload mix, not on
   pages of short matches from 64 or more bytes back, such as the
   workload's text pages alone (about 205 cycles a page).
