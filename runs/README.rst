@@ -766,3 +766,14 @@ their utilization is the project's count, without taps.
      - n/r
      - n/r
      - ``r31_unmapped_bench.rst``
+   * - 68
+     - 14e533c (fresh clone)
+     - CI on 15 idle cores, empty ``HOME``: 16 of 16 steps in 606 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r31_unmapped_bench.rst``

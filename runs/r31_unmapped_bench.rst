@@ -1,5 +1,5 @@
-Runs 65 to 67: every unmapped address in the sign-off testbench
-===============================================================
+Runs 65 to 68: every unmapped address in the sign-off testbench
+================================================================
 
 The sign-off testbench (``tb/veena_ppe_tb.sv``) now reads and writes every
 unmapped address, so the address decode fault of runs 62 and 63
@@ -71,6 +71,19 @@ In a clone of abecfd1 with the fault applied to line 87,
             fail run/test=reset_core: BENCH FAIL, after: ERROR cycle 824: write of unmapped 30 during rst_n answered ERROR
 
 The earlier testbench passed all 16 on the same fault (run 62).
+
+CI (run 68)
+-----------
+
+In a fresh clone of commit 14e533c with an empty ``HOME``, on 15 idle
+cores, ``.ci/run`` ran all sixteen steps in 606 s, and all passed; the
+package install was not timed. The sign-off function step (lock, design,
+bench, coverage and mutants on the base) took 260 s on 8 threads, and the
+metal ECO's design and bench step 67 s on 2::
+
+    ci-function                          8    0:00    4:20    260 s      2.6 GiB  passed
+    ci-function-metal-eco                2    0:06    1:13     67 s      1.7 GiB  passed
+    ci: 16 of 16 steps passed, 0 failed or not run, in 606 s (10:06) on 15 cores
 
 Not run
 -------

@@ -82,8 +82,8 @@ the core), run on the same layouts.
   front end that decodes core registers from `ahb_addr[7:3]`, which the
   earlier testbench passed (runs 62, 63 and 66). With this testbench
   sign-off's design and bench checks pass on all five configurations, and
-  its coverage and mutant figures on the base are unchanged (runs 65 and 67,
-  `runs/r31_unmapped_bench.rst`). Sign-off's netlist simulations have not
+  its coverage and mutant figures on the base are unchanged (runs 65, 67
+  and 68, `runs/r31_unmapped_bench.rst`). Sign-off's netlist simulations have not
   run it: they need the layouts, which were not rebuilt.
 
 ## Open
@@ -148,28 +148,28 @@ patched copies of the RTL and the testbench, their synthesis, its early
 sign-off run and its function checks), each as soon as the steps that it
 reads have passed and its threads fit into `CI_CORES` (15 by default). Each
 step prints its start, end, time and peak memory, and a table follows at
-the end. On 15 idle cores, `.ci/run` in a fresh clone of commit faff9fd
-with an empty `HOME` ran all sixteen steps in 579 s (9 min 39 s; 584 s
-with the package install), and all passed (run 64):
+the end. On 15 idle cores, `.ci/run` in a fresh clone of commit 14e533c
+with an empty `HOME` ran all sixteen steps in 606 s (10 min 6 s; the
+package install was not timed), and all passed (run 68):
 
 | step | threads | start | time | peak |
 | --- | --- | --- | --- | --- |
-| model self-tests | 1 | 0:00 | 5 s | 0.0 GiB |
-| unit benches | 2 | 0:00 | 113 s | 0.4 GiB |
-| sign-off function checks | 8 | 0:00 | 250 s | 2.7 GiB |
-| synthesis, 1.0 GHz | 1 | 0:00 | 154 s | 1.0 GiB |
-| synthesis, DDR5-4800 | 1 | 0:00 | 197 s | 1.1 GiB |
-| metal ECO, patched RTL and testbench | 1 | 0:00 | 1 s | not measured |
-| metal ECO, synthesis of the patched RTL | 1 | 0:01 | 152 s | 1.0 GiB |
-| metal ECO, function checks | 2 | 0:07 | 69 s | 1.7 GiB |
-| base global placement | 4 | 2:36 | 50 s | 1.2 GiB |
-| equivalence | 4 | 4:12 | 20 s | 1.7 GiB |
-| placement checks | 2 | 4:12 | 61 s | 1.3 GiB |
-| early sign-off, base | 6 | 3:26 | 201 s | 4.9 GiB |
-| early sign-off, ECO revision | 3 | 4:12 | 158 s | 2.1 GiB |
-| early sign-off, DDR5-4800 | 3 | 4:32 | 164 s | 2.0 GiB |
-| early sign-off, DDR5-4800 ECO | 3 | 5:14 | 171 s | 1.9 GiB |
-| early sign-off, metal ECO | 3 | 6:49 | 170 s | 1.9 GiB |
+| model self-tests | 1 | 0:00 | 4 s | 0.0 GiB |
+| unit benches | 2 | 0:00 | 117 s | 0.5 GiB |
+| sign-off function checks | 8 | 0:00 | 260 s | 2.6 GiB |
+| synthesis, 1.0 GHz | 1 | 0:00 | 148 s | 1.0 GiB |
+| synthesis, DDR5-4800 | 1 | 0:00 | 202 s | 1.1 GiB |
+| metal ECO, patched RTL and testbench | 1 | 0:00 | 0 s | not measured |
+| metal ECO, synthesis of the patched RTL | 1 | 0:00 | 149 s | 1.0 GiB |
+| metal ECO, function checks | 2 | 0:06 | 67 s | 1.7 GiB |
+| base global placement | 4 | 2:29 | 54 s | 1.1 GiB |
+| equivalence | 4 | 4:21 | 21 s | 1.6 GiB |
+| placement checks | 2 | 4:21 | 66 s | 1.3 GiB |
+| early sign-off, base | 6 | 3:24 | 221 s | 5.3 GiB |
+| early sign-off, ECO revision | 3 | 4:21 | 190 s | 2.0 GiB |
+| early sign-off, DDR5-4800 | 3 | 4:44 | 186 s | 2.1 GiB |
+| early sign-off, DDR5-4800 ECO | 3 | 5:28 | 180 s | 2.0 GiB |
+| early sign-off, metal ECO | 3 | 7:06 | 179 s | 2.0 GiB |
 
 | command | what it does |
 | --- | --- |
